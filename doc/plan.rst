@@ -1,0 +1,300 @@
+.. ----------------------------------------------------------------
+.. plan.rst
+.. Chicory-DPR specification and implementation plan
+.. ----------------------------------------------------------------
+
+===========================
+Chicory-DPR Specification
+===========================
+
+1 Design
+========
+
+Chicory-DPR is a drop-placement rasterizer for a 512-nozzle piezo printhead,
+built as one flat chip in IHP SG13G2 at 133 MHz. The host sends feature
+trapezoids over the input link. The chip steps both edges of each trapezoid
+per scan line, snaps each span to the nozzle grid, adds the head tilt and
+each nozzle's calibrated delay, and sorts the drops into a 128-slot by
+512-nozzle firing image held in eight two-port SRAM banks. One slot is read,
+cleared and streamed to the head driver on every encoder tick.
+
+What is seen at the pins and registers is given in the Chicory-DPR Interface
+Datasheet. This document gives the organization that produces it, the rules
+that the units keep between them, clocking, resets, test, and the physical
+plan. The floorplan derivation is in the Chicory-DPR Floorplan datasheet, and
+the model checking of the image memory in the Chicory-DPR Image Memory Models
+document.
+
+2 Units
+=======
+
+2.1 Data flow
+-------------
+
+The units are listed below in data-flow order. The module of each unit is
+one file in rtl/, and every SRAM, clock gate, clock mux and synchronizer is
+instantiated only inside its wrapper (sram_1p, sram_2p, clock_gate,
+clock_mux, sync_cell).
+
+==============  ==============  ==============  ========================================
+Unit            Module          Instance        Memory
+==============  ==============  ==============  ========================================
+Link receiver   link_rx         u_rx            none
+Queue           trap_queue      u_queue         one RM_IHPSG13_1P_256x64_c2_bm_bist
+Edge stepper    edge_stepper    u_stepper       none
+Span generator  span_gen        u_span          none
+Nozzle mapper   nozzle_map      u_map           two RM_IHPSG13_1P_64x64_c2_bm_bist
+                                                (u_cal_lo, u_cal_hi)
+Bucket sorter   bucket_sort     u_sort          eight RM_IHPSG13_2P_256x32_c2_bm_bist,
+                bank_rmw        g_bank[i]       one in each bank_rmw
+                                .u_bank
+Sequencer       fire_seq        u_seq           none
+Registers       apb_regs        u_regs          none
+Memory BIST     mbist           u_bist          none
+Clocks, resets  clock_reset     u_clk           none
+==============  ==============  ==============  ========================================
+
+The top module chicory holds the 93 pads and the core chicory_core (u_core).
+Each SRAM wrapper names its macro instance u_sram and sits in an instance
+named u_mem (banks, queue) or u_cal_lo and u_cal_hi (mapper). The lane count
+is the parameter LANES of chicory_core, set to 8. Only 4 and 8 divide the
+mapper's aligned group of eight nozzles. With 8 lanes the peak is eight drops
+per cycle.
+
+2.2 Link receiver
+-----------------
+
+link_rx captures in_valid and in_data in registers on link_in_clk next to
+the west pads, and writes the bytes into a 16-entry asynchronous FIFO with
+Gray-coded pointers, each crossing through a two-stage synchronizer. in_ready
+is a register on link_in_clk, high when the FIFO has at least eight free
+entries as seen through the synchronized read pointer, the link domain is out
+of reset, and the core reports that it accepts data (core out of reset, image
+clear done, no MBIST). The free count seen on link_in_clk can only be too
+low, so the four bytes that the host may send after in_ready falls always
+fit.
+
+2.3 Trapezoid queue
+-------------------
+
+trap_queue pops bytes from the link receiver whenever it has room, packs each
+record into two 64-bit words (bytes 0 to 7 in the first, byte 0 in bits 7:0)
+and writes them into the 256 x 64 SRAM, a FIFO of 128 records. It presents the
+oldest whole record to the edge stepper as a 128-bit word with a valid and
+ready handshake. MBIST empties it.
+
+2.4 Edge stepper
+----------------
+
+edge_stepper loads a record, checks it against the record rules (a record
+with lines = 0 is skipped, and one with (lines - 1) x pitch above 31 is
+counted as bad and drawn), and produces one line at a time: the line slot and
+the two span limits a = max(ceil(x_left), 0) and b = min(ceil(x_right), 512)
+of section 3.3 of the Interface Datasheet. The next line's edges are computed
+while the span generator works on the current one, so a line of one group
+costs no extra cycle beyond one per line.
+
+2.5 Span generator
+------------------
+
+span_gen splits the span [a, b) into aligned groups of LANES nozzles. Group g
+covers nozzles LANES x g to LANES x g + LANES - 1 and carries a lane mask of
+the nozzles inside the span. It issues one group per cycle with the line slot,
+and counts every live lane in REQUESTED.
+
+2.6 Nozzle mapper
+-----------------
+
+nozzle_map reads both calibration SRAMs at address n[8:3] in the same cycle.
+Each 64-bit word holds eight nozzles, one byte each: cal_lo byte l is the
+delay fraction of nozzle 8 x n[8:3] + l, cal_hi byte l holds its dead flag
+(bit 7) and integer delay (bits 6:0). The mapper computes each lane's slot by
+section 4.1 of the Interface Datasheet in a pipeline of its own, removes dead
+drops (counted), removes drops below fire_slot + 2 (late, counted), and holds
+the group while any live drop has s + TOL above clear_slot + 128. Each group
+carries TOL as the move budget of its drops. Calibration accesses from the
+registers take the SRAM ports for one cycle between groups.
+
+2.7 Bucket sorter
+-----------------
+
+bucket_sort sends each group through a lane-to-bank crossbar, registered at
+both ends with one whole cycle of flight, to the eight bank channels. Each
+bank has a four-entry input FIFO at the far end and returns credits over a
+registered path, so the sorter holds a group until it holds a credit for
+every bank that the group uses. Drops of one group that meet on one bank and
+one word merge into one operation. Drops of one group that meet on one bank
+with different words are issued over successive cycles, lower lane first,
+and the group holds until all are issued.
+
+An operation is a bank word address, a 32-bit set mask, the slot (16 bits)
+and the move budget. The image address of drop (n, s) is bank s[2:0], word
+{s[6:3], n[8:5]}, bit n[4:0].
+
+2.8 Bank pipeline
+-----------------
+
+Each bank_rmw is a five-stage pipeline around its two-port SRAM.
+
+=====  ============================================================
+Stage  Work
+=====  ============================================================
+A      Arbitration: sequencer, then move ring, then input FIFO
+R      Address on port A; adjacent word on port B when port B is free
+D      Read data registered straight from the macro pins
+M      Forwarding, window check, neighbor check, bit decision, parity
+W      Accepted bits written on port B with the bit mask
+=====  ============================================================
+
+The macro gives no read-during-write handling, and a write on port B lands
+on the same edge as a later read on port A. Forwarding at stage M therefore
+covers the operation in W and the last two written words (address, data and
+mask), for the operation's own word and for the adjacent words read for bit
+0 and bit 31. The bank keeps the last written word in its forwarding
+registers and reads the other adjacent word on port B in a cycle in which
+port B has nothing to write. When port B is busy, the operation holds one
+cycle. Consecutive operations to one address are combined before write-back,
+which frees port B during spans.
+
+At stage M every insert or move operation is checked against the window
+boundary fire_slot + 2, broadcast to the banks from the sequencer. An
+operation whose slot is below it is discarded and its bits counted in LATE.
+Bits are then decided in ascending nozzle order. A bit is accepted when
+neither its own nozzle nor a neighbor is set in the word as forwarded or
+among the bits already accepted in this operation. Refused bits with a
+budget above zero form one move operation for slot s + 1, the same word
+index and budget - 1, sent over the ring to bank (b + 1) mod 8. Refused bits
+with a budget of zero are discarded and counted.
+
+The ring would deadlock if every bank waited on its neighbor's full ring
+input. Each bank therefore has one move buffer per remaining budget (2, 1
+and 0), two entries each. An operation of budget k above zero enters stage
+A only while it holds a reserved entry in the next bank's buffer for budget
+k - 1, and the reservation is returned at stage M when no move is made.
+Budget-zero buffers drain without any reservation, so by induction over the
+budget no circular wait can form.
+
+The sequencer reaches the image through the same pipeline. A read-and-clear
+operation reads the word at stage R, hands the forwarded word to the
+sequencer at stage M, and writes zero with a full mask at stage W. A clear
+operation only writes zero. The image clear after reset and MBIST runs on
+all eight banks at once, one word a cycle on port B, with the FIFOs and ring
+held off.
+
+Each bank keeps the predicted parity as 16 entries of 4 bits, one per slot
+row s[6:3]. Stage M toggles group k by the parity of the newly set bits whose
+bit index mod 4 is k (bit index and nozzle agree mod 4). A read-and-clear or
+clear of word index 15 returns the entry and zeroes it. PARITY_INJECT inverts
+one group of the next accepted insert.
+
+2.9 Firing sequencer
+--------------------
+
+fire_seq synchronizes enc_tick in a two-stage sync_cell and detects the
+rising edge. The edge detector's history is loaded from the synchronized
+level while the sequencer is held (reset, image clear, printing not active),
+so a high level gives no tick.
+
+The sequencer owns fire_slot and clear_slot. At reset both are 0. It
+prefetches the first word of slot fire_slot + 1 (the closed slot) as soon as
+the window boundary for it has reached the banks. On a tick it advances
+fire_slot, loads the prefetched word towards the output register, and
+streams the slot: it reads the slot's 16 words on bank fire_slot mod 8 with
+read-and-clear operations, one word every eight core cycles, and feeds four
+bytes per word to the output register on link_out_clk. After the last word
+it compares the accumulated parities with the returned prediction through a
+two-rail checker and registers the result onto chk_pair. clear_slot then
+advances to fire_slot.
+
+A tick seen while a slot streams is held one deep and starts the next slot
+right after the current one. A tick that finds one held is an overrun: it is
+counted, the held slot is abandoned and its 16 words are cleared at one word
+a cycle, and the new tick is held in its place. clear_slot advances strictly
+in slot order, so it passes the abandoned slot only after the streaming slot
+has been read and cleared, its parity compared and its table entry zeroed.
+
+The tick-to-output path is: two synchronizer stages, the edge detector, the
+start register, the output staging register and the output register, which
+waits for the next link_out_clk edge. That is at most seven core cycles, two
+inside the bound of nine, with no stage that the path does not need.
+
+2.10 Registers
+--------------
+
+apb_regs holds the APB slave, GPIO and the APB half of the crossing on
+apb_clk, and the core registers, counters and interrupt on core_clk. An
+access to a core register is passed as a request toggle through a sync_cell
+into the core domain and acknowledged by a toggle back. Each half of the
+crossing is reset by either reset through a synchronizer. A pending access
+ends with pslverr as soon as the core reset is seen, and after either reset
+no access starts until the acknowledge path reads idle. print_go and
+head_fault_n are synchronized here.
+
+2.11 Memory BIST
+----------------
+
+mbist runs a March C- test on all eleven macros through their BIST ports at
+the core clock, started over APB. Every word of every macro is written and
+read back on port A, and the banks are read back on port B too. It reports
+running, done, fail and the first failing macro (0 to 7 the banks, 8 and 9
+cal_lo and cal_hi, 10 the queue). A start while printing is active ends with
+pslverr. At the end the image clear runs.
+
+2.12 Clocks and resets
+----------------------
+
+clock_reset holds the clock muxes that select clk for every domain when
+test_mode is high, the divide-by-two flop of link_out_clk, and the reset
+synchronizers. Reset outputs are held inactive while test_mode is high.
+
+3 Clocking
+==========
+
+The clocks in the constraints are listed below.
+
+=============  ===============================  =========  ============
+Clock          Source                           Period     Modes
+=============  ===============================  =========  ============
+core_clk       pad clk                          7.518 ns   func, mbist
+link_out_clk   core_clk / 2, forwarded on       15.036 ns  func, mbist
+               out_clk
+link_in_clk    pad in_clk                       10 ns      func, mbist
+apb_clk        pad pclk                         40 ns      func, mbist
+scan_clk       pad clk                          40 ns      shift
+=============  ===============================  =========  ============
+
+Uncertainty is 0.21 ns for setup and 0.05 ns for hold on every clock, with
+5% derates early and late. Core clock insertion from the clk pad is at most
+3.5 ns at the slow corner. The SRAM clock pins are taken from an earlier tree
+level, about 0.5 ns ahead of the registers, which gains margin on the 5.3 ns
+read of the macros and on their input hold of up to 1.04 ns at the slow
+corner.
+
+Every crossing between core_clk, link_in_clk and apb_clk goes through a
+sync_cell (single bits and Gray pointers) or is held data qualified by a
+synchronized signal. link_out_clk is derived from core_clk with a fixed
+phase and is timed as a synchronous clock.
+
+4 Test
+======
+
+Full scan uses eight chains. Chain i runs from in_data[i] to out_data[i]. The
+flops are swapped for scan flops after the floorplan and stitched by location
+after the first global placement. No chain ends on the first stage of a
+synchronizer. chicory_core has the ports scan_in[7:0] and scan_out[7:0], with
+scan_out tied low in the RTL, and the top selects scan_out onto the out_data
+pads while test_mode is high.
+
+5 Budgets
+=========
+
+The static IR limit is 2% per rail at 1.25 times the power-virus power.
+Static drop is linear in current, so the limit at the simulated virus power
+is 1.6%, which is 19 mV at 1.2 V.
+
+The 5.3 ns read of the macros at the slow corner leaves about 1.5 ns on the
+read-data register path after uncertainty, derate and setup, and about 2 ns
+with the early SRAM clock, so that path carries no logic. Every other core
+path has the whole 7.518 ns period less 0.21 ns and derate. The crossbar and
+the sequencer's read buses cross up to 2.4 mm of routing, so each has a
+register at both ends.
