@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------
+# shift.sdc
+# Scan shift mode constraints
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------
+
+# test_mode selects the clk pad for every register, and scan_en holds
+# every scan flop on its scan input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The tester holds both resets released while it shifts.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
+
+# ------------------------------------------------------------------
+# Scan clock
+# ------------------------------------------------------------------
+
+create_clock -name scan_clk -period 40.0 [get_ports clk]
+
+set_clock_uncertainty -setup 0.21 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ------------------------------------------------------------------
+# Board
+# ------------------------------------------------------------------
+
+source constraints/board.sdc
+
+# ------------------------------------------------------------------
+# Tester ports
+# ------------------------------------------------------------------
+
+# The tester drives and strobes every pin on the 40 ns scan cycle with
+# the budgets of the APB interface, which runs at the same period.
+set tester_inputs [get_ports {in_valid in_data[*] psel penable pwrite paddr[*] pwdata[*] enc_tick print_go head_fault_n gpio[*]}]
+set_input_delay -clock scan_clk -max 16.0 $tester_inputs
+set_input_delay -clock scan_clk -min 2.0 $tester_inputs
+
+set_output_delay -clock scan_clk -max 18.0 [all_outputs]
+set_output_delay -clock scan_clk -min 0.0 [all_outputs]

@@ -1,0 +1,193 @@
+# ------------------------------------------------------------------
+# scan_stitch.tcl
+# Eight balanced scan chains, stitched by location
+# ------------------------------------------------------------------
+
+source flow/platform.tcl
+source flow/settings.tcl
+
+load_stage $::env(BUILD_DIR)/4_global_place.odb
+
+proc pad_net {pad pin} {
+    return [[[instance_named "^u_pad_${pad}\$"] findITerm $pin] getNet]
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A net on an output pin, made where the pin drives nothing yet
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block] "[$inst getName]_${pin}_scan"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# ------------------------------------------------------------------
+# Order
+# ------------------------------------------------------------------
+
+# Chains take horizontal bands of equal flop count, bottom band first,
+# so chain i runs from in_data[i] on the west edge to out_data[i] on
+# the east edge. Inside a band the order snakes through columns from
+# west to east.
+set flops {}
+foreach inst [instances_of sg13g2_sdfrbp*] {
+    lassign [center $inst] x y
+    lappend flops [list $inst $x $y]
+}
+set flops [lsort -integer -index 2 $flops]
+set total [llength $flops]
+set stripe [dbu $scan_stripe]
+
+set chains {}
+set start 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains ? 1 : 0)}]
+    set band [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+    set keyed {}
+    foreach flop $band {
+        lassign $flop inst x y
+        set column [expr {$x / $stripe}]
+        set rise [expr {$column % 2 == 0 ? $y : -$y}]
+        lappend keyed [list $inst $column $rise]
+    }
+    set ordered [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $flop 0 }]
+
+    # A chain never ends on a synchronizer stage, so the captured value
+    # on scan_out never depends on a first stage that may go metastable.
+    set last [expr {[llength $ordered] - 1}]
+    for {set end $last} {$end >= 0} {incr end -1} {
+        if {![regexp -nocase {sync} [[lindex $ordered $end] getName]]} {
+            break
+        }
+    }
+    if {$end < $last} {
+        set keeper [lindex $ordered $end]
+        set ordered [lreplace $ordered $end $end]
+        lappend ordered $keeper
+    }
+    lappend chains $ordered
+}
+
+# ------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------
+
+set test_mode [pad_net test_mode p2c]
+set test_mux_master [[ord::get_db] findMaster sg13g2_mux2_1]
+set report [open $::env(BUILD_DIR)/scan_chains.txt w]
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set ordered [lindex $chains $chain]
+
+    set previous [pad_net in_data_$chain p2c]
+    foreach inst $ordered {
+        [$inst findITerm SCD] connect $previous
+        set previous [output_net $inst Q]
+    }
+
+    # The last flop reaches out_data[i] through a test mux in front of
+    # the pad, where the RTL's tied-low scan output was optimized away.
+    set pad_input [[instance_named "^u_pad_out_data_${chain}\$"] findITerm c2p]
+    set functional [$pad_input getNet]
+    set mux [odb::dbInst_create [block] $test_mux_master scan_out_mux_$chain]
+    set to_pad [odb::dbNet_create [block] scan_out_$chain]
+    $pad_input disconnect
+    $pad_input connect $to_pad
+    [$mux findITerm A0] connect $functional
+    [$mux findITerm A1] connect $previous
+    [$mux findITerm S] connect $test_mode
+    [$mux findITerm X] connect $to_pad
+    lassign [center [lindex $ordered end]] x y
+    $mux setLocation $x $y
+    $mux setPlacementStatus PLACED
+
+    puts $report "chain $chain length [llength $ordered] first [[lindex $ordered 0] getName] last [[lindex $ordered end] getName]"
+    puts "scan_stitch: chain $chain, [llength $ordered] flops"
+}
+close $report
+
+# ------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------
+
+# scan_en reaches about 11,000 pins. Each level takes groups of up to
+# eight neighbours, in bands as tall as a group is wide, and drives
+# each group from a buffer at its centre, until eight drivers are left
+# for the pad. The repair would otherwise chain buffers across the die.
+proc group_by_place {pins fanout} {
+    set xs [lmap pin $pins { lindex $pin 1 }]
+    set ys [lmap pin $pins { lindex $pin 2 }]
+    set width  [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set band [expr {max(1, int(sqrt(double($width) * $height * $fanout / [llength $pins])))}]
+    set keyed {}
+    foreach pin $pins {
+        lassign $pin object x y
+        set row [expr {$y / $band}]
+        lappend keyed [list $object $x $y $row [expr {$row % 2 == 0 ? $x : -$x}]]
+    }
+    set ordered [lsort -integer -index 3 [lsort -integer -index 4 $keyed]]
+    set groups {}
+    for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+        lappend groups [lrange $ordered $first [expr {$first + $fanout - 1}]]
+    }
+    return $groups
+}
+
+set enable_net [pad_net scan_en p2c]
+set tree_fanout 8
+set sinks {}
+foreach iterm [$enable_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+}
+
+set level 0
+set buffers 0
+while {[llength $sinks] > $tree_fanout} {
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+    set drivers {}
+    foreach group [group_by_place $sinks $tree_fanout] {
+        set name "scan_enable_tree_${level}_[llength $drivers]"
+        set buffer [odb::dbInst_create [block] $master $name]
+        set net [odb::dbNet_create [block] $name]
+        [$buffer findITerm X] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            lassign $sink object x y
+            if {[string match "*dbInst*" $object]} {
+                set object [$object findITerm A]
+            }
+            $object disconnect
+            $object connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend drivers [list $buffer $x $y]
+        incr buffers
+    }
+    set sinks $drivers
+    incr level
+}
+foreach driver $sinks {
+    [[lindex $driver 0] findITerm A] connect $enable_net
+}
+puts "scan_stitch: scan enable tree of $buffers buffers in $level levels"
+
+global_connect
+save_stage 5_scan_stitch

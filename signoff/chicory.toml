@@ -1,0 +1,117 @@
+# ------------------------------------------------------------------
+# chicory.toml
+# Sign-off configuration of the Chicory-DPR chip
+# ------------------------------------------------------------------
+
+include = "signoff/chicory.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/chicory/synth/chicory.v"
+def   = "build/chicory/final.def"
+gds   = "build/chicory/final.gds"
+
+# ------------------------------------------------------------------
+# Corners: pad views beside the kit's cells
+# ------------------------------------------------------------------
+
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Implementation clocks and ports
+# ------------------------------------------------------------------
+
+# The divider's own clock, ahead of the pad that forwards it as
+# link_out_clk
+[[timing.clock]]
+name           = "link_div_clk"
+modes          = ["func", "mbist"]
+period_ns      = 15.036
+uncertainty_ns = [0.05, 0.21]
+
+# Every input is driven by a 4 mA output of the same I/O family
+[[timing.port]]
+name   = ["in_clk", "in_valid", "in_data*", "clk", "rst_n", "test_mode", "scan_en", "pclk", "presetn", "psel", "penable", "pwrite", "paddr*", "pwdata*", "enc_tick", "print_go", "head_fault_n", "gpio*"]
+driver = "sg13g2_IOPadOut4mA"
+
+# Other outputs: a board trace and one CMOS input
+[[timing.port]]
+name    = ["in_ready"]
+load_ff = 8000
+
+[[timing.port]]
+name    = ["print_busy", "irq", "chk_pair*", "gpio*"]
+load_ff = 10000
+
+# The tester drives and strobes every data pin in shift like the APB
+# interface, on the same 40 ns cycle.
+[[timing.port]]
+name     = ["in_valid", "in_data*", "psel", "penable", "pwrite", "paddr*", "pwdata*", "enc_tick", "print_go", "head_fault_n", "gpio*"]
+modes    = ["shift"]
+input_ns = [2.0, 16.0]
+
+[[timing.port]]
+name      = ["in_ready", "prdata*", "pready", "pslverr", "out_clk", "out_frame", "out_data*", "print_busy", "irq", "chk_pair*", "gpio*"]
+modes     = ["shift"]
+output_ns = [0.0, 18.0]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["in_data*", "out_data*"]
+stage  = "layout"
+reason = "scan flops replace the flops after the floorplan; the chains start on the in_data pads and end through a test mux ahead of each out_data pad"
+
+# ------------------------------------------------------------------
+# Power: fed at the ring in front of the ten core supply pads
+# ------------------------------------------------------------------
+
+# The points lie on the core ring in front of each supply pad. The
+# power grid stage writes them to build/chicory/power_sources.toml,
+# since the die follows the synthesized area.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal1", 360.32, 1419.00], ["TopMetal2", 716.00, 360.68], ["TopMetal2", 1946.00, 360.68], ["TopMetal2", 1067.00, 2387.38], ["TopMetal1", 2389.60, 716.00]]
+sources.VSS = [["TopMetal1", 375.32, 1243.00], ["TopMetal2", 804.00, 375.68], ["TopMetal2", 1859.00, 375.68], ["TopMetal2", 1155.00, 2372.38], ["TopMetal1", 2374.60, 628.00]]
