@@ -1,0 +1,357 @@
+==============================
+Image Memory Ordering Models
+==============================
+
+1 Models
+========
+
+The ordering of the firing image is checked in two Murphi models before the
+bank RTL is written. The message model (``model/image_messages.m``) holds
+the mapper, the input FIFO and credits, the eight bank pipelines reduced to
+two, the move ring, the window boundary broadcast and the firing sequencer,
+each as an agent that exchanges messages. A message that arrives in a state
+that does not expect it stops the check with an error. The pipeline model
+(``model/bank_pipeline.m``) holds one ``bank_rmw`` cycle by cycle, with its
+macro, forwarding registers and parity table. Both use the rules stated in
+the Chicory-DPR Architecture Plan, sections 3 to 5, and the image memory
+rules of the specification, with the corrections of section 5 below.
+
+``make model`` builds both verifiers in ``build/model/`` with rumur and runs
+them one after the other on 8 threads. It fails when either model reports an
+error or does not finish. It is not part of CI.
+
+2 Message Model
+===============
+
+2.1 Agents
+----------
+
+The message model is made of the agents below. Every step of an agent is one
+rule, so that every order of the steps of different agents is explored.
+
+=================  ==============================================================
+Agent              Steps
+=================  ==============================================================
+Mapper             Draws a lane group (one slot, one word, its drops, one
+                   budget), drops it as late below ``fire_slot + 2``, holds it
+                   while slot plus budget is above ``clear_slot + 128``, issues it
+                   with a credit
+Input FIFO         Takes a group, returns the credit when stage A takes it
+Stage A            Takes a sequencer op, else a ring op, else a FIFO op. An op of
+                   budget k > 0 is taken only with an entry reserved in the next
+                   bank's move buffer of budget k - 1
+Stage M and W      Late check against the bank's boundary, bit decision in
+                   ascending nozzle order, move op to the next bank, read data to
+                   the sequencer, word clear
+Boundary           Carries the first open slot to each bank separately
+Sequencer          Ticks (idle, held one deep, overrun), slot reads word by word
+                   with prefetch of word 0, overrun clear, image clear, advance
+                   of ``clear_slot``
+=================  ==============================================================
+
+2.2 Sizes
+---------
+
+The model is run at the sizes below, which are the smallest at which two
+drops meet at one nozzle or at neighbours across a word edge, a refused drop
+moves into a slot that is already taken and a tick closes a slot that has a
+drop in flight. A lane group holds one drop at these sizes.
+
+==========================  =========  ======================================
+Quantity                    Model      Chip
+==========================  =========  ======================================
+Banks                       2          8
+Image slots                 4          128
+Words per slot              2          16
+Nozzles per word            1          32
+Drops in flight or placed   2          no limit
+Move budget                 0 to 1     0 to 3
+Slot counter                mod 16     mod 2^16
+Input FIFO entries          1          4
+Ops between A and M         1          4 (A, R, D, M)
+Move buffer entries         1          1 or more per budget
+Mapper slot offsets         2 and 3    any
+==========================  =========  ======================================
+
+2.3 Properties
+--------------
+
+The model checks the properties below, as invariants, as errors raised in a
+step, or as a liveness property.
+
+=========  ==============================================================
+Group      Property
+=========  ==============================================================
+Ownership  An op executes only in the bank of its slot. The sequencer reads
+           only slots below the boundary that its bank has received
+Data       Every drop is in exactly one place (group, FIFO, pipeline, move
+           buffer, image, read data) or has been accounted as fired,
+           discarded, dead, late or abandoned, which is the identity
+           requested = placed + discarded + dead + late. A fired drop is
+           placed and fires in its own slot plus at most its budget. No two
+           neighbours are set in one slot. No stale drop fires
+Order      A drop lands only in a word that is cleared for its own slot (not
+           read since, nor left from an earlier slot). The sequencer reads
+           only words cleared for the slot it reads. ``clear_slot`` passes
+           slots in order. The input FIFO never receives a group while full
+Deadlock   From every state, a state with no op in flight, no drop placed
+           and the sequencer idle is reachable (rumur liveness). The
+           property is switched on only in a run without a depth bound
+           (``QUIESCENT_RUN``), because every state at the bound fails it
+=========  ==============================================================
+
+2.4 What It Leaves Out
+----------------------
+
+The record extent, the order in which records are drawn and the rounding of
+span ends are not modelled, because they decide which drops are requested
+and not their order in the image.
+
+The model leaves out timing. Every latency, from the crossbar flight to the
+boundary broadcast, can be any length, so it checks more orders than the chip
+can take. It leaves out the crossbar flight and the credit return path (both
+folded into the FIFO), groups that span two banks, the dead flag (applied in
+the mapper before any memory access), the parity check (in the pipeline
+model) and budgets of 2 and 3, so the move buffers of budgets 2 and 1 are
+not exercised. The mapper draws drops for fire_slot + 2 and fire_slot + 3
+only. The reset in mid-traffic (``RESET_ANY_TIME``) is switched off, and the
+image clear is checked from the power-up state with every word stale.
+
+The full state space was not explored. Without a depth bound the model
+passed 28 million states in 200 s on 8 threads with no error and had not
+finished, so ``make model`` explores it to 60 steps from power-up. This
+covers the image clear and the first few slots after it, with overrun and
+abandon, and every order of two drops within them. It does not cover longer
+runs, and the deadlock property is not checked.
+
+3 Pipeline Model
+================
+
+3.1 Stages
+----------
+
+The pipeline model advances one bank by one clock cycle per step, with an
+insert, a read-and-clear, a clear or no request offered to stage A.
+
+=======  ==============================================================
+Stage    Action
+=======  ==============================================================
+A        Takes the request when stage R is free
+R        Presents the own word on port A. Reads one adjacent word on port
+         B in a cycle in which W does not write, and holds while an
+         adjacent word it needs is neither read nor held by the op in D
+D        Registers the raw own word and the adjacent word read on port B
+M        Forwards from the op in W and the last two words written,
+         oldest first, for the own word and the adjacent word. Decides the
+         bits in ascending order and toggles the parity table
+W        Writes port B with the bit mask. The write is cancelled and merged
+         into the op in M when that op has the same address
+=======  ==============================================================
+
+The macro is modelled so that a read on port A on the edge on which port B
+writes returns the old word.
+
+3.2 Sizes
+---------
+
+The pipeline model has one slot of three words of two bits, so that the
+middle word has both neighbours and the outer words hold the nozzle 0 and
+nozzle 511 edges. Bit 0 and bit 1 stand for bits 0 and 31 of a chip word,
+and the two bits form two of the four parity groups.
+
+3.3 Properties
+--------------
+
+The properties below are checked in every cycle.
+
+===============  ==============================================================
+Property         Check
+===============  ==============================================================
+Own word         The word that stage M sees after forwarding equals the image
+                 as if every earlier op had completed
+Adjacent word    The neighbour bit that stage M uses equals the same image
+Parity           The predicted parity of each group equals the parity of the
+                 image plus the words already read or cleared in the slot.
+                 The checker compares equal on every read slot
+Neighbours       No two neighbours are set
+Memory           The macro holds the image when the pipeline is empty
+===============  ==============================================================
+
+3.4 What It Leaves Out
+----------------------
+
+The pipeline model leaves out the late check at stage M, the move ring and
+the other banks (a refused bit only leaves the bank), more than one slot in
+the bank, and the register that inverts one parity group for the checker
+test.
+
+4 Results
+=========
+
+The runs below were made with rumur 2025.02.02, compiled with
+``cc -O2 -mcx16``. Each switch in the table is a constant at the top of the
+model file.
+
+The runs of the models as specified are in the first table, with ``make
+model`` on 8 threads.
+
+=================  ==============  ===========  ===========  ======  ======
+Model              Depth           States       Rules fired  Time    Result
+=================  ==============  ===========  ===========  ======  ======
+image_messages     60 steps        9,269,891    44,228,453    66 s    pass
+image_messages     unbounded       28,050,000   17,958,673   200 s   none
+                                                                     (not
+                                                                     finished)
+bank_pipeline      unbounded       5,862,098    54,688,065   58 s    pass
+=================  ==============  ===========  ===========  ======  ======
+
+The count of the bounded run varies by about 1% between runs, because the
+threads reach some states first at different depths.
+
+Each rule was also switched off once, to show that the model finds its
+failing case (image_messages to 60 steps). The table gives the first error
+and the states explored until it was found.
+
+=========================  ===============  =================================  =========
+Switch set false           Model            First error                        States
+=========================  ===============  =================================  =========
+``LAST_TWO_WRITTEN``       bank_pipeline    stage M sees a stale own word      657,735
+``FULL_WORD_DATA``         bank_pipeline    stage M sees a stale left          787,485
+                                            neighbour
+``CLEAR_ZEROES_PARITY``    bank_pipeline    predicted parity does not match    3,172,321
+``LATE_AT_M``              image_messages   drop lands in a word not cleared   16,878
+                                            for its slot
+``CLEAR_IN_ORDER``         image_messages   drop lands in a word not cleared   1,633,068
+                                            for its slot
+``ABANDON_COUNT``          image_messages   drop in no place and not           17,662
+                                            accounted
+``READ_IN_WINDOW``         image_messages   none in 13.7 million states        not
+                                            (180 s)                            found
+=========================  ===============  =================================  =========
+
+5 Rules the Specification Must State
+====================================
+
+The rules below were decided while writing the models. The specification
+must state them, because the RTL and the testbench depend on each.
+
+The rules are listed in the order of the data flow.
+
+#. Slot compares are signed. A difference of two 16-bit slot numbers is read
+   as a signed 16-bit value, so a drop is late when (s - first open slot) is
+   negative and the mapper holds a group while (s + budget - clear_slot - 128)
+   is positive. An unsigned compare let a drop at the window top pass in the
+   model.
+#. Stage A takes the move buffer of the lowest remaining budget that holds a
+   reservation, then the input FIFO. A buffer whose head cannot reserve never
+   blocks another buffer or the FIFO. Taking the highest budget first with a
+   blocking head can deadlock the ring (budget 1 heads in two banks, each
+   waiting on the other's full budget 0 buffer). The model runs at budgets 0
+   and 1 only, so this is a stated rule that the model has not exercised.
+#. Every sequencer op on a slot (read, prefetch of word 0, overrun clear) is
+   issued only after the boundary that closed that slot has reached the bank
+   of the slot. This holds for the held slot that starts right after the
+   current one and for the slot closed by an overrun, not only for the
+   prefetch.
+#. The sequencer reads slot X only while X is at most clear_slot + 128.
+   This interlock keeps a slow overrun clear from leaving stale words under
+   a read. In the chip the overrun clear takes 16 cycles and a slot 128, so
+   it only guards the rule against a future change of either.
+#. After an overrun, the slot abandoned is F + 1 and the held tick streams
+   F + 2. F + 2 is closed at the overrun tick, so the mapper's late bound
+   F + 2 is one slot short until the next tick, and the late check at stage M
+   catches the difference. The first word of F + 2 cannot be prefetched
+   before that close, so the bound of 9 cycles from tick to first byte does
+   not hold for the slot after an overrun.
+#. A tick that finds an overrun clear still pending (clear_slot has not passed
+   the abandoned slot) is counted as an overrun and otherwise ignored.
+#. Accepted drops of an abandoned slot never fire. The overrun clear reads
+   the words it clears and counts the set bits in an abandoned-drops
+   counter, so that placed = fired + abandoned can be checked and the drop
+   identity still balances.
+#. The last clear of an abandoned slot zeroes its parity table entry, as the
+   last read of a streamed slot does. Otherwise the next slot that uses the
+   entry (128 slots later) fails the check with good data.
+#. The W stage data register holds the complete new word (DIN is the whole
+   word, BM the accepted bits). An adjacent word is taken from forwarding
+   without a port B read only from the op immediately ahead (in D while the
+   op is in R, in W when it reaches M). Any other adjacent word is read on
+   port B.
+#. An op holds in R until every adjacent word it needs has been read on port
+   B in a cycle in which W does not write. This can take up to three cycles,
+   while the ops ahead drain, not one. A middle word that needs both
+   neighbours reads them in two such cycles, and the first read stays valid
+   because the last two written words cover every write in between.
+#. An op reaches stage M within two slot times of its slot being closed.
+   The model assumes this for its small slot counter. In the chip an op
+   spends a few tens of cycles between the mapper and stage M, and a slot
+   lasts 128 cycles.
+
+6 Counterexamples and Bench Cases
+=================================
+
+Each counterexample below was found before the model or the rule was
+corrected. It is written as a bench test case.
+
+The cases below are named for the testbench. The slot F is the fire slot
+when the stimulus starts, and a budget of 0 is used unless stated.
+
+=============================  ==============================================  ==============================================
+Name                           Stimulus                                        Expected outcome
+=============================  ==============================================  ==============================================
+``overrun_drop_in_flight``     A drop aimed at F + 2 is issued. Three ticks    The drop is counted late or abandoned. No drop
+                               follow at the minimum spacing, so that the      appears at that nozzle in slot F + 130, and
+                               third (an overrun) arrives before the close of  the drop identity balances
+                               F + 2 has reached the bank
+``late_behind_sequencer``      A drop for F + 2 waits in its bank's input      The drop is counted late. It never fires, in
+                               FIFO behind ring traffic when a tick closes     F + 2 or 128 slots later
+                               F + 2, and the sequencer takes stage A first
+``overrun_during_stream``      An overrun tick arrives while F is streaming,   No drop fires in F. clear_slot reaches F + 1
+                               with a drop of budget 1 aimed at the window     only after F has been read. The drop fires in
+                               top                                             its own slot or the next, or is counted
+``abandoned_drops_counted``    Two drops are placed in F + 1, then an overrun  Neither drop fires. The abandoned-drops counter
+                               abandons F + 1                                  rises by 2 and the identity balances
+``abandoned_parity_zeroed``    One drop is placed in F + 1, an overrun         Slot F + 129 is printed with no drops and
+                               abandons F + 1, and printing continues for      chk_pair keeps alternating between 01 and 10
+                               129 slots
+``same_edge_forwarding``       Ops P (word w, nozzle n), Q (another word), a   S is refused and moves or is counted. Nozzle n
+                               free cycle and S (word w, nozzle n) enter one   fires once and the parity check passes
+                               bank in four cycles
+``word_edge_after_refusal``    Nozzle 31 in slot s, a free cycle, then         Nozzles 30 and 32 are both refused. Only
+                               nozzle 30 and nozzle 32 in slot s on            nozzle 31 fires in slot s
+                               consecutive cycles
+=============================  ==============================================  ==============================================
+
+The traces behind the cases are as follows, with the model slot numbers.
+
+* ``overrun_drop_in_flight``: an insert for slot 2 waits in bank 0. Ticks
+  start slot 1 (closing 2), hold a tick, and abandon slot 2 (closing 3) before
+  bank 0 has seen the close of 2. The overrun clear of slot 2 enters bank 0
+  first, and the insert follows and lands in the word now cleared for slot 6.
+  The same rule was missing for the read of a held slot, which started in
+  the model before its bank had seen the close. Fixed by rule 3.
+* ``late_behind_sequencer``: with the late check at stage M removed, an
+  insert for slot 2 enters stage A after the sequencer's clear of slot 2 and
+  lands in a word cleared for slot 6. With the check, the insert is late.
+  This confirms the planned late check at stage M.
+* ``overrun_during_stream``: with clear_slot allowed to pass the abandoned
+  slot 2 while slot 1 is unread, the window top moves to 6, and a drop for
+  slot 4 moves to slot 5 and lands in the word of slot 1, which then fires 4
+  slots early. This confirms the planned in-order advance of clear_slot.
+* ``abandoned_drops_counted``: an overrun clear removes a placed drop that is
+  then in no place and accounted by no counter. Fixed by rule 7.
+* ``abandoned_parity_zeroed``: in the pipeline model, an insert and an
+  overrun clear of all three words leave the predicted parity of the group
+  set with an empty slot. Fixed by rule 8.
+* ``same_edge_forwarding``: with one written word kept instead of two, insert
+  word 0 bit 0, insert word 1 bit 0, a free cycle and insert word 0 bit 0 give
+  stage M a stale own word. This confirms the planned forwarding depth.
+* ``word_edge_after_refusal``: with the W data register holding only the
+  accepted bits, insert word 0 bit 1, a free cycle, insert word 0 bit 0
+  (refused, nothing written) and insert word 1 bit 0 make the last op take
+  word 0 from the op ahead with bit 1 clear, and stage M sees a stale left
+  neighbour. Fixed by rule 9.
+* A read of a slot beyond clear_slot + 128 was found once, in a run with drop
+  offsets up to 4 and an overrun clear that the model delayed for four
+  slots. It is not a bench case, because the chip's clear cannot lag so far.
+  Rule 4 removes it.
