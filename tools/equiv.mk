@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------
+# equiv.mk
+# Equivalence of the last placed netlist with the RTL
+# ------------------------------------------------------------------
+
+# Included by the Makefile, which gives TOP, RTL_FILES, SLOW_LIBS,
+# BUILD and the netlist to prove as EQUIV_NETLIST.
+
+EQUIV_DIR     := $(BUILD)/equiv
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S  ?= 1200
+
+# Pads are modelled in tools/, so only cells and SRAMs come as Liberty.
+EQUIV_LIBS    := $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
+EQUIV_BOXES   := sg13g2_IOPadInOut4mA sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
+EQUIV_IGNORED := sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000 sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000
+EQUIV_CLOCKS  := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"]))' 2>/dev/null)
+EQUIV_STAGES  := $(BUILD)/synth/stages
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+quoted_list = $(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))
+
+# ------------------------------------------------------------------
+# Reference
+# ------------------------------------------------------------------
+
+$(EQUIV_DIR)/in/ref.v: $(RTL_FILES) $(DESIGN_JSON) tools/equiv_pads.v tools/equiv_boxes.v tools/equiv.mk
+	@mkdir -p $(@D)
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES)) --all-boxes \
+	    -o $@ --findings $(EQUIV_DIR)/in/findings.txt tools/equiv_pads.v tools/equiv_boxes.v $(RTL_FILES) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 || { grep -E 'ERROR' $(EQUIV_DIR)/ref.log; exit 1; }
+
+# ------------------------------------------------------------------
+# Proof
+# ------------------------------------------------------------------
+
+# eqcheck refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real folder with its inputs in in/.
+equiv: $(EQUIV_DIR)/in/ref.v $(EQUIV_NETLIST) tools/equiv_job.tmpl
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp tools/equiv_pads.v $(EQUIV_DIR)/in/equiv_pads.v
+	rm -rf $(EQUIV_DIR)/in/stages
+	$(if $(wildcard $(EQUIV_STAGES)/*),cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages)
+	sed -e "s|@TOP@|$(TOP)|" \
+	    -e "s|@LIBERTY@|$(call quoted_list,$(abspath $(EQUIV_LIBS)))|" \
+	    -e "s|@CLOCKS@|$(call quoted_list,$(EQUIV_CLOCKS))|" \
+	    -e "s|@IGNORED@|$(call quoted_list,$(EQUIV_IGNORED))|" \
+	    -e "s|@HINTS@|$(if $(wildcard $(EQUIV_STAGES)/*),hints: ['in/stages'])|" \
+	    -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	    -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+	    tools/equiv_job.tmpl > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$?; grep -E 'Verdict' eqcheck.out | sed 's/^.*\[eqcheck\] //'; \
+	    if [ $$status -ne 0 ]; then grep -E 'difference|suspect|REJECTED|UNCHECKABLE' eqcheck.out | head -8; \
+	        echo "equivalence: eqcheck exited with $$status"; exit 1; fi
+
+.PHONY: equiv
