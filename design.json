@@ -55,6 +55,7 @@
     "top": "chicory_tb",
     "files": [
       "tb/ref_model.sv",
+      "tb/stream_monitor.sv",
       "tb/chicory_tb.sv"
     ],
     "inc": [],
@@ -64,7 +65,13 @@
       "+test=workload",
       "+test=virus",
       "+test=mbist",
-      "+test=resets"
+      "+test=resets +verilator+rand+reset+2",
+      "+test=forwarding",
+      "+test=credits",
+      "+test=records",
+      "+test=ticks",
+      "+test=tolerance",
+      "+test=edges"
     ]
   },
   "spec": "doc/interface.rst",

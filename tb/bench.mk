@@ -1,0 +1,27 @@
+# ------------------------------------------------------------------
+# bench.mk
+# Testbench runs on the RTL in the simulator
+# ------------------------------------------------------------------
+
+# Start state of the resets run; empty gives the simulator's unknown
+# start
+SIM_RANDOM_START ?=
+
+BENCH_DIR    := build/bench
+BENCH_TESTS  := workload virus mbist resets forwarding credits records ticks tolerance edges
+BENCH_PERIOD := 7.518
+BENCH_SEED   ?= 1
+
+BENCH_SOURCES := $(shell sed -e '/^\/\//d' tb/bench.f)
+
+.PHONY: bench
+bench: $(BENCH_TESTS:%=$(BENCH_DIR)/%.log)
+	@failed=$$(for log in $^; do tail -n 1 $$log | grep -q '^BENCH PASS' || echo $$log; done); \
+	if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi; \
+	grep -h '^FIGURE' $^
+
+$(BENCH_DIR)/resets.log: BENCH_START = $(SIM_RANDOM_START)
+
+$(BENCH_DIR)/%.log: $(RTL_FILES) $(BENCH_SOURCES) tb/bench.f
+	mkdir -p $(BENCH_DIR)
+	-$(call simulate,$(KIT_MODELS),+define+FUNCTIONAL $(BENCH_START) $(RTL_FILES) -f tb/bench.f,chicory_tb,--seed $(BENCH_SEED) +test=$* +period_ns=$(BENCH_PERIOD)) > $@ 2>&1
