@@ -44,6 +44,7 @@ module apb_regs (
   input  logic        mbist_fail,
   input  logic [3:0]  mbist_fail_index,
   input  logic        clear_busy,
+  input  logic        parity_armed,
   input  logic        tick_held,
   input  logic [15:0] fire_slot,
   input  logic [15:0] clear_slot,
@@ -650,6 +651,7 @@ module apb_regs (
         ADDR_CAL_INDEX_HI:  read_value = {7'd0, cal_index[8]};
         ADDR_CAL_LO:        read_value = cal_lo;
         ADDR_CAL_HI:        read_value = cal_hi;
+        ADDR_PARITY_INJECT: read_value = {5'd0, parity_armed, 2'd0};
         ADDR_IRQ_STATUS:    read_value = {1'b0, irq_status};
         ADDR_IRQ_ENABLE:    read_value = {1'b0, irq_enable};
         ADDR_MBIST_CTRL:    read_value = {mbist_fail_index, 1'b0, mbist_fail, mbist_done, mbist_busy};

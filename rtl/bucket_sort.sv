@@ -27,6 +27,7 @@ module bucket_sort #(
   output logic                     clear_busy,
   input  logic                     parity_inject,
   input  logic [1:0]               parity_group,
+  output logic                     parity_armed,
   output logic [8:0]               placed_count,
   output logic [8:0]               discarded_count,
   output logic [8:0]               late_count,
@@ -464,5 +465,7 @@ module bucket_sort #(
                            || (|bank_busy) || seq_head_valid || clear_busy);
     end
   end
+
+  assign parity_armed = inject_armed;
 
 endmodule

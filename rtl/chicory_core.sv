@@ -109,6 +109,7 @@ module chicory_core #(
   logic [1:0]              tol;
   logic                    parity_inject;
   logic [1:0]              parity_group;
+  logic                    parity_armed;
   logic                    cal_req;
   logic                    cal_write;
   logic [8:0]              cal_index;
@@ -343,6 +344,7 @@ module chicory_core #(
     .clear_busy      (sort_clear_busy),
     .parity_inject   (parity_inject),
     .parity_group    (parity_group),
+    .parity_armed    (parity_armed),
     .placed_count    (placed_count),
     .discarded_count (discarded_count),
     .late_count      (late_bank_count),
@@ -422,6 +424,7 @@ module chicory_core #(
     .tol              (tol),
     .parity_inject    (parity_inject),
     .parity_group     (parity_group),
+    .parity_armed     (parity_armed),
     .cal_req          (cal_req),
     .cal_write        (cal_write),
     .cal_index        (cal_index),
