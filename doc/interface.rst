@@ -261,13 +261,18 @@ clk runs and rst_n is high.
 enc_tick is asynchronous. Its rising edge, after a two-stage synchronizer,
 starts the stream of slot fire_slot + 1, and fire_slot advances to it. The
 first byte of that slot is in the output register at most nine core cycles
-after the tick reaches the pad.
+after the tick reaches the pad (seven by design). The bound holds for a tick
+that finds no slot streaming and the first words of the closed slot already
+prefetched, which takes about 15 core cycles after the image clear or after
+the last read of the previous slot. A tick that comes earlier is held.
 
 A tick seen while a slot is streaming is held, and its slot starts right
 after the current one. A tick that finds one already held is an overrun. It
 is counted in OVERRUNS, the held slot is abandoned and its words are cleared,
-and the new tick is held in its place. The abandoned slot's drops are not
-counted again.
+and the new tick is held in its place. fire_slot advances at the overrun, so
+FIRE_SLOT shows the abandoned slot until the current stream ends. The
+abandoned slot's drops stay counted in PLACED but are never fired, and the
+nine-cycle bound does not apply to the slot held after an overrun.
 
 A high level on enc_tick at reset release is not a tick. Ticks are ignored
 while printing is not active (section 5.4) and until the image clear is done.
@@ -287,6 +292,12 @@ Printing is active while CTRL.PRINT_EN is set, print_go is high,
 head_fault_n is high, and neither the image clear nor MBIST runs. print_busy
 shows this state. print_go and head_fault_n are synchronized before use.
 While printing is not active, records are still drawn into the open window.
+A held tick and a running stream still finish when printing stops. An MBIST
+run or image clear resets the sequencer, so a stream in progress is cut
+short, and the host must start MBIST only while nothing is drawn.
+
+out_clk stops while rst_n is low and starts two to three clk cycles after
+its release.
 
 6 Image Check
 =============
@@ -297,7 +308,8 @@ predicted when the drops were placed. The result goes through a two-rail
 checker onto chk_pair. Codes 01 and 10 mean no error, and 00 and 11 mean an
 error. The code is updated when the last word of each slot has been read,
 and alternates between 01 and 10 on every slot that checks good, so a stuck
-rail is seen. After reset chk_pair is 01. A mismatch shows 00 or 11 until the
+rail is seen. After reset chk_pair is 01, and the first good slot shows 10.
+The phase changes only on good slots. A mismatch shows 00 or 11 until the
 next slot is checked, and is counted in PARITY_ERRORS.
 
 Writing PARITY_INJECT inverts one group of the prediction of the next placed
@@ -313,14 +325,21 @@ The APB slave follows the APB protocol with 8-bit address and data.
 Registers marked APB answer without wait states. Registers marked core lie in
 the core clock domain and are reached through a handshake, so pready is low
 for up to about eight pclk cycles. A core access while the core is in reset
-ends with pslverr high, reads 0 and has no effect. An access to an unmapped
-address ends with pslverr high and reads 0. While presetn is low no transfer
-is accepted. After either reset ends, an access can start in the first pclk
-cycle.
+ends with pslverr high, reads 0 and has no effect. A pending access ends so
+as soon as the core reset is seen on pclk. A new access ends so only after
+the core has been seen in reset for four pclk cycles, because the view of
+the core reset on pclk lags its release by two cycles. An access to an
+unmapped address ends with pslverr high and reads 0. While presetn is low no
+transfer is accepted. After either reset ends, an access can start in the
+first pclk cycle. Writes to read-only registers are ignored without an
+error, and write-only registers read 0. A CAL_CMD write holds pready low
+until the memory access is done.
 
 Counters are 24 bits and wrap. Reading a counter's byte 0 copies bytes 1 and
-2 into a holding register, which the next reads of bytes 1 and 2 return.
-Counters are cleared by rst_n and by a write to CNT_CLEAR.
+2 into one holding register shared by all counters, which the next reads of
+bytes 1 and 2 return. Counters are cleared by rst_n and by a write to
+CNT_CLEAR, which also clears the holding register.
+
 
 7.2 Register map
 ----------------
@@ -339,8 +358,8 @@ Address  Name            Access  Side   Content
 0x04     TOL             RW      core   Bits 1:0 move tolerance, 0 to 3 slots
 0x05     TILT_LO         RW      core   TILT bits 7:0
 0x06     TILT_HI         RW      core   TILT bits 15:8
-0x07     PARITY_INJECT   W       core   Bit 2 arm, bits 1:0 group; reads bit 2 while
-                                        armed
+0x07     PARITY_INJECT   RW      core   Write bit 2 to arm, bits 1:0 group; bit 2 reads
+                                        1 while armed
 0x08     CAL_INDEX_LO    RW      core   Nozzle bits 7:0
 0x09     CAL_INDEX_HI    RW      core   Bit 0 nozzle bit 8
 0x0A     CAL_LO          RW      core   Delay fraction byte
@@ -374,6 +393,12 @@ Address  Name            Access  Side   Content
 0x3C     GPIO_IN_LO      RO      APB    gpio[7:0] pin level, synchronized
 0x3D     GPIO_IN_HI      RO      APB    Bits 3:0 gpio[11:8] pin level
 =======  ==============  ======  =====  ==========================================
+
+Interrupt events set their IRQ_STATUS bit when a count of late or discarded
+drops is not zero, on a parity error, on an overrun, on a bad record, when
+MBIST completes, and when the synchronized head_fault_n falls (also for a
+fault present at reset release). An event wins over a write-one-to-clear in
+the same cycle.
 
 Reserved bits read 0. Registers reset to 0, except as stated. MBIST
 overwrites the calibration memories and empties the trapezoid queue, so the

@@ -55,8 +55,8 @@ Clocks, resets  clock_reset     u_clk           none
 ==============  ==============  ==============  ========================================
 
 The top module chicory holds the 93 pads and the core chicory_core (u_core).
-Each SRAM wrapper names its macro instance u_sram and sits in an instance
-named u_mem (banks, queue) or u_cal_lo and u_cal_hi (mapper). The lane count
+Each SRAM wrapper names its macro instance g_macro.u_sram and sits in an
+instance named u_mem (banks, queue) or u_cal_lo and u_cal_hi (mapper). The lane count
 is the parameter LANES of chicory_core, set to 8. Only 4 and 8 divide the
 mapper's aligned group of eight nozzles. With 8 lanes the peak is eight drops
 per cycle.
@@ -127,8 +127,13 @@ one word merge into one operation. Drops of one group that meet on one bank
 with different words are issued over successive cycles, lower lane first,
 and the group holds until all are issued.
 
-An operation is a bank word address, a 32-bit set mask, the slot (16 bits)
-and the move budget. The image address of drop (n, s) is bank s[2:0], word
+An operation is a bank word address, the set mask of one lane group (eight
+bits at word position index[1:0]), slot bits 7:0 and the move budget. Eight
+slot bits are enough, because every operation in flight lies within 128 slots
+of the window boundary, so the signed 8-bit difference gives the same answer
+as the 16-bit one. A move is a subset of its operation's lane group, so the
+ascending decision is a chain over eight bits, and only one adjacent word (bit
+31 below for position 0, bit 0 above for position 3) is ever needed. The image address of drop (n, s) is bank s[2:0], word
 {s[6:3], n[8:5]}, bit n[4:0].
 
 2.8 Bank pipeline
@@ -152,12 +157,16 @@ covers the operation in W and the last two written words (address, data and
 mask), for the operation's own word and for the adjacent words read for bit
 0 and bit 31. The bank keeps the last written word in its forwarding
 registers and reads the other adjacent word on port B in a cycle in which
-port B has nothing to write. When port B is busy, the operation holds one
-cycle. Consecutive operations to one address are combined before write-back,
-which frees port B during spans.
+port B has nothing to write. While port B is busy, the operation holds at
+stage R, which takes at most three cycles. Every write carries the whole new
+word with the accumulated mask. When W and M hold the same address, W does
+not write and M takes over its mask, which frees port B during spans. An
+adjacent word is taken from forwarding only from the operation immediately
+ahead, and is otherwise read on port B.
 
 At stage M every insert or move operation is checked against the window
-boundary fire_slot + 2, broadcast to the banks from the sequencer. An
+boundary fire_slot + 2, broadcast to the banks from the sequencer through two
+registers (one in the sorter, one in each bank). An
 operation whose slot is below it is discarded and its bits counted in LATE.
 Bits are then decided in ascending nozzle order. A bit is accepted when
 neither its own nozzle nor a neighbor is set in the word as forwarded or
@@ -170,7 +179,13 @@ The ring would deadlock if every bank waited on its neighbor's full ring
 input. Each bank therefore has one move buffer per remaining budget (2, 1
 and 0), two entries each. An operation of budget k above zero enters stage
 A only while it holds a reserved entry in the next bank's buffer for budget
-k - 1, and the reservation is returned at stage M when no move is made.
+k - 1, and the reservation is returned one cycle after stage M when no move
+is made. Stage A takes the sequencer first, then the move buffers from the
+lowest budget up, then the FIFO, choosing the first that holds its
+reservation, so a blocked buffer never blocks the others. With two entries a
+level, a reservation held for five to seven cycles caps operations of budget
+above zero at about 0.4 per bank per cycle, so a fill with TOL above zero
+draws at about a third of the peak rate.
 Budget-zero buffers drain without any reservation, so by induction over the
 budget no circular wait can form.
 
@@ -196,8 +211,13 @@ level while the sequencer is held (reset, image clear, printing not active),
 so a high level gives no tick.
 
 The sequencer owns fire_slot and clear_slot. At reset both are 0. It
-prefetches the first word of slot fire_slot + 1 (the closed slot) as soon as
-the window boundary for it has reached the banks. On a tick it advances
+prefetches the first two words of slot fire_slot + 1 (the closed slot) once
+the window boundary for it has reached the banks, three cycles after
+fire_slot moves. Every other access to a slot (stream reads, the first read
+of a held slot, the overrun clear) waits for the same boundary, because a
+drop still in flight for the slot must reach its bank's late check first.
+The sorter returns reads without a tag, so stream and prefetch reads never
+overlap; reads run up to four words ahead through a four-word buffer. On a tick it advances
 fire_slot, loads the prefetched word towards the output register, and
 streams the slot: it reads the slot's 16 words on bank fire_slot mod 8 with
 read-and-clear operations, one word every eight core cycles, and feeds four
@@ -212,6 +232,11 @@ counted, the held slot is abandoned and its 16 words are cleared at one word
 a cycle, and the new tick is held in its place. clear_slot advances strictly
 in slot order, so it passes the abandoned slot only after the streaming slot
 has been read and cleared, its parity compared and its table entry zeroed.
+The last clear of the abandoned slot (word index 15) zeroes its parity entry
+too. fire_slot advances at the overrun, and several overruns abandon a run of
+consecutive slots, which are cleared in order. A tick starts a stream at once
+only when the prefetch is complete and clear_slot equals fire_slot, and is
+held otherwise.
 
 The tick-to-output path is: two synchronizer stages, the edge detector, the
 start register, the output staging register and the output register, which
@@ -246,6 +271,10 @@ pslverr. At the end the image clear runs.
 clock_reset holds the clock muxes that select clk for every domain when
 test_mode is high, the divide-by-two flop of link_out_clk, and the reset
 synchronizers. Reset outputs are held inactive while test_mode is high.
+The output link is reset by the core reset itself. The divider is held by
+that reset and makes its first edge one core cycle after the release, so the
+release is already synchronous on link_out_clk, while a synchronizer clocked
+by the held divider would see no edge during reset.
 
 3 Clocking
 ==========
