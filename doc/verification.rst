@@ -206,8 +206,11 @@ resets      See section 3.3                                 L2, L4, L7
 The resets run starts from the simulator's unknown or random state and
 applies both resets for the minimum of 160 ns. It then checks ID, VERSION,
 an unmapped read and write, GPIO in both directions, register defaults and
-reserved bits, and streams 130 slots after one record, so any bit left in the
-image after power-up would fire. The cases that follow are listed below.
+reserved bits, and streams 131 slots after one record, so any bit left in the
+image after power-up would fire. Single-nozzle records at nozzles 400, 403,
+406 and 409 on the 128 slots from fire_slot + 4 give every slot number modulo
+128 odd parity in all four groups, and chk_pair must show no error code over
+these slots. The cases that follow are listed below.
 
 ==============================  ===============================================
 Case                            Check
@@ -235,12 +238,52 @@ enc_tick high across release    No slot streams and FIRE_SLOT stays 0 until a
 Tick during the image clear,    No slot streams
 tick with print_go low
 head_fault_n low                STATUS bit 5, interrupt, print_busy low
+test_mode high, scan_en low,    ID reads 0xC5, and GPIO_OUT_LO and TILT_HI
+pclk stopped, APB timed on clk  read back what was written, also after the
+                                return to func mode
 ==============================  ===============================================
 
 Outputs are not judged in the first reset of any run. From a random start a
 two-state simulation gives no edge to a flop whose reset net already starts
 low, so such a flop keeps its start value until a clock edge, and the output
 link clock is stopped during rst_n. The later resets of this run judge them.
+
+3.4 Further cases
+-----------------
+
+The cases below extend the runs of sections 3.1 and 3.2. Each targets a rule
+of the Interface Datasheet that the runs above could break without a failing
+check.
+
+==========  ==============================================  ==============================
+Run         Stimulus                                        Rule checked
+==========  ==============================================  ==============================
+edges       Records with x_left = 10 + 1/256 and            Ceiling of an edge (section
+            299 + 1/256, which must start at nozzles 11     3.3), exact image
+            and 300
+edges       A record for nozzle 36 alone (lane 4), held     Hold at the window top
+            at the window top ahead of the queue fill       (section 4.2), LATE stays 0
+ticks       PARITY_INJECT groups 1 and 2 on two drops of    Parity injection (section 6),
+            one slot, which gives one error, and group 3    PARITY_ERRORS 1
+            twice in the next slot, which cancels
+ticks       Eight full-width lines at TOL 3 for fire_slot   A drop in flight when its slot
+            + 2, each closed 30 to 120 cycles after it is   closes (section 4.4), no drop
+            sent and abandoned by an overrun at once, so    fires 128 slots on
+            every bank holds an abandoned slot once
+ticks       Delays of 0, 8, 16 and 24 slots by group        Overrun clear (section 5.2),
+            position on nozzles 0 to 63, a full-width       no drop fires 128 slots on
+            line for fire_slot + 2 and three pitch-8
+            records into the same bank, and an overrun
+            that abandons the line's slot while the bank
+            is saturated
+resets      test_mode high and scan_en low with pclk        test_mode selects clk for
+            stopped, APB transfers timed on clk             every register (section 2.1)
+==========  ==============================================  ==============================
+
+The abandoned slots of the ticks run hold drops, which stay counted in PLACED
+and are never fired, so that run checks that the streamed drops do not exceed
+PLACED. The slots 128 on from every abandoned slot are streamed by the last
+phase of the run, and any drop that fires there breaks the request check.
 
 4 Figures
 =========
@@ -270,40 +313,67 @@ time is that of the sign-off check's Verilator run.
 ==========  =========  =========  ======================================
 Run         Simulated  Wall       Result
 ==========  =========  =========  ======================================
-workload    530 us     3.2 s      Pass
-virus       719 us     4.3 s      Pass
-mbist       510 us     3.4 s      Pass (MBIST takes 18.5 us)
-resets      661 us     3.9 s      Pass, also from a random start
-forwarding  224 us     1.4 s      Pass
-credits     575 us     3.9 s      Pass
-records     734 us     4.6 s      Pass
-ticks       526 us     2.7 s      Fail, PARITY_INJECT read
-tolerance   705 us     5.0 s      Pass
-edges       609 us     3.9 s      Pass
+workload    530 us     6.1 s      Pass
+virus       719 us     6.2 s      Pass
+mbist       510 us     4.3 s      Pass (MBIST takes 18.5 us)
+resets      674 us     6.2 s      Pass, also from a random start
+forwarding  224 us     2.3 s      Pass
+credits     575 us     5.7 s      Pass
+records     734 us     4.7 s      Pass
+ticks       624 us     6.3 s      Pass
+tolerance   705 us     5.2 s      Pass
+edges       609 us     4.5 s      Pass
 ==========  =========  =========  ======================================
 
-The ten runs took 27.7 to 36.4 s of simulation in the sign-off check, on a
-machine shared with other jobs. The workload figure drops_per_cycle reads
-8.000 to 8.001, because the two counter reads are timed to a pclk edge,
-which leaves about 5 core cycles of uncertainty over the 6,500 measured.
+The runs simulate 5.90 ms in all, 1.9% more than before the cases of
+section 3.4 were added. Wall time depends strongly on the load of the shared
+machine. The ten runs took 27.7 to 36.4 s of simulation before those cases
+were added, and 41 to 51 s in the sign-off check with them, under a load
+that also slowed the unchanged runs by a third or more. The table gives the
+51 s check. The workload figure drops_per_cycle reads 8.000 to 8.001,
+because the two counter reads are timed to a pclk edge, which leaves about 5
+core cycles of uncertainty over the 6,500 measured.
 
-With the PARITY_INJECT read left out, so that every run passes, the runs
-reach 99.2% of the RTL's lines (1,404 of 1,416) and 97.8% of its branches
-(536 of 548).
+Before the cases of section 3.4 were added, the runs reached 99.2% of the
+RTL's lines (1,404 of 1,416) and 97.8% of its branches (536 of 548).
 
-5.1 Failures
+5.1 Mutants
+-----------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic. The runs catch 27 of the 30 (90%, one more proved
+equivalent) and all 20 of the control mutants (two more proved equivalent).
+The three survivors change nothing that the Interface Datasheet states at
+the pins, as listed below.
+
+===========================================  ===================================================
+Survivor                                     Effect
+===========================================  ===================================================
+MBIST pairing stuck at 1 (mbist)             The first and last March elements take two cycles
+                                             an address, and the last also writes ones after
+                                             its reads. MBIST still passes, the image clear
+                                             follows, and only the run time and the contents
+                                             left in the calibration and queue memories
+                                             change, none of which is specified.
+Queue byte mask bit 58 stuck at 1            Byte 7 of each queue word is written last, so the
+(trap_queue)                                 final value of every word is unchanged before it
+                                             is read.
+Mapper stage D group not reset (nozzle_map)  The group fields are used only with their valid
+                                             flag, which is reset.
+===========================================  ===================================================
+
+5.2 Failures
 ------------
 
-The ticks run fails on one check. PARITY_INJECT is written with 0x05 (arm,
-group 1) while no drop is in flight, and the read that follows returns 0x00,
-where section 7.2 of the Interface Datasheet says that bit 2 reads 1 while
-armed. The injection itself acts: the slot holding the next placed drop shows
-chk_pair 00, PARITY_ERRORS is 1 and the parity interrupt is raised.
+Every run passes on the RTL in both simulators. On the synthesis netlist the
+ticks run fails on one check. PARITY_INJECT is written with 0x05 (arm, group
+1) while no drop is in flight, and the read that follows returns 0x00, where
+section 7.2 of the Interface Datasheet says that bit 2 reads 1 while armed.
+The injection itself acts on the netlist too.
 
   ERROR 314344 ns [ticks] register 07 reads 00, expected 04 (mask 04)
-  NOTE 326105 ns monitor: chk_pair shows 00
 
-5.2 Not covered
+5.3 Not covered
 ---------------
 
 The slot wrap at 65,536 (L8) needs about 1.4 million core cycles, which is

@@ -155,9 +155,16 @@ module chicory_tb;
     forever #(IN_CLK_NS / 2.0) in_clk = ~in_clk;
   end
 
+  // pclk stops low while pclk_run is clear
+  bit pclk_run = 1;
+
   initial begin
     #2.9;
-    forever #(PCLK_NS / 2.0) pclk = ~pclk;
+    forever begin
+      #(PCLK_NS / 2.0);
+      if (pclk_run || pclk)
+        pclk = ~pclk;
+    end
   end
 
   // ----------------------------------------------------------------
@@ -1499,6 +1506,84 @@ module chicory_tb;
     start_printing();
   endtask
 
+  // APB transfer timed on clk, for test mode with pclk stopped
+  task automatic apb_access_on_clk(input bit write, input bit [7:0] address, input bit [7:0] data,
+                                   output bit [7:0] read_data, output bit done);
+    done      = 0;
+    read_data = 8'h00;
+    @(posedge clk);
+    #1.0;
+    psel    = 1'b1;
+    penable = 1'b0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = data;
+    @(posedge clk);
+    #1.0;
+    penable = 1'b1;
+    for (int i = 0; i < 64; i++) begin
+      @(negedge clk);
+      if (pready === 1'b1) begin
+        read_data = prdata;
+        done      = (pslverr === 1'b0);
+        break;
+      end
+    end
+    @(posedge clk);
+    #1.0;
+    psel    = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic expect_on_clk(input bit [7:0] address, input bit [7:0] expected);
+    bit [7:0] data;
+    bit done;
+    apb_access_on_clk(1'b0, address, 8'h00, data, done);
+    if (!done || data !== expected)
+      fail($sformatf("test mode: read of %h done %0d data %h, expected %h", address, done, data, expected));
+  endtask
+
+  // Test mode clocks every register from clk. With pclk stopped, APB
+  // and core registers still answer. The output link runs on clk, so
+  // the monitor is paused.
+  task automatic resets_test_mode();
+    bit [7:0] data;
+    bit done;
+
+    phase = "test mode";
+    ticker_target = 0;
+    while (pending_slots() != 0 || monitor.in_stream)
+      #(10 * clk_period);
+    #(20 * clk_period);
+    @(posedge pclk);
+    pclk_run = 0;
+    #(2 * PCLK_NS);
+    monitor.paused = 1;
+    test_mode = 1'b1;
+    scan_en   = 1'b0;
+    #(10 * clk_period);
+
+    expect_on_clk(ID, 8'hC5);
+    apb_access_on_clk(1'b1, GPIO_OUT_LO, 8'hA6, data, done);
+    if (!done)
+      fail("test mode: GPIO_OUT_LO write never ended");
+    expect_on_clk(GPIO_OUT_LO, 8'hA6);
+    apb_access_on_clk(1'b1, TILT_HI, 8'h5A, data, done);
+    if (!done)
+      fail("test mode: TILT_HI write never ended");
+    expect_on_clk(TILT_HI, 8'h5A);
+
+    test_mode = 1'b0;
+    #(10 * clk_period);
+    pclk_run = 1;
+    #(4 * PCLK_NS);
+    monitor.paused = 0;
+    reg_expect(GPIO_OUT_LO, 8'hA6);
+    reg_expect(TILT_HI, 8'h5A);
+    reg_write(GPIO_OUT_LO, 8'h00);
+    reg_write(TILT_HI, 8'h00);
+  endtask
+
   task automatic test_resets();
     int length;
     bit [7:0] data;
@@ -1516,7 +1601,19 @@ module chicory_tb;
     start_printing();
     send_record(make_record(fire_count + 4, 32, 1, 64.0, 256.0, 0.5, -0.5));
     wait_drawn();
-    stream_through(130);
+
+    // One drop in each parity group on 128 consecutive slots, so every
+    // slot number modulo 128 streams odd parity in all four groups. The
+    // last block lies above the window top until the first tick.
+    load_calibration(400, 415);
+    for (int block = 0; block < 4; block++)
+      for (int group = 0; group < 4; group++)
+        send_record(make_record(fire_count + 4 + 32 * block, 32, 1,
+                                399.5 + 3 * group, 400.5 + 3 * group));
+    stream_through(131);
+    if (monitor.bad_codes != 0)
+      fail($sformatf("chk_pair showed an error code %0d times over the first 131 slots",
+                     monitor.bad_codes));
 
     resets_core_alone();
     resets_apb_alone();
@@ -1545,6 +1642,8 @@ module chicory_tb;
     send_record(make_record(fire_count + 4, 4, 1, 64.0, 256.0));
     wait_drawn();
     stream_through(fire_count + 10);
+
+    resets_test_mode();
   endtask
 
   // ----------------------------------------------------------------
@@ -1675,6 +1774,7 @@ module chicory_tb;
   // ----------------------------------------------------------------
 
   task automatic test_ticks();
+    int first;
     int gap;
     int gaps [9];
     int before_frames;
@@ -1696,6 +1796,19 @@ module chicory_tb;
     reg_expect(PARITY_INJECT, 8'h04, 8'h04);
     send_record(make_record(fire_count + 4, 1, 1, 40.0, 41.0));
     parity_expected = 1;
+    wait_drawn();
+    reg_expect(PARITY_INJECT, 8'h00, 8'h04);
+
+    // Two groups inverted in one slot give one error, one group inverted
+    // twice in another slot cancels
+    reg_write(PARITY_INJECT, 8'h06);
+    send_record(make_record(fire_count + 4, 1, 1, 100.0, 101.0));
+    wait_drawn();
+    reg_write(PARITY_INJECT, 8'h07);
+    send_record(make_record(fire_count + 5, 1, 1, 60.0, 61.0));
+    wait_drawn();
+    reg_write(PARITY_INJECT, 8'h07);
+    send_record(make_record(fire_count + 5, 1, 1, 200.0, 201.0));
     wait_drawn();
     reg_expect(PARITY_INJECT, 8'h00, 8'h04);
     stream_through(fire_count + 6);
@@ -1729,6 +1842,54 @@ module chicory_tb;
       #(gaps[i] * clk_period);
       tick(1'b0);
     end
+    #(300 * clk_period);
+
+    // A full-width line with moves, still drawing when its slot closes
+    // and is abandoned by an overrun. Drops that reach the bank after the
+    // slot is cleared must be counted late. A bit written there would
+    // fire 128 slots on, and the streaming below reaches those slots.
+    phase = "abandoned slot with drops in flight";
+    reg_write(TOL, 8'h03);
+    abandoned_drops = 1;
+    for (int trial = 0; trial < 8; trial++) begin
+      while (pending_slots() != 0 || monitor.in_stream)
+        #(10 * clk_period);
+      #(30 * clk_period);
+      send_record(make_record(fire_count + 2, 1, 1, (trial % 2) ? 0.5 : 0.0, 512.0), 3, 0);
+      wait_link_idle();
+      #($urandom_range(30, 120) * clk_period);
+      tick();
+      tick(1'b0);
+      #(6 * clk_period);
+      tick(1'b0);
+    end
+    while (pending_slots() != 0 || monitor.in_stream)
+      #(10 * clk_period);
+    reg_write(TOL, 8'h00);
+    #(300 * clk_period);
+
+    // Overrun clear of a slot whose bank is saturated. Delays of 0, 8,
+    // 16 and 24 slots by group position send every group of nozzles 0
+    // to 63 to that bank, each to another word, so the bank is slow to
+    // take the clear. A word left uncleared fires 128 slots on.
+    phase = "abandoned slot clear in a busy bank";
+    for (int n = 0; n < 64; n++)
+      model.delay[n] = (8 * ((n >> 3) % 4)) << 8;
+    load_calibration(0, 63);
+    while (pending_slots() != 0 || monitor.in_stream)
+      #(10 * clk_period);
+    first = fire_count + 2;
+    send_record(make_record(first, 1, 1, 0.0, 512.0), 0, 0);
+    for (int r = 0; r < 3; r++)
+      send_record(make_record(first + 8 + 32 * r, 4, 8, 0.0, 64.0));
+    wait_link_idle();
+    #(150 * clk_period);
+    tick();
+    tick(1'b0);
+    #(6 * clk_period);
+    tick(1'b0);
+    while (pending_slots() != 0 || monitor.in_stream)
+      #(10 * clk_period);
     #(300 * clk_period);
 
     // Overrun while drops wait at the window top
@@ -1831,6 +1992,10 @@ module chicory_tb;
     send_record(make_record(first + 2, 4, 1, 32.0, 64.0, -1.0, 0.0));
     send_record(make_record(first + 8, 8, 1, -100.0, 700.0, 30.0, -30.0));
 
+    // Left edges one fraction step above an integer start at the next nozzle
+    send_record(make_record(first + 30, 1, 1, 10.00390625, 20.0));
+    send_record(make_record(first + 31, 2, 1, 299.00390625, 310.0, 1.0, 0.0));
+
     // Shared edge at x = 20.0 without moves
     send_record(make_record(first + 20, 8, 4, 10.0, 20.0));
     send_record(make_record(first + 20, 8, 4, 20.0, 30.0));
@@ -1855,6 +2020,7 @@ module chicory_tb;
     phase = "queue full with input slack";
     link_slack = 1;
     first = fire_count + 140;
+    send_record(make_record(first, 1, 1, 36.0, 37.0));
     for (int r = 0; r < 150; r++)
       send_record(make_record(first, 1, 1, 8.0 * (r % 64), 8.0 * (r % 64) + 3.0 + (r / 64)));
     #(4000 * clk_period);

@@ -31,6 +31,7 @@ module stream_monitor
   int       bad_codes     = 0;
   bit [1:0] last_code     = 2'b01;
   bit       watch_codes   = 0;
+  bit       paused        = 0;
 
   // Frame rise time at the pad
   always @(posedge out_frame)
@@ -48,7 +49,7 @@ module stream_monitor
   // Bytes change after the rising edge of out_clk, so the falling edge
   // samples each byte once and away from its change.
   always @(negedge out_clk) begin
-    if (rst_n === 1'b1) begin
+    if (rst_n === 1'b1 && !paused) begin
       if (out_frame === 1'b1) begin
         if (in_stream) begin
           $display("ERROR %0.0f ns monitor: out_frame after %0d bytes of a slot", $realtime, byte_count);
@@ -83,7 +84,7 @@ module stream_monitor
   int out_of_reset   = 0;
 
   always @(negedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || paused) begin
       out_of_reset = 0;
     end else begin
       if (out_of_reset > 8 && out_clk === out_clk_last) begin
