@@ -50,7 +50,8 @@ set_dont_touch [get_cells u_pad_*]
 # Build
 # ------------------------------------------------------------------
 
-synthesize -effort medium
+# The stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort medium -stages [file dirname $netlist]/stages
 write_netlist $netlist
 report_cell_usage > $stat_file
 

@@ -11,3 +11,8 @@ PNR = laypnr -exit -no_init -threads $(THREADS)
 
 # Versions, for the build log
 TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# Simulation in four states with the cells' delays off:
+# $(call simulate,LIBRARY FILES,SOURCES,TOP,PLUSARGS)
+SIM_THREADS ?= 4
+simulate = poppy sim --threads $(SIM_THREADS) -nospecify $(addprefix -v ,$(1)) $(2) --top $(3) $(4)
