@@ -97,6 +97,11 @@ $(eval $(call stage,4_global_place,global_place,$(BUILD)/3_pdn.odb))
 $(eval $(call stage,5_scan_stitch,scan_stitch,$(BUILD)/4_global_place.odb))
 $(eval $(call stage,6_detail_place,detail_place,$(BUILD)/5_scan_stitch.odb))
 
+$(eval $(call stage,7_cts,cts,$(BUILD)/6_detail_place.odb))
+$(eval $(call stage,8_global_route,global_route,$(BUILD)/7_cts.odb))
+$(eval $(call stage,9_detail_route,detail_route,$(BUILD)/8_global_route.odb))
+$(eval $(call stage,final,finish,$(BUILD)/9_detail_route.odb))
+
 floorplan: $(BUILD)/1_floorplan.odb
 	@grep -E '^floorplan:' $(LOGS)/floorplan.log
 
@@ -105,6 +110,43 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/6_detail_place.odb
 	@grep -E '^scan_stitch:' $(LOGS)/scan_stitch.log
 	@grep -E '^worst slack|^tns' $(LOGS)/detail_place.log
+
+cts: $(BUILD)/7_cts.odb
+	@grep -E '^cts:|^worst slack|^tns' $(LOGS)/cts.log
+
+global_route: $(BUILD)/8_global_route.odb
+	@grep -E '^global_route:|GRT-9010|^worst slack|^tns' $(LOGS)/global_route.log
+
+route: $(BUILD)/final.odb
+	@grep -E '^worst slack|^tns' $(LOGS)/finish.log
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS  := $(KLAYOUT_TECH)/tech/scripts
+KIT_KLAYOUT  := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
+DIE_SIZE      = $$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(BUILD)/final.def)
+
+# The Activ and GatPoly fill takes about 18 minutes and 21 GB on this
+# die. FILL_OPTIONS="-rd no_activ" leaves it out for a quick look, but the
+# density rules of sign-off need it.
+FILL_OPTIONS ?=
+
+$(STAMPS)/gds.sum: STAMP_INPUTS = flow/gds.py $(BUILD)/final.def
+$(STAMPS)/gds.sum: STAMP_VALUES = $(FILL_OPTIONS)
+$(STAMPS)/gds.sum: $(BUILD)/final.odb
+
+# Seal ring and fill come from the kit's own scripts.
+$(BUILD)/final.gds: $(STAMPS)/gds.sum
+	python3 flow/gds.py $(BUILD)/final.def $(BUILD)/merged.gds > $(LOGS)/gds.log 2>&1
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/merged.gds \
+	    -rd output=$(BUILD)/sealed.gds -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) >> $(LOGS)/gds.log 2>&1
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ $(FILL_OPTIONS) $(BUILD)/sealed.gds >> $(LOGS)/gds.log 2>&1
+	@grep -E '^gds:' $(LOGS)/gds.log
+
+gds: $(BUILD)/final.gds
 
 # ------------------------------------------------------------------
 # Checks
@@ -126,7 +168,160 @@ check-floorplan-bad:
 	    echo "floorplan check refused the bad floorplan, as it must"; \
 	fi
 
-ci: early check-floorplan check-floorplan-bad
+# ------------------------------------------------------------------
+# Verification
+# ------------------------------------------------------------------
+
+PLACED_STAGE  := 6_detail_place
+PLACED_DB     := $(BUILD)/$(PLACED_STAGE).odb
+EQUIV_NETLIST := $(BUILD)/$(PLACED_STAGE).v
+SCAN_CHAINS   := $(BUILD)/scan_chains.txt
+CHECK_LOGS    := $(BUILD)/checks
+MODES         := func mbist shift
+
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+              $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v) \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+include tools/equiv.mk
+
+$(EQUIV_NETLIST): $(PLACED_DB) flow/netlist.tcl
+	STAGE=$(PLACED_STAGE) $(PNR) flow/netlist.tcl > $(LOGS)/netlist.log 2>&1 || { tail -20 $(LOGS)/netlist.log; exit 1; }
+
+# Sign-off groups that need only the sources
+check-sources:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_sources -j $(THREADS)
+
+# Every mode's constraints on the placed chip. A warning of the timer
+# while the SDC is read names an object that matches nothing.
+check-placed: $(PLACED_DB)
+	@mkdir -p $(CHECK_LOGS)
+	@for mode in $(MODES); do \
+	    log=$(CHECK_LOGS)/placed_$$mode.log; \
+	    PLACED_DB=$(PLACED_DB) CHECK_SDC=constraints/$$mode.sdc $(PNR) checks/placed_check.tcl > $$log 2>&1; status=$$?; \
+	    unmatched=$$(sed -n '/^placed_check: reading/,/^placed_check: constraints read/p' $$log | grep -c 'STA-'); \
+	    grep -E '^placed_check: (FAIL|PASS)|STA-' $$log | sed "s/^/$$mode: /"; \
+	    grep -q '^placed_check: PASS' $$log || status=1; \
+	    if [ $$status -ne 0 ] || [ $$unmatched -ne 0 ]; then echo "$$mode: placed check failed, see $$log"; exit 1; fi; \
+	done
+
+# The check must refuse a stray constraint and an endpoint without one.
+check-placed-bad: $(PLACED_DB)
+	@mkdir -p $(CHECK_LOGS)
+	@log=$(CHECK_LOGS)/placed_bad.log; \
+	PLACED_DB=$(PLACED_DB) CHECK_SDC=tests/cases/placed_check_bad.sdc $(PNR) checks/placed_check.tcl > $$log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'STA-0366' $$log && grep -q 'unconstrained endpoint in_ready' $$log; then \
+	    echo "placed check refused the bad constraints, as it must"; \
+	else \
+	    echo "placed check passed bad constraints, see $$log"; exit 1; \
+	fi
+
+# Scan flush through every chain of the placed netlist
+scan_lengths = $$(awk '{printf "+length_%d=%d ", $$2, $$4}' $(1))
+
+check-scan: $(EQUIV_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(CHECK_LOGS)
+	@flops=$$(grep -c '^ sg13g2_sdfrbp' $(EQUIV_NETLIST)); \
+	chained=$$(awk '{sum += $$4} END {print sum}' $(SCAN_CHAINS)); \
+	echo "scan_shift: $$chained of $$flops scan flops in chains"; \
+	[ "$$flops" -eq "$$chained" ] || { echo "scan_shift: chains leave out flops"; exit 1; }
+	@$(call simulate,$(KIT_MODELS),$(EQUIV_NETLIST) checks/scan_shift_tb.sv,scan_shift_tb,$(call scan_lengths,$(SCAN_CHAINS))) \
+	    > $(CHECK_LOGS)/scan_shift.log 2>&1; status=$$?; \
+	grep -E '^scan_shift:|ERROR' $(CHECK_LOGS)/scan_shift.log; \
+	grep -q '^scan_shift: PASS' $(CHECK_LOGS)/scan_shift.log && exit $$status; exit 1
+
+# The flush must fail where one chain is taken a flop shorter than built.
+check-scan-bad: $(EQUIV_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(CHECK_LOGS)
+	@awk '$$2 == 3 {$$4 = $$4 - 1} {print}' $(SCAN_CHAINS) > $(CHECK_LOGS)/scan_chains_short.txt
+	@if $(call simulate,$(KIT_MODELS),$(EQUIV_NETLIST) checks/scan_shift_tb.sv,scan_shift_tb,$(call scan_lengths,$(CHECK_LOGS)/scan_chains_short.txt)) \
+	    > $(CHECK_LOGS)/scan_shift_bad.log 2>&1 || ! grep -q 'chain 3 after' $(CHECK_LOGS)/scan_shift_bad.log; then \
+	    echo "scan flush passed a wrong chain length"; exit 1; \
+	else \
+	    echo "scan flush refused the wrong chain length, as it must"; \
+	fi
+
+# Reset from an unknown state, on the RTL and the synthesized netlist
+check-reset: $(NETLIST)
+	@mkdir -p $(CHECK_LOGS)
+	@for design in rtl synth; do \
+	    sources="$(RTL_FILES)"; [ $$design = synth ] && sources=$(NETLIST); \
+	    $(call simulate,$(KIT_MODELS),$$sources checks/reset_x_tb.sv,reset_x_tb,) > $(CHECK_LOGS)/reset_x_$$design.log 2>&1; status=$$?; \
+	    grep -E '^reset_x:|ERROR' $(CHECK_LOGS)/reset_x_$$design.log | tail -4 | sed "s/^/$$design: /"; \
+	    grep -q '^reset_x: PASS' $(CHECK_LOGS)/reset_x_$$design.log || status=1; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+# The check must see unknown outputs where presetn is never asserted.
+check-reset-bad:
+	@mkdir -p $(CHECK_LOGS)
+	@if $(call simulate,$(KIT_MODELS),$(RTL_FILES) checks/reset_x_tb.sv,reset_x_tb,+presetn_ns=0) \
+	    > $(CHECK_LOGS)/reset_x_bad.log 2>&1 || ! grep -q 'unknown control output' $(CHECK_LOGS)/reset_x_bad.log; then \
+	    echo "reset check passed a chip without APB reset"; exit 1; \
+	else \
+	    echo "reset check saw unknown outputs without APB reset, as it must"; \
+	fi
+
+ci: check-sources check-placed check-placed-bad equiv early check-floorplan check-floorplan-bad \
+    check-scan check-scan-bad check-reset check-reset-bad
+
+.PHONY: check-sources check-placed check-placed-bad check-scan check-scan-bad check-reset check-reset-bad
+
+# ------------------------------------------------------------------
+# Routed layout checks
+# ------------------------------------------------------------------
+
+# Clock insertion at each corner, on the routed layout
+CLOCK_CHECK = $(PNR) checks/clock_insertion.tcl
+
+check-clock: $(BUILD)/final.odb
+	@for corner in slow fast; do \
+	    CHECK_DB=$(BUILD)/final.odb CHECK_CORNER=$$corner CHECK_SDC=$(SDC_FILE) $(CLOCK_CHECK) > $(LOGS)/clock_$$corner.log 2>&1; \
+	    status=$$?; grep -E '^clock_insertion:' $(LOGS)/clock_$$corner.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+# The check must refuse a clock network that is 60% slower.
+check-clock-bad: $(BUILD)/final.odb
+	@if CHECK_DB=$(BUILD)/final.odb CHECK_CORNER=slow CHECK_SDC=tests/cases/clock_insertion_slow.sdc \
+	        $(CLOCK_CHECK) > $(LOGS)/clock_bad.log 2>&1; then \
+	    echo "clock check passed a slow clock network"; exit 1; \
+	else \
+	    grep -E '^clock_insertion:' $(LOGS)/clock_bad.log; \
+	    echo "clock check refused the slow clock network, as it must"; \
+	fi
+
+# Static IR drop maps at 1.25 times the virus power
+IR_CHECK = python3 checks/ir_maps.py --pnr "$(PNR)" --db $(BUILD)/final.odb
+
+check-ir: $(BUILD)/final.odb
+	$(IR_CHECK) --sources $(SIGNOFF_CONFIG) --out $(BUILD)/ir
+
+# The check must refuse a grid fed at one pad a rail.
+check-ir-bad: $(BUILD)/final.odb
+	@if $(IR_CHECK) --sources tests/cases/ir_one_pad.toml --out $(BUILD)/ir_bad; then \
+	    echo "IR check passed a grid fed at one pad"; exit 1; \
+	else \
+	    echo "IR check refused the grid fed at one pad, as it must"; \
+	fi
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+
+OWN_CHECKS := check-floorplan check-clock check-ir check-scan check-reset
+
+# The own checks run whatever the verdict, and either failing fails.
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+.PHONY: check-clock check-clock-bad check-ir check-ir-bad signoff
 
 # ------------------------------------------------------------------
 # Other parts
@@ -141,4 +336,4 @@ versions:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan pdn place early check-floorplan check-floorplan-bad ci versions clean FORCE
+.PHONY: synth floorplan pdn place cts global_route route gds early check-floorplan check-floorplan-bad ci versions clean FORCE

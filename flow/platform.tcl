@@ -5,7 +5,6 @@
 
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set corner   slow_1p08V_125C
 
 set sram_masters {
     RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -34,10 +33,29 @@ foreach master $sram_masters {
     read_lef [view lef sg13g2_sram/lef $master.lef]
 }
 
-read_liberty [view lib sg13g2_stdcell/lib sg13g2_stdcell_$corner.lib]
-read_liberty [view lib sg13g2_io/lib sg13g2_io_slow_1p08V_3p0V_125C.lib]
-foreach master $sram_masters {
-    read_liberty [view lib sg13g2_sram/lib ${master}_$corner.lib]
+# Stages from the clock tree on set timing_corners to {slow fast}
+# before sourcing this file, and time both corners in one session.
+set corner_views {
+    slow {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
+    fast {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
+    typ  {stdcell typ_1p20V_25C   io typ_1p2V_3p3V_25C    sram typ_1p20V_25C}
+}
+
+proc read_corner_views {names args} {
+    read_liberty {*}$args [view lib sg13g2_stdcell/lib sg13g2_stdcell_[dict get $names stdcell].lib]
+    read_liberty {*}$args [view lib sg13g2_io/lib sg13g2_io_[dict get $names io].lib]
+    foreach master $::sram_masters {
+        read_liberty {*}$args [view lib sg13g2_sram/lib ${master}_[dict get $names sram].lib]
+    }
+}
+
+if {[info exists timing_corners]} {
+    define_corners {*}$timing_corners
+    foreach name $timing_corners {
+        read_corner_views [dict get $corner_views $name] -corner $name
+    }
+} else {
+    read_corner_views [dict get $corner_views slow]
 }
 
 # ------------------------------------------------------------------

@@ -56,3 +56,25 @@ set scan_stripe           40.0
 set place_density          0.60
 set signal_layers          {Metal1 Metal5}
 set supply_layers          {TopMetal1 TopMetal2}
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+set cts_cluster_size       8
+set cts_max_skew           0.25
+set sram_clock_lead        0.5
+set sram_buffer_delay      0.25
+set sram_reach_cost        0.0002
+set sram_clock_buffer      {sg13g2_buf_8}
+set hold_margin            0.1
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set route_adjustments      {Metal1 0.3 Metal2 0.2 Metal3 0.2 Metal4 0.05 Metal5 0.05}
+set antenna_margin         10
+set repair_slew_margin     15
+set route_threads          8
+set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

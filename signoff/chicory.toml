@@ -98,11 +98,68 @@ output_ns = [0.0, 18.0]
 # Scan
 # ------------------------------------------------------------------
 
+# out_data stays compared: with test_mode low the test muxes ahead of
+# its pads pass the output link, as in the RTL.
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["in_data*", "out_data*"]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["in_data*"]
 stage  = "layout"
-reason = "scan flops replace the flops after the floorplan; the chains start on the in_data pads and end through a test mux ahead of each out_data pad"
+reason = "scan flops replace the flops after the floorplan, and the chains start on the in_data pads and end through a test mux ahead of each out_data pad"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["enc_tick", "print_go", "head_fault_n"]
+to     = ["u_core.u_seq.u_tick_sync.sync_stage1", "u_core.u_regs.u_sync_print_go.sync_stage1", "u_core.u_regs.u_sync_head.sync_stage1"]
+reason = "printer pins, asynchronous to every clock, each into a two-stage synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["gpio"]
+to     = ["u_core.u_regs.u_sync_gpio.sync_stage1"]
+reason = "GPIO pin levels, asynchronous, each bit into a two-stage synchronizer on apb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_rx.write_gray", "u_core.u_rx.read_gray"]
+reason = "Gray-coded pointers of the input link FIFO, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_regs.request_toggle", "u_core.u_regs.ack_toggle"]
+reason = "request and acknowledge toggles of the APB access to core registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_clk.u_sync_core.sync_stage2"]
+to     = ["u_core.u_regs.u_sync_core_up.sync_stage1"]
+reason = "core reset state, a register output read by the APB half of the crossing"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+reason = "both resets assert asynchronously and are released through a synchronizer in each clock domain that they reach"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_regs.request_addr", "u_core.u_regs.request_wdata", "u_core.u_regs.request_write"]
+to     = ["u_core.u_regs.access_addr", "u_core.u_regs.access_wdata", "u_core.u_regs.access_write"]
+reason = "APB request held stable from the request toggle until its acknowledge, and taken on core_clk behind the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_regs.core_rdata", "u_core.u_regs.core_error"]
+to     = ["u_core.u_regs.prdata", "u_core.u_regs.pslverr"]
+reason = "core read data and error held stable from the acknowledge toggle, and taken on apb_clk behind the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_rx.storage"]
+to     = ["u_core.u_queue.u_mem.g_macro.u_sram.A_DIN"]
+reason = "input link FIFO words, read on core_clk only at entries that the synchronized write pointer has passed"
 
 # ------------------------------------------------------------------
 # Power: fed at the ring in front of the ten core supply pads

@@ -1,0 +1,96 @@
+.. ----------------------------------------------------------------
+.. design_review.rst
+.. Review findings against the plan and their cover
+.. ----------------------------------------------------------------
+
+========================
+Chicory-DPR Design Review
+========================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was shown with a failing case,
+and the plan now carries its fix. A second set of cases, found later by
+reading the plan and the requirements, is in section 3. The last column
+names the testbench run (its plusargs) or the flow run that covers the case.
+The results of those runs are in the Chicory-DPR Verification Plan.
+
+2 First Review
+==============
+
+The findings of the first review are listed below, serious ones first.
+
+=====  ========  ==============================================  ==============================================  =========================
+Id     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  =========================
+O1     serious   A write on port B lands on the same edge as a   Forwarding at stage M covers the operation in   Image memory models;
+                 later read of the word on port A, which returns W and the last two written words, for the own  +test=forwarding
+                 the old word. With forwarding from M and W      word and both adjacent words.
+                 only, a pitch-1 span over nozzles 96 to 103
+                 fires eight neighbors in one slot.
+O2,    serious   Two records start at one slot with 64 lines at  The record extent is bounded (section 3.4 of   +test=records
+L1               pitch 8. The first record's last line waits     the Interface Datasheet), tilt and delay keep
+                 until 48 lines of the second are late. A tilt   the spread within 60 slots, and the edge
+                 of 0.5 spreads one line over 255 slots.         stepper counts a record past the bound.
+O3     serious   In a pitch-1 full-width fill, moved odd drops   A drop whose own nozzle is set is refused like  Drop count check in every
+                 hold slot s + 1 before the next line's odd      a neighbor conflict and is counted.             run; +test=workload,
+                 drops arrive, which merge and vanish uncounted.                                                 +test=virus
+O4     serious   A refusal at stage A reaches the mapper two     Four-entry input FIFO per bank at the far end   +test=credits
+                 cycles late, and groups in flight overwrite     of the crossbar, with credits; a group issues
+                 the bank's single input register.               only with a credit for every bank it uses.
+L2     serious   After power-up the banks hold random bits       Image clear on all banks after every reset      +test=resets,
+                 under a zeroed parity table; a reset in mid-    release and at MBIST exit; MBIST only while     +test=mbist
+                 print or MBIST leaves a stale image.            printing is stopped; out_frame low in MBIST.
+L3     serious   A tick 100 cycles after the last leaves words   Window top at clear_slot + 128; a tick during a +test=ticks
+                 13 to 15 unread; a window top at F + 128 lets   stream is held one deep, a further tick is an
+                 a drop fire 128 slots early.                    overrun that abandons and clears the held slot.
+L4     serious   An APB write meets rst_n; the core half never   Both halves of the crossing are reset by either +test=resets
+                 answers and pready stays low; presetn alone     reset; a pending access ends with pslverr; no
+                 leaves a toggle that writes 0x00 later.         access starts until the handshake reads idle.
+B1     serious   The east edge below the notch has 15 pad slots  The east edge keeps the output link, enc_tick,  Floorplan check (pad
+                 but was given 19 to 21 pads.                    chk_pair and one VDD/VSS pair; the rest moved.  list and edge slots)
+B2     serious   A 703 um column for a 702.83 um bank leaves no  Halo 10 um, bank channels 140 um, south band    Floorplan check (halos,
+                 halo, and a 90 um channel needs 97% density.    870 um, east column 723 um.                     channels); first placement
+O5     minor     Ticks 128 cycles apart are seen 127 apart, and  A tick during a stream is held and starts the   +test=workload,
+                 the next slot starts inside the previous one.   next slot back to back.                         +test=ticks
+L5     minor     TOL raised while a drop at the window top is    Each drop carries its own move budget.          +test=tolerance
+                 in flight moves it out of the window.
+L6     minor     The adjacent word of nozzle 0 wraps to word 15, Nozzles 0 and 511 have one neighbor each.       +test=edges
+                 so nozzle 0 is refused whenever 511 fires.
+L7     minor     enc_tick high at release gives a false tick.    The edge detector history loads from the        +test=resets
+                                                                 synchronized level; ticks wait for the clear.
+L8     minor     The slot number wraps after 65,536 slots and    Slot compares use differences modulo 2^16.      +test=edges
+                 plain compares stop the mapper.
+B3     minor     Unit estimates summed 11% below the planned     Estimates updated and LANES limited to 4 or 8.  Cell count at the first
+                 size, undersizing the core.                                                                     synthesis (runs)
+=====  ========  ==============================================  ==============================================  =========================
+
+3 Second Review
+===============
+
+These cases were found by reading the plan and the requirements, and were
+run against the design as it stands.
+
+====  ==============================================  ==============================================  =========================
+Case  Failing case                                    Fix or outcome                                  Covered by
+====  ==============================================  ==============================================  =========================
+1     Three side-by-side records, each a third of     (lines - 1) x pitch is at most 31, and the      +test=records
+      the head with an extent of 124 slots, are       host keeps the drawing of records that share a
+      drawn one at a time; the third loses 20 lines   first slot within the time before it closes.
+      as late.
+2     A drop issued for fire_slot + 2 is still in     Every insert and move is checked against the    Image memory models;
+      flight when a tick closes its slot; the         window boundary again at stage M and counted    +test=ticks
+      sequencer reads the word first, and the drop    late there. The sequencer reads a closed slot
+      lands afterwards, missing from the substrate    only after the boundary has reached the banks.
+      with a parity error.
+3     With refusals everywhere and an overrun clear,  One move buffer per remaining budget; an        Image memory models;
+      every bank's stage M waits on its neighbor's    operation enters stage A only with an entry     +test=tolerance
+      full ring input, and printing hangs.            reserved for its move.
+4     An overrun clears the held slot and moves       clear_slot advances in slot order only, past    Image memory models;
+      clear_slot past the slot still streaming, so    the held slot only after the streaming slot is  +test=ticks
+      the window admits drops into its unread words.  read, cleared and checked.
+5     Records that share an edge both contain the     Spans are half-open, ceil(x_left) <= n <        +test=edges
+      seam nozzle, which fires twice per line.        ceil(x_right), with x_right = 512 allowed.
+====  ==============================================  ==============================================  =========================

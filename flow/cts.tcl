@@ -1,0 +1,186 @@
+# ------------------------------------------------------------------
+# cts.tcl
+# Clock trees, early SRAM clocks, repair at both corners
+# ------------------------------------------------------------------
+
+set timing_corners {slow fast}
+source flow/platform.tcl
+source flow/settings.tcl
+
+load_stage $::env(BUILD_DIR)/6_detail_place.odb
+
+set_routing_layers -signal [join $signal_layers -]
+estimate_parasitics -placement
+
+set clock_pad_net [[[instance_named {^u_pad_clk$}] findITerm p2c] getNet]
+
+# ------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------
+
+# The macros' clock and BIST clock pins leave the core clock net, so
+# that the tree is balanced over the registers alone. Each macro is
+# hung on an earlier level of that tree below.
+set sram_clock_pins {}
+foreach sram [instances_of RM_IHPSG13_*] {
+    set pins {}
+    foreach iterm [$sram getITerms] {
+        if {[regexp {^[AB]_(BIST_)?CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] eq $clock_pad_net} {
+            $iterm disconnect
+            lappend pins $iterm
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "cts: [$sram getName] has no clock pin on the core clock"
+    }
+    dict set sram_clock_pins $sram $pins
+}
+
+# ------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 holds on clock nets too. Without
+# non-default rules, since timing repair behind a tree built with
+# them stopped on ODB-0445.
+clock_tree_synthesis \
+    -sink_clustering_size $cts_cluster_size \
+    -max_skew $cts_max_skew \
+    -apply_ndr none
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Early SRAM clocks
+# ------------------------------------------------------------------
+
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Tree nets of the core clock, each with its driver pin and place
+set tree_nets {}
+set front [list $clock_pad_net]
+while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+            lassign [$output getAvgXY] found x y
+            set driver_pin "[$inst getName]/[[$output getMTerm] getName]"
+            lappend tree_nets [list [$output getNet] $driver_pin $x $y]
+            lappend next [$output getNet]
+        }
+    }
+    set front $next
+}
+
+set latency_sum 0.0
+set latency_count 0
+foreach inst [[block] getInsts] {
+    if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[lsearch -exact -index 0 $tree_nets $clock_net] < 0} {
+        continue
+    }
+    set latency_sum [expr {$latency_sum + [arrival "[$inst getName]/CLK"]}]
+    incr latency_count
+}
+set register_latency [expr {$latency_sum / $latency_count}]
+puts [format "cts: core clock, %d registers, mean latency %.3f ns" $latency_count $register_latency]
+
+# Each macro gets a buffer of its own at its clock pins, driven from
+# the tree net whose arrival is nearest the aim, with each um of wire
+# to that net priced in. Nets that already drive eight pins are passed
+# over, so the fanout limit holds.
+set sram_clock_master [[ord::get_db] findMaster $sram_clock_buffer]
+set aim [expr {$register_latency - $sram_clock_lead - $sram_buffer_delay}]
+foreach {sram pins} $sram_clock_pins {
+    set pin_x 0
+    set pin_y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        incr pin_x $x
+        incr pin_y $y
+    }
+    set pin_x [expr {$pin_x / [llength $pins]}]
+    set pin_y [expr {$pin_y / [llength $pins]}]
+
+    set best ""
+    foreach tree_net $tree_nets {
+        lassign $tree_net net driver_pin x y
+        if {[llength [$net getITerms]] > $cts_cluster_size} {
+            continue
+        }
+        set reach [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        set cost [expr {abs([arrival $driver_pin] - $aim) + $reach * $sram_reach_cost}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $driver_pin]
+        }
+    }
+    lassign $best cost source driver_pin
+
+    set name "sram_clock_[lsearch -exact [dict keys $sram_clock_pins] $sram]"
+    set buffer [odb::dbInst_create [block] $sram_clock_master $name]
+    set net [odb::dbNet_create [block] $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells $name]
+}
+
+# ------------------------------------------------------------------
+# Timing after the tree
+# ------------------------------------------------------------------
+
+# Port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+foreach {sram pins} $sram_clock_pins {
+    set pin "[$sram getName]/[[[lindex $pins 0] getMTerm] getName]"
+    puts [format "cts: %s clock %.3f ns, %.3f ns ahead of the registers" \
+        [$sram getName] [arrival $pin] [expr {$register_latency - [arrival $pin]}]]
+}
+report_clock_latency
+report_clock_skew
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_clock_latency
+foreach corner $timing_corners {
+    puts "cts: corner $corner"
+    report_checks -path_delay max -corner $corner -format end -group_path_count 1
+    report_checks -path_delay min -corner $corner -format end -group_path_count 1
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -format end
+
+save_stage 7_cts

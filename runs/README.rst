@@ -1,0 +1,46 @@
+====
+Runs
+====
+
+The runs that decided the flow from the clock tree to the GDS are listed
+below. Runs up to route_3 used the netlist of the first full synthesis, and
+route_4 and route_5 the RTL with the operation FIFO module. Slacks are in ns, the
+worst over the path groups of the func mode, setup at the slow corner and
+hold at the fast corner. Overflow counts tracks over the global router's
+adjusted capacity after its last pass, and the DRC count is the router's
+own check. Area is the cell area that the stage reports, with the
+utilization over the core.
+
+=================  ==============  =======  =====  =======  ========  =====  ===============
+Run                Stage reached   WNS      TNS    Hold     Overflow  DRC    Area
+=================  ==============  =======  =====  =======  ========  =====  ===============
+cts_1              clock tree      +0.48    0.00   +0.10    n/a       n/a    1.915 mm2, 50%
+cts_2              clock tree      +0.47    0.00   +0.10    n/a       n/a    1.914 mm2, 50%
+global_route_1     global route    +0.63    0.00   +0.10    3147      n/a    1.949 mm2, 51%
+global_route_2     global route    +0.60    0.00   +0.10    2         n/a    1.951 mm2, 51%
+route_1            detailed route  n/a      n/a    n/a      1         n/a    n/a
+route_2            GDS             +0.66    0.00   +0.07    1         0      1.949 mm2, 51%
+route_3            GDS             +0.40    0.00   +0.06    2         0      1.951 mm2, 51%
+route_4            routed          +0.71    0.00   +0.07    6         0      1.946 mm2, 51%
+route_5            GDS             +0.67    0.00   +0.07    6         0      1.946 mm2, 51%
+signoff_timing_1   sign-off        +0.45    0.00   +0.06    n/a       n/a    n/a
+signoff_timing_2   sign-off        +0.24    0.00   +0.04    n/a       n/a    n/a
+signoff_timing_3   sign-off        +0.31    0.00   +0.08    n/a       n/a    n/a
+signoff_timing_4   sign-off        +0.34    0.00   +0.08    n/a       n/a    n/a
+=================  ==============  =======  =====  =======  ========  =====  ===============
+
+route_2 and route_3 report the slacks of the finishing stage on extracted
+wires. The kit's own DRC deck, run on the GDS of route_3 outside sign-off,
+is given in gds_1.rst. signoff_timing_1 to signoff_timing_4 are the sign-off timing of route_2 to
+route_5 in turn, whose shift mode misses are given in their records.
+route_5 is the current layout.
+
+The records are:
+
+- cts_1.rst: the clock tree and the early SRAM clocks (cts_1, cts_2)
+- global_route_1.rst: overflow in the channels (global_route_1, global_route_2)
+- route_1.rst: chip pins without access (route_1, route_2)
+- route_4.rst: the current RTL and an SRAM pin slew (route_4, route_5)
+- gds_1.rst: the GDS of route_3
+- signoff_timing_1.rst: sign-off timing of route_2 and route_3
+- ir_maps_1.rst: the first static IR drop maps, on route_3
