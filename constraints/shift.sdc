@@ -46,5 +46,10 @@ set tester_inputs [get_ports {in_valid in_data[*] psel penable pwrite paddr[*] p
 set_input_delay -clock scan_clk -max 16.0 $tester_inputs
 set_input_delay -clock scan_clk -min 2.0 $tester_inputs
 
-set_output_delay -clock scan_clk -max 18.0 [all_outputs]
-set_output_delay -clock scan_clk -min 0.0 [all_outputs]
+# out_clk carries the scan clock itself through its test mux, so it is
+# a forwarded clock for the tester and takes no data budget.
+create_generated_clock -name scan_out_clk -source [get_ports clk] -combinational [get_ports out_clk]
+
+set tester_outputs [get_ports {in_ready prdata[*] pready pslverr out_frame out_data[*] print_busy irq chk_pair[*] gpio[*]}]
+set_output_delay -clock scan_clk -max 18.0 $tester_outputs
+set_output_delay -clock scan_clk -min 0.0 $tester_outputs

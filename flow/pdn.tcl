@@ -92,7 +92,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # The macros' supply pins run upright on Metal4. Metal5 straps cross
 # them and reach the TopMetal1 straps above.
-define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo $macro_halo
+# The grid halo stops 2 um short of the placement halo. With the full
+# halo, the Metal1 rail of the row next to a macro lost every via stack
+# along the macro's width (907 um without a stack below cal_lo).
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo [expr {$macro_halo - 2.0}]
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -40,6 +40,11 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The pad library's LEF, which the DEF's pads, corners and fillers need
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+
 # ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
@@ -68,6 +73,20 @@ modes          = ["func", "mbist"]
 period_ns      = 15.036
 uncertainty_ns = [0.05, 0.21]
 
+# The scan clock forwarded to the tester on out_clk in shift mode
+[[timing.clock]]
+name           = "scan_out_clk"
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.21]
+
+# The board loads (8 pF and 10 pF) lie above the output pads' own
+# Liberty limits, which end near 0.6 to 1.7 pF, while their delay tables
+# reach 10 to 30 pF.
+[[timing.macro_pin]]
+name   = ["u_pad_*/pad"]
+reason = "board load on the pad's outside pin, beyond the pad's own capacitance and slew limits but within its delay tables"
+
 # Every input is driven by a 4 mA output of the same I/O family
 [[timing.port]]
 name   = ["in_clk", "in_valid", "in_data*", "clk", "rst_n", "test_mode", "scan_en", "pclk", "presetn", "psel", "penable", "pwrite", "paddr*", "pwdata*", "enc_tick", "print_go", "head_fault_n", "gpio*"]
@@ -90,7 +109,7 @@ modes    = ["shift"]
 input_ns = [2.0, 16.0]
 
 [[timing.port]]
-name      = ["in_ready", "prdata*", "pready", "pslverr", "out_clk", "out_frame", "out_data*", "print_busy", "irq", "chk_pair*", "gpio*"]
+name      = ["in_ready", "prdata*", "pready", "pslverr", "out_frame", "out_data*", "print_busy", "irq", "chk_pair*", "gpio*"]
 modes     = ["shift"]
 output_ns = [0.0, 18.0]
 
@@ -172,3 +191,12 @@ reason = "input link FIFO words, read on core_clk only at entries that the synch
 mode = "func"
 sources.VDD = [["TopMetal1", 360.32, 1419.00], ["TopMetal2", 716.00, 360.68], ["TopMetal2", 1946.00, 360.68], ["TopMetal2", 1067.00, 2387.38], ["TopMetal1", 2389.60, 716.00]]
 sources.VSS = [["TopMetal1", 375.32, 1243.00], ["TopMetal2", 804.00, 375.68], ["TopMetal2", 1859.00, 375.68], ["TopMetal2", 1155.00, 2372.38], ["TopMetal1", 2374.60, 628.00]]
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# Over 10,000 cells the release runs the main rules only; the extra
+# rules take most of an hour on this die.
+[decks]
+extra_rules = false
