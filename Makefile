@@ -193,7 +193,7 @@ $(EQUIV_NETLIST): $(PLACED_DB) flow/netlist.tcl
 
 # Sign-off groups that need only the sources
 check-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_sources -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_sources -j $(THREADS)
 
 # Every mode's constraints on the placed chip. A warning of the timer
 # while the SDC is read names an object that matches nothing.
