@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------
+.. floorplan.rst
+.. Die, pad ring, core and macro placement
+.. ----------------------------------------------------------------
+
 ======================
 Chicory-DPR Floorplan
 ======================

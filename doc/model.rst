@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------
+.. model.rst
+.. Murphi models of the image memory ordering
+.. ----------------------------------------------------------------
+
 ==============================
 Image Memory Ordering Models
 ==============================

@@ -22,8 +22,7 @@ What is seen at the pins and registers is given in the Chicory-DPR Interface
 Datasheet. This document gives the organization that produces it, the rules
 that the units keep between them, clocking, resets, test, and the physical
 plan. The floorplan derivation is in the Chicory-DPR Floorplan datasheet, and
-the model checking of the image memory in the Chicory-DPR Image Memory Models
-document.
+the model checking of the image memory in Image Memory Ordering Models.
 
 2 Units
 =======

@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------
+.. README.rst
+.. Table of the deciding runs
+.. ----------------------------------------------------------------
+
 ====
 Runs
 ====

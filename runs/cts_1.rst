@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------
+.. cts_1.rst
+.. Clock tree and early SRAM clocks
+.. ----------------------------------------------------------------
+
 ==================================
 cts_1: Clock tree and early SRAMs
 ==================================

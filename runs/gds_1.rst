@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------
+.. gds_1.rst
+.. First merged GDS
+.. ----------------------------------------------------------------
+
 ===================
 gds_1: First GDS
 ===================

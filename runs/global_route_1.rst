@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------
+.. global_route_1.rst
+.. Global route overflow in the channels
+.. ----------------------------------------------------------------
+
 =====================================
 global_route_1: Overflow in channels
 =====================================

@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------
+.. ir_maps_1.rst
+.. First static IR drop maps
+.. ----------------------------------------------------------------
+
 =====================================
 ir_maps_1: First static IR drop maps
 =====================================

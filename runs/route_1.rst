@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------
+.. route_1.rst
+.. Detailed routing of the chip pins
+.. ----------------------------------------------------------------
+
 =======================================
 route_1: Chip pins without access
 =======================================

@@ -1,3 +1,8 @@
+.. ----------------------------------------------------------------
+.. signoff_timing_1.rst
+.. Sign-off timing of the routed layouts
+.. ----------------------------------------------------------------
+
 ==========================================================
 signoff_timing_1: Sign-off timing of route_2 and route_3
 ==========================================================

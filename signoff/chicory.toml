@@ -188,7 +188,10 @@ reason = "input link FIFO words, read on core_clk only at entries that the synch
 # power grid stage writes them to build/chicory/power_sources.toml,
 # since the die follows the synthesized area.
 [power]
-mode = "func"
+mode    = "func"
+# The virus run prints the window in which every lane and bank is busy.
+from_ns = "virus_from_ns"
+to_ns   = "virus_to_ns"
 sources.VDD = [["TopMetal1", 360.32, 1419.00], ["TopMetal2", 716.00, 360.68], ["TopMetal2", 1946.00, 360.68], ["TopMetal2", 1067.00, 2387.38], ["TopMetal1", 2389.60, 716.00]]
 sources.VSS = [["TopMetal1", 375.32, 1243.00], ["TopMetal2", 804.00, 375.68], ["TopMetal2", 1859.00, 375.68], ["TopMetal2", 1155.00, 2372.38], ["TopMetal1", 2374.60, 628.00]]
 
