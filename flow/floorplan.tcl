@@ -185,9 +185,11 @@ global_connect
 # Chip pins
 # ------------------------------------------------------------------
 
-# Each top port sits on the bond side of its pad's pin.
+# Each top port sits on the bond side of its pad's pin, on its Metal5
+# shape: the pad pin reaches every metal there, and Metal5 is the top
+# signal layer.
 set top_layer [[ord::get_db] getTech]
-set top_layer [$top_layer findLayer TopMetal2]
+set top_layer [$top_layer findLayer Metal5]
 foreach bterm [[block] getBTerms] {
     set net [$bterm getNet]
     set pad_pin ""

@@ -59,9 +59,9 @@ check_placement
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
-# Each chip pin lies on its pad's bond pin on TopMetal2, above the
-# signal layers, so the net between them needs no wire. Both routers
-# leave these nets alone while they are special, until finishing.
+# Each chip pin lies on its pad's bond pin, so the net between them
+# needs no wire. Both routers leave these nets alone while they are
+# special, until finishing.
 foreach bterm [[block] getBTerms] {
     [$bterm getNet] setSpecial
 }

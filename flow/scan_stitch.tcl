@@ -160,7 +160,7 @@ while {[llength $sinks] > $tree_fanout} {
     foreach group [group_by_place $sinks $tree_fanout] {
         set name "scan_enable_tree_${level}_[llength $drivers]"
         set buffer [odb::dbInst_create [block] $master $name]
-        set net [odb::dbNet_create [block] $name]
+        set net [odb::dbNet_create [block] ${name}_net]
         [$buffer findITerm X] connect $net
         set sum_x 0
         set sum_y 0

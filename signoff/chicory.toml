@@ -195,6 +195,11 @@ to_ns   = "virus_to_ns"
 sources.VDD = [["TopMetal1", 360.32, 1419.00], ["TopMetal2", 716.00, 360.68], ["TopMetal2", 1946.00, 360.68], ["TopMetal2", 1067.00, 2387.38], ["TopMetal1", 2389.60, 716.00]]
 sources.VSS = [["TopMetal1", 375.32, 1243.00], ["TopMetal2", 804.00, 375.68], ["TopMetal2", 1859.00, 375.68], ["TopMetal2", 1155.00, 2372.38], ["TopMetal1", 2374.60, 628.00]]
 
+# The I/O rails feed only the pads. Their points lie on the bond-side
+# pin of each IOVDD and IOVSS pad.
+sources.IOVDD = [["TopMetal2", 2608.50, 1771.00], ["TopMetal2", 2608.50, 1946.00], ["TopMetal2", 2298.00, 2608.50], ["TopMetal2", 2122.00, 2608.50]]
+sources.IOVSS = [["TopMetal2", 2608.50, 1683.00], ["TopMetal2", 2608.50, 1859.00], ["TopMetal2", 2210.00, 2608.50], ["TopMetal2", 2034.00, 2608.50]]
+
 # ------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------
