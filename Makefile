@@ -324,6 +324,17 @@ signoff: gds
 .PHONY: check-clock check-clock-bad check-ir check-ir-bad signoff
 
 # ------------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------------
+
+# doc/layout.png is generated here from the merged GDS and committed.
+picture: $(BUILD)/final.gds
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd gds=$< \
+	    -rd lyp=$(PLATFORM)/sg13g2.lyp -rd out=doc/layout.png
+
+.PHONY: picture
+
+# ------------------------------------------------------------------
 # Other parts
 # ------------------------------------------------------------------
 

@@ -129,7 +129,7 @@ foreach {sram pins} $sram_clock_pins {
 
     set name "sram_clock_[lsearch -exact [dict keys $sram_clock_pins] $sram]"
     set buffer [odb::dbInst_create [block] $sram_clock_master $name]
-    set net [odb::dbNet_create [block] $name]
+    set net [odb::dbNet_create [block] ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
