@@ -137,6 +137,12 @@ reason = "printer pins, asynchronous to every clock, each into a two-stage synch
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_core.accept"]
+to     = ["u_core.u_rx.u_accept_sync.sync_stage1"]
+reason = "core readiness for link bytes, a level from a core_clk register into a two-stage synchronizer on link_in_clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["gpio"]
 to     = ["u_core.u_regs.u_sync_gpio.sync_stage1"]
 reason = "GPIO pin levels, asynchronous, each bit into a two-stage synchronizer on apb_clk"

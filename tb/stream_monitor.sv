@@ -32,6 +32,7 @@ module stream_monitor
   bit [1:0] last_code     = 2'b01;
   bit       watch_codes   = 0;
   bit       paused        = 0;
+  bit       reset_seen    = 0;
 
   // Frame rise time at the pad
   always @(posedge out_frame)
@@ -39,6 +40,7 @@ module stream_monitor
 
   // Restart on reset
   always @(negedge rst_n) begin
+    reset_seen = 1;
     generation = generation + 1;
     frames     = 0;
     in_stream  = 0;
@@ -49,7 +51,8 @@ module stream_monitor
   // Bytes change after the rising edge of out_clk, so the falling edge
   // samples each byte once and away from its change.
   always @(negedge out_clk) begin
-    if (rst_n === 1'b1 && !paused) begin
+    // Outputs are not defined before the first reset.
+    if (rst_n === 1'b1 && reset_seen && !paused) begin
       if (out_frame === 1'b1) begin
         if (in_stream) begin
           $display("ERROR %0.0f ns monitor: out_frame after %0d bytes of a slot", $realtime, byte_count);
