@@ -97,6 +97,9 @@ def main():
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--vcd", default="")
     parser.add_argument("--scope", default="chicory_tb/u_dut")
+    # Node voltages of the sign-off command's own drop analysis at the
+    # virus power, in place of an analysis here
+    parser.add_argument("--voltages", default="")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -108,26 +111,19 @@ def main():
             for layer, x, y in sources[net]:
                 vsrc.write(f"{x}, {y}, {RING_WIDTH_UM}, {volts}\n")
 
-    env = dict(os.environ, IR_DB=args.db, IR_OUT=args.out, IR_SDC=args.sdc, IR_VCD=args.vcd, IR_SCOPE=args.scope,
-               IR_ACTIVITY=str(VECTORLESS_ACTIVITY))
-    log_path = os.path.join(args.out, "ir_maps.log")
-    with open(log_path, "w") as log:
-        status = subprocess.call(shlex.split(args.pnr) + ["checks/ir_maps.tcl"], env=env, stdout=log, stderr=subprocess.STDOUT)
-    log_text = open(log_path).read()
-    for line in log_text.splitlines():
-        if line.startswith("ir_maps:") or line.startswith("Total") or "PSM-" in line:
-            print(line)
-    if status != 0:
-        sys.exit(f"ir_maps: FAIL, the analysis stopped, see {log_path}")
-
+    if args.voltages:
+        voltage_dir = args.voltages
+        print(f"ir_maps: node voltages at the virus power from {voltage_dir}")
+    else:
+        voltage_dir = args.out
+        run_analysis(args, sources)
     # ------------------------------------------------------------------
     # Maps and verdict
     # ------------------------------------------------------------------
-
     limit_v = SUPPLY_V * LIMIT_PCT / 100.0
     failed = False
     for net in ("VDD", "VSS"):
-        path = os.path.join(args.out, f"{net}.voltage.csv")
+        path = os.path.join(voltage_dir, f"{net}.voltage.csv")
         if not os.path.exists(path):
             sys.exit(f"ir_maps: FAIL, no voltages for {net}")
         # Static drop is linear in the current, so the drop at the virus
@@ -146,6 +142,21 @@ def main():
         print(f"ir_maps: {net} worst drop at {POWER_SCALE} times the power {1000 * worst[2]:.1f} mV ({percent:.2f}%) at {worst[0]:.0f}, {worst[1]:.0f} um, "
               f"limit {1000 * limit_v:.0f} mV ({LIMIT_PCT}%), {verdict}, map {picture}")
     sys.exit(1 if failed else 0)
+
+
+
+def run_analysis(args, sources):
+    env = dict(os.environ, IR_DB=args.db, IR_OUT=args.out, IR_SDC=args.sdc, IR_VCD=args.vcd, IR_SCOPE=args.scope,
+               IR_ACTIVITY=str(VECTORLESS_ACTIVITY))
+    log_path = os.path.join(args.out, "ir_maps.log")
+    with open(log_path, "w") as log:
+        status = subprocess.call(shlex.split(args.pnr) + ["checks/ir_maps.tcl"], env=env, stdout=log, stderr=subprocess.STDOUT)
+    log_text = open(log_path).read()
+    for line in log_text.splitlines():
+        if line.startswith("ir_maps:") or line.startswith("Total") or "PSM-" in line:
+            print(line)
+    if status != 0:
+        sys.exit(f"ir_maps: FAIL, the analysis stopped, see {log_path}")
 
 
 if __name__ == "__main__":
