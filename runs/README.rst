@@ -32,13 +32,27 @@ signoff_timing_1   sign-off        +0.45    0.00   +0.06    n/a       n/a    n/a
 signoff_timing_2   sign-off        +0.24    0.00   +0.04    n/a       n/a    n/a
 signoff_timing_3   sign-off        +0.31    0.00   +0.08    n/a       n/a    n/a
 signoff_timing_4   sign-off        +0.34    0.00   +0.08    n/a       n/a    n/a
+route_6            GDS             +0.49    0.00   +0.08    3         0      1.955 mm2, 52%
+signoff_full_1     sign-off        n/a      n/a    n/a      n/a       21     n/a
+signoff_full_2     sign-off        +0.09    0.00   n/a      n/a       21     0.991 mm2, 52%
+signoff_full_3     sign-off        +0.09    0.00   +0.07    n/a       21     0.991 mm2, 52%
 =================  ==============  =======  =====  =======  ========  =====  ===============
 
 route_2 and route_3 report the slacks of the finishing stage on extracted
 wires. The kit's own DRC deck, run on the GDS of route_3 outside sign-off,
 is given in gds_1.rst. signoff_timing_1 to signoff_timing_4 are the sign-off timing of route_2 to
 route_5 in turn, whose shift mode misses are given in their records.
-route_5 is the current layout.
+route_6 is the current layout: route_5 with the SRAM grid halo 2 um inside
+the placement halo, the chip pins on Metal5, and no instance and net of one
+name. The full sign-off runs give the worst func slack over the three
+corners (setup at slow, hold at fast), the count of density markers as the
+DRC figure (the only DRC failures), and the cell area that the sign-off
+command measures without fill. signoff_full_1 ran on route_5 and stopped
+reading the netlist at a scan enable net; signoff_full_2 ran on route_5 with
+the pin and scan net fixes and stopped at an SRAM clock net; signoff_full_3
+ran on route_6. The flow's own slacks of route_6 are the
+finishing stage's on extracted wires; sign-off reads 0.40 ns less setup on a
+bank's M-stage path.
 
 The records are:
 
@@ -49,3 +63,6 @@ The records are:
 - gds_1.rst: the GDS of route_3
 - signoff_timing_1.rst: sign-off timing of route_2 and route_3
 - ir_maps_1.rst: the first static IR drop maps, on route_3
+- signoff_full_1.rst: the full sign-off runs and what they found
+- rtl_freeze.rst: the RTL freeze
+- ir_maps_2.rst: IR drop maps of route_6 at 1.25 times the virus power
