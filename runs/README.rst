@@ -7,8 +7,8 @@
 Runs
 ====
 
-The runs that decided the flow from the clock tree to the GDS are listed
-below. Runs up to route_3 used the netlist of the first full synthesis, and
+The runs that decided the flow from the first placement to the GDS are
+listed below. Runs up to route_3 used the netlist of the first full synthesis, and
 route_4 and route_5 the RTL with the operation FIFO module. Slacks are in ns, the
 worst over the path groups of the func mode, setup at the slow corner and
 hold at the fast corner. Overflow counts tracks over the global router's
@@ -19,6 +19,7 @@ utilization over the core.
 =================  ==============  =======  =====  =======  ========  =====  ===============
 Run                Stage reached   WNS      TNS    Hold     Overflow  DRC    Area
 =================  ==============  =======  =====  =======  ========  =====  ===============
+place_1            placement       +0.45    0.00   -0.55    n/a       n/a    1.880 mm2, 50%
 cts_1              clock tree      +0.48    0.00   +0.10    n/a       n/a    1.915 mm2, 50%
 cts_2              clock tree      +0.47    0.00   +0.10    n/a       n/a    1.914 mm2, 50%
 global_route_1     global route    +0.63    0.00   +0.10    3147      n/a    1.949 mm2, 51%
@@ -56,6 +57,7 @@ bank's M-stage path.
 
 The records are:
 
+- place_1.rst: the first placement on the designed floorplan
 - cts_1.rst: the clock tree and the early SRAM clocks (cts_1, cts_2)
 - global_route_1.rst: overflow in the channels (global_route_1, global_route_2)
 - route_1.rst: chip pins without access (route_1, route_2)
