@@ -37,6 +37,7 @@ route_6            GDS             +0.49    0.00   +0.08    3         0      1.9
 signoff_full_1     sign-off        n/a      n/a    n/a      n/a       21     n/a
 signoff_full_2     sign-off        +0.09    0.00   n/a      n/a       21     0.991 mm2, 52%
 signoff_full_3     sign-off        +0.09    0.00   +0.07    n/a       21     0.991 mm2, 52%
+signoff_full_4     sign-off        +0.09    0.00   +0.07    n/a       21     0.991 mm2, 52%
 =================  ==============  =======  =====  =======  ========  =====  ===============
 
 route_2 and route_3 report the slacks of the finishing stage on extracted
@@ -51,7 +52,10 @@ DRC figure (the only DRC failures), and the cell area that the sign-off
 command measures without fill. signoff_full_1 ran on route_5 and stopped
 reading the netlist at a scan enable net; signoff_full_2 ran on route_5 with
 the pin and scan net fixes and stopped at an SRAM clock net; signoff_full_3
-ran on route_6. The flow's own slacks of route_6 are the
+ran on route_6. signoff_full_4 is `make signoff` on a clean clone of
+commit 3377897, which rebuilt route_6 byte for byte and gave SIGNOFF OPEN,
+with drc and electrical open as signoff/pending lists them and every own
+check passing. The flow's own slacks of route_6 are the
 finishing stage's on extracted wires; sign-off reads 0.40 ns less setup on a
 bank's M-stage path.
 

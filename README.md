@@ -13,10 +13,13 @@ macros.
 <img src="doc/layout.png" width="360" alt="Routed layout of Chicory-DPR">
 
 **Status: not signed off.** The chip is routed to a merged GDS with seal
-ring and fill. The full sign-off run (signoff_full_3) gives SIGNOFF FAIL on
-two checks, metal density over the SRAM field and the gpio pads'
-capacitance, both listed in `signoff/pending`; every other check passes,
-timing, LVS and IR drop among them. No IR ECO has been made yet.
+ring and fill. `make signoff` on a clean clone of commit 3377897 (37
+minutes, signoff_full_4) gives SIGNOFF OPEN: 28 checks pass, timing, LVS,
+gate-level runs and IR drop among them, and two are open in
+`signoff/pending`, metal density over the SRAM field and the gpio pads'
+capacitance. The project's own checks all pass in that run. The clean clone
+rebuilt the same synthesized netlist, placed DEF and routed DEF, byte for
+byte. No IR ECO has been made yet.
 
 ## Targets and results
 
