@@ -5,7 +5,9 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 64000
+# Planned size: the requirements' estimate of synthesized cells.
+# Sign-off allows up to 1.5 times this.
+cells = 32000
 
 # ------------------------------------------------------------------
 # Corners
@@ -136,3 +138,15 @@ max    = 128
 [[goal]]
 figure = "bench_max_tick_cycles"
 max    = 9
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# The smallest die on a 10 um grid that holds the pad ring and an
+# L-shaped core at 53% utilization. The frozen RTL with four lanes
+# synthesizes to 772,410 um2 of cells (scan flops counted) beside
+# 964,292 um2 of macros, which needs a 2,690.7 um die: 2,700 x 2,700 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 7290000
