@@ -192,7 +192,7 @@ module chicory (
   // Core
   // ----------------------------------------------------------------
 
-  chicory_core #(.LANES(8)) u_core (
+  chicory_core #(.LANES(4)) u_core (
     .in_clk       (in_clk_core),
     .in_valid     (in_valid_core),
     .in_data      (in_data_core),

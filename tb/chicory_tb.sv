@@ -50,7 +50,7 @@ module chicory_tb;
   localparam bit [7:0] GPIO_IN_LO    = 8'h3C;
   localparam bit [7:0] GPIO_IN_HI    = 8'h3D;
 
-  localparam int LANES          = 8;
+  localparam int LANES          = 4;
   localparam int SLOT_CYCLES    = 128;
   localparam int TICK_BOUND     = 9;
   localparam real RESET_NS      = 160.0;
@@ -1699,16 +1699,21 @@ module chicory_tb;
     configure(0, 0);
     start_printing();
 
-    ticker_spacing = SLOT_CYCLES;
+    // A full-width line takes 512 / LANES cycles to draw and a few more
+    // to enter the pipeline; at four lanes that is the whole slot, so the
+    // ticks come no faster than a line is drawn (Interface Datasheet,
+    // drawing time).
+    ticker_spacing = (512 / LANES + 16 > SLOT_CYCLES) ? 512 / LANES + 16 : SLOT_CYCLES;
     ticker_target  = 1000;
     first = fire_count + 16;
     send_record(make_record(first,      32, 1, 0.0, 512.0));
     send_record(make_record(first + 32, 32, 1, 0.0, 512.0));
     wait_drawn(500000.0);
 
-    // Moves halve the drawing rate, so the ticks slow down to keep
-    // every line ahead of its slot.
-    ticker_spacing = 400;
+    // Moves cut the drawing rate to about a third of the lanes' peak, so
+    // the ticks slow down, in step with the lane count, to keep every
+    // line ahead of its slot.
+    ticker_spacing = 400 * 8 / LANES;
     reg_write(TOL, 8'h03);
     send_record(make_record(first + 64, 32, 1, 0.0, 512.0), 3, 0);
     send_record(make_record(first + 96, 32, 1, 0.0, 512.0), 3, 0);
