@@ -30,7 +30,26 @@ write_def $::env(BUILD_DIR)/final.def
 # Timing on extracted wires
 # ------------------------------------------------------------------
 
+# One extraction, scaled per corner in the SPEF's capacitance unit as
+# sign-off scales it. The router's extractor reads 2.2% more wire
+# capacitance than sign-off's from the same rules (532.8 against
+# 521.1 pF at nominal on route_7), which the scale takes back.
+set extraction_scale 0.978
 extract_parasitics -for_timing -ext_model_file $::platform/IHP_rcx_patterns.rules
+set spef $::env(BUILD_DIR)/final.spef
+write_spef $spef
+set handle [open $spef]
+set nominal [read $handle]
+close $handle
+foreach corner $timing_corners {
+    set scale [format %.4f [expr {[dict get $corner_cap_scale $corner] * $extraction_scale}]]
+    set corner_spef $::env(BUILD_DIR)/final_$corner.spef
+    set handle [open $corner_spef w]
+    puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF"]
+    close $handle
+    read_spef -corner $corner $corner_spef
+}
+unset nominal
 report_design_area
 foreach corner $timing_corners {
     puts "finish: corner $corner"

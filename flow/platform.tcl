@@ -111,11 +111,47 @@ proc join_pad_ring_supplies {} {
     }
 }
 
+# ------------------------------------------------------------------
+# Wire RC per corner
+# ------------------------------------------------------------------
+
+# Sign-off extracts with the kit's rules at the LEF's cut resistances
+# and scales wire capacitance by 1.12 at the slow corner and 0.88 at
+# the fast one. The platform's estimate takes a tenth of the LEF's cut
+# resistance and no corner scale, which left the flow 0.2 to 0.4 ns
+# more setup slack than sign-off on the long mapper and bank paths.
+set corner_cap_scale {slow 1.12 fast 0.88 typ 1.0}
+
+proc apply_corner_rc {} {
+    if {![info exists ::timing_corners]} {
+        return
+    }
+    set handle [open $::platform/setRC.tcl]
+    set lines [split [read $handle] "\n"]
+    close $handle
+
+    set tech [ord::get_db_tech]
+    foreach corner $::timing_corners {
+        set scale [dict get $::corner_cap_scale $corner]
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+                set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+            } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+                set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+            } elseif {[regexp {^set_layer_rc -via (\S+)} $line -> via]} {
+                set ohms [[$tech findLayer $via] getResistance]
+                set_layer_rc -corner $corner -via $via -resistance [expr {$ohms / 1000.0}]
+            }
+        }
+    }
+}
+
 proc load_stage {database} {
     read_db $database
     join_pad_ring_supplies
     read_sdc $::env(SDC_FILE)
     source $::platform/setRC.tcl
+    apply_corner_rc
 }
 
 proc save_stage {name} {
