@@ -79,6 +79,7 @@ synth: $(NETLIST)
 export BUILD_DIR := $(BUILD)
 export NETLIST
 export SDC_FILE  := constraints/func.sdc
+export TEST_SDC_FILE := constraints/shift.sdc
 
 # stage NAME, script, input
 define stage
@@ -99,7 +100,8 @@ $(eval $(call stage,6_detail_place,detail_place,$(BUILD)/5_scan_stitch.odb))
 
 $(eval $(call stage,7_cts,cts,$(BUILD)/6_detail_place.odb))
 $(eval $(call stage,8_global_route,global_route,$(BUILD)/7_cts.odb))
-$(eval $(call stage,9_detail_route,detail_route,$(BUILD)/8_global_route.odb))
+$(eval $(call stage,8_scan_hold,scan_hold,$(BUILD)/8_global_route.odb))
+$(eval $(call stage,9_detail_route,detail_route,$(BUILD)/8_scan_hold.odb))
 $(eval $(call stage,final,finish,$(BUILD)/9_detail_route.odb))
 
 floorplan: $(BUILD)/1_floorplan.odb
@@ -116,6 +118,9 @@ cts: $(BUILD)/7_cts.odb
 
 global_route: $(BUILD)/8_global_route.odb
 	@grep -E '^global_route:|GRT-9010|^worst slack|^tns' $(LOGS)/global_route.log
+
+scan_hold: $(BUILD)/8_scan_hold.odb
+	@grep -E '^worst slack|^tns' $(LOGS)/scan_hold.log
 
 route: $(BUILD)/final.odb
 	@grep -E '^worst slack|^tns' $(LOGS)/finish.log
@@ -356,4 +361,4 @@ versions:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan pdn place cts global_route route gds early check-floorplan check-floorplan-bad ci versions clean FORCE
+.PHONY: synth floorplan pdn place cts global_route scan_hold route gds early check-floorplan check-floorplan-bad ci versions clean FORCE

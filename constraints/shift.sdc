@@ -1,16 +1,17 @@
 # ------------------------------------------------------------------
 # shift.sdc
-# Scan shift mode constraints
+# Scan shift and capture mode constraints
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------
 
-# test_mode selects the clk pad for every register, and scan_en holds
-# every scan flop on its scan input.
+# test_mode selects the clk pad for every register. scan_en stays free,
+# so that shift paths and the capture cycle's functional paths are both
+# timed on the one scan clock, also between the trees that serve the
+# link, APB and core domains in function.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds both resets released while it shifts.
 set_case_analysis 1 [get_ports rst_n]
@@ -42,7 +43,7 @@ source constraints/board.sdc
 
 # The tester drives and strobes every pin on the 40 ns scan cycle with
 # the budgets of the APB interface, which runs at the same period.
-set tester_inputs [get_ports {in_valid in_data[*] psel penable pwrite paddr[*] pwdata[*] enc_tick print_go head_fault_n gpio[*]}]
+set tester_inputs [get_ports {scan_en in_valid in_data[*] psel penable pwrite paddr[*] pwdata[*] enc_tick print_go head_fault_n gpio[*]}]
 set_input_delay -clock scan_clk -max 16.0 $tester_inputs
 set_input_delay -clock scan_clk -min 2.0 $tester_inputs
 

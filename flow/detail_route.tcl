@@ -8,7 +8,7 @@ source flow/platform.tcl
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-load_stage $::env(BUILD_DIR)/8_global_route.odb
+load_stage $::env(BUILD_DIR)/8_scan_hold.odb
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
