@@ -87,9 +87,11 @@ uncertainty_ns = [0.05, 0.21]
 name   = ["u_pad_*/pad"]
 reason = "board load on the pad's outside pin, beyond the pad's own capacitance and slew limits but within its delay tables"
 
-# Every input is driven by a 4 mA output of the same I/O family
+# Every input but gpio is driven by a 4 mA output of the same I/O
+# family. The gpio lines carry a 9.5 pF board load, and their board side
+# is given as a 2.5 ns edge at the pad in the board constraints.
 [[timing.port]]
-name   = ["in_clk", "in_valid", "in_data*", "clk", "rst_n", "test_mode", "scan_en", "pclk", "presetn", "psel", "penable", "pwrite", "paddr*", "pwdata*", "enc_tick", "print_go", "head_fault_n", "gpio*"]
+name   = ["in_clk", "in_valid", "in_data*", "clk", "rst_n", "test_mode", "scan_en", "pclk", "presetn", "psel", "penable", "pwrite", "paddr*", "pwdata*", "enc_tick", "print_go", "head_fault_n"]
 driver = "sg13g2_IOPadOut4mA"
 
 # Other outputs: a board trace and one CMOS input
@@ -98,13 +100,18 @@ name    = ["in_ready"]
 load_ff = 8000
 
 [[timing.port]]
-name    = ["print_busy", "irq", "chk_pair*", "gpio*"]
+name    = ["print_busy", "irq", "chk_pair*"]
 load_ff = 10000
 
-# The tester drives and strobes every data pin in shift like the APB
-# interface, on the same 40 ns cycle.
+# The inout pads' delay tables end at 10 pF with their own pin
 [[timing.port]]
-name     = ["in_valid", "in_data*", "psel", "penable", "pwrite", "paddr*", "pwdata*", "enc_tick", "print_go", "head_fault_n", "gpio*"]
+name    = ["gpio*"]
+load_ff = 9500
+
+# The tester drives and strobes every data pin and scan_en in shift and
+# capture like the APB interface, on the same 40 ns cycle.
+[[timing.port]]
+name     = ["scan_en", "in_valid", "in_data*", "psel", "penable", "pwrite", "paddr*", "pwdata*", "enc_tick", "print_go", "head_fault_n", "gpio*"]
 modes    = ["shift"]
 input_ns = [2.0, 16.0]
 
@@ -198,13 +205,13 @@ mode    = "func"
 # The virus run prints the window in which every lane and bank is busy.
 from_ns = "virus_from_ns"
 to_ns   = "virus_to_ns"
-sources.VDD = [["TopMetal1", 360.32, 1419.00], ["TopMetal2", 716.00, 360.68], ["TopMetal2", 1946.00, 360.68], ["TopMetal2", 1067.00, 2387.38], ["TopMetal1", 2389.60, 716.00]]
-sources.VSS = [["TopMetal1", 375.32, 1243.00], ["TopMetal2", 804.00, 375.68], ["TopMetal2", 1859.00, 375.68], ["TopMetal2", 1155.00, 2372.38], ["TopMetal1", 2374.60, 628.00]]
+sources.VDD = [["TopMetal1", 360.32, 1393.00], ["TopMetal2", 706.00, 360.68], ["TopMetal2", 1908.00, 360.68], ["TopMetal2", 1050.00, 2338.24], ["TopMetal1", 2339.68, 706.00]]
+sources.VSS = [["TopMetal1", 375.32, 1221.00], ["TopMetal2", 792.00, 375.68], ["TopMetal2", 1822.00, 375.68], ["TopMetal2", 1135.00, 2323.24], ["TopMetal1", 2324.68, 620.00]]
 
 # The I/O rails feed only the pads. Their points lie on the bond-side
 # pin of each IOVDD and IOVSS pad.
-sources.IOVDD = [["TopMetal2", 2608.50, 1771.00], ["TopMetal2", 2608.50, 1946.00], ["TopMetal2", 2298.00, 2608.50], ["TopMetal2", 2122.00, 2608.50]]
-sources.IOVSS = [["TopMetal2", 2608.50, 1683.00], ["TopMetal2", 2608.50, 1859.00], ["TopMetal2", 2210.00, 2608.50], ["TopMetal2", 2034.00, 2608.50]]
+sources.IOVDD = [["TopMetal2", 2558.50, 1736.00], ["TopMetal2", 2558.50, 1908.00], ["TopMetal2", 2251.00, 2558.50], ["TopMetal2", 2080.00, 2558.50]]
+sources.IOVSS = [["TopMetal2", 2558.50, 1650.00], ["TopMetal2", 2558.50, 1822.00], ["TopMetal2", 2165.00, 2558.50], ["TopMetal2", 1994.00, 2558.50]]
 
 # ------------------------------------------------------------------
 # Decks
