@@ -21,6 +21,10 @@ proc wrapper_pin {instance pin} {
 # functional clocks, so each register has exactly one clock.
 set_case_analysis 0 [get_ports test_mode]
 
+# The board ties scan_en low outside test, so no scan path is timed or
+# padded for hold here. Shift mode times them with scan_en free.
+set_case_analysis 0 [get_ports scan_en]
+
 # ------------------------------------------------------------------
 # Core clock
 # ------------------------------------------------------------------
@@ -108,11 +112,11 @@ set_output_delay -clock apb_clk -min 0.0 $apb_outputs
 # Asynchronous inputs
 # ------------------------------------------------------------------
 
-# Each enters a synchronizer in the core clock domain, or the scan
-# enable tree. The bound keeps the pad wire inside one core period,
-# which the tick latency counts on. test_mode needs none, since case
-# analysis holds it in every mode.
-set core_async_inputs [get_ports {enc_tick print_go head_fault_n rst_n scan_en}]
+# Each enters a synchronizer in the core clock domain. The bound keeps
+# the pad wire inside one core period, which the tick latency counts
+# on. test_mode and scan_en need none, since case analysis holds them
+# in this mode.
+set core_async_inputs [get_ports {enc_tick print_go head_fault_n rst_n}]
 set_max_delay -ignore_clock_latency 5.0 -from $core_async_inputs
 set_false_path -hold -from $core_async_inputs
 
@@ -139,6 +143,11 @@ set_false_path -hold -to $static_outputs
 # arrive within one period of the faster clock.
 set_max_delay -ignore_clock_latency 7.0 -from [get_clocks link_in_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks link_in_clk] -to [get_clocks core_clk]
+
+# The in_data pads reach core-clock registers only at the scan inputs
+# of the eight chain heads, which scan_en (held low here) shuts off.
+# Shift mode times these paths, so here they keep a loose bound only.
+set_max_delay -ignore_clock_latency 20.0 -from [get_ports {in_data[*]}] -to [get_clocks core_clk]
 
 # Core handshakes back to the link receiver, through synchronizers
 set_max_delay -ignore_clock_latency 7.0 -from [get_clocks core_clk] -to [get_clocks link_in_clk]
