@@ -93,4 +93,9 @@ Case  Failing case                                    Fix or outcome            
       the window admits drops into its unread words.  read, cleared and checked.
 5     Records that share an edge both contain the     Spans are half-open, ceil(x_left) <= n <        +test=edges
       seam nozzle, which fires twice per line.        ceil(x_right), with x_right = 512 allowed.
+6     Shift mode held scan_en at 1, so the capture    Shift mode leaves scan_en free and times        Sign-off slack, shift
+      cycle, with every register on the clk pad, was  shift and capture on the scan clock; the flow   mode, both corners
+      never hold-checked on the paths between the     repairs their hold at both corners in a stage   (signoff_timing_9);
+      link, APB and core trees, whose insertion       of its own after global routing.                scan_hold stage
+      delays differ by up to 2 ns.
 ====  ==============================================  ==============================================  =========================

@@ -10,9 +10,9 @@ Chicory-DPR Floorplan
 The chip is one flat level in IHP SG13G2. A ring of 93 pads surrounds an
 L-shaped core whose north-east corner is kept free for the next revision's
 head-waveform DAC. The floorplan stage computes every size below from the
-synthesized netlist and prints it. The figures here are those of the first
-synthesis of the full RTL, 37,195 cells without buffers and ties, of which
-9,413 are flops.
+synthesized netlist and prints it. The figures here are those of the
+synthesis of the frozen RTL with four lanes, 32,519 cells without buffers,
+ties, pads and macros, of which 8,474 are flops.
 
 1 Pad Ring
 ==========
@@ -36,7 +36,7 @@ Die for the pad ring               2 x (140 + 180) + 24 x 82 = 2,608 um
 =================================  ==========
 
 On a larger die the slots spread evenly along each edge, at a pitch of
-(die - 640) / 24, which is 87.92 um on the 2,750 um die. The pads are placed
+(die - 640) / 24, which is 85.83 um on the 2,700 um die. The pads are placed
 by edge as the following table gives. Slots count from
 the south-west corner, upwards on the west and east edges and eastwards on
 the south and north edges. A slot faces the notch when any part of it lies
@@ -70,17 +70,17 @@ swapped before placement.
 Quantity                           Value
 =================================  ==================================
 Macro area (11 SRAMs)              0.964 mm2
-Cell area, scan flops included     0.871 mm2
+Cell area, scan flops included     0.772 mm2
 Target utilization over the L      53%
-L area needed                      (0.964 + 0.871) / 0.53 = 3.463 mm2
+L area needed                      (0.964 + 0.772) / 0.53 = 3.277 mm2
 L share of the bounding box        1 - 1/4 x 1/3 = 0.917
-Core side for the target           1,943.6 um
-Die for the core                   1,943.6 + 2 x (320 + 80) = 2,743.6 um
-Die, rounded up to 10 um           2,750 um (set by the core)
-Core                               1,949.28 x 1,946.70 um
-Notch                              487.20 x 650.16 um
-L area                             3.478 mm2
-Utilization over the L             52.8% at the floorplan
+Core side for the target           1,890.7 um
+Die for the core                   1,890.7 + 2 x (320 + 80) = 2,690.7 um
+Die, rounded up to 10 um           2,700 um (set by the core)
+Core                               1,899.36 x 1,897.56 um
+Notch                              474.72 x 631.26 um
+L area                             3.304 mm2
+Utilization over the L             52.6% at the floorplan
 =================================  ==================================
 
 The die is the larger of the die for the pad ring and the die for the core,
@@ -88,7 +88,7 @@ rounded up to 10 um so that small changes of the netlist keep the floorplan.
 Below about 0.62 mm2 of cells the pad ring sets it at 2,608 um and the
 utilization falls below 53%. The core and notch edges snap to the site and
 row grid. Placement repair adds buffers, which raised the utilization of
-the first placement to 54.1%.
+the detailed placement to 53.8% (route_12).
 
 3 Macro Placement
 =================
@@ -106,7 +106,7 @@ Bank channel (four)               140 um      Input FIFOs and read-modify-write
 Spine, x 723 to 863               140 um      Crossbar, ring step 7 to 0, read buses,
                                               APB wires from the south pads
 Calibration channel               80 um       Mapper read registers
-East strip, x 1,586 to the edge   363 um      Firing sequencer, output link registers
+East strip, x 1,586 to the edge   313 um      Firing sequencer, output link registers
 Gap between bank pairs            22 um       Two halos and 2 um of rows
 ================================  ==========  =======================================
 

@@ -56,9 +56,13 @@ Clocks, resets  clock_reset     u_clk           none
 The top module chicory holds the 93 pads and the core chicory_core (u_core).
 Each SRAM wrapper names its macro instance g_macro.u_sram and sits in an
 instance named u_mem (banks, queue) or u_cal_lo and u_cal_hi (mapper). The lane count
-is the parameter LANES of chicory_core, set to 8. Only 4 and 8 divide the
-mapper's aligned group of eight nozzles. With 8 lanes the peak is eight drops
-per cycle.
+is the parameter LANES of chicory_core, which the chip top sets to 4. Only
+4 and 8 divide the mapper's aligned group of eight nozzles. Four lanes come
+nearest the size estimate of 32,000 cells (32,519 cells against 36,949 with
+eight), and the peak is then four drops per cycle. A full-width line at slot
+pitch 1 takes 512 / 4 = 128 groups, the whole slot time at the highest tick
+rate, so the host spaces ticks or spreads such fills over more slots as the
+Interface Datasheet states.
 
 2.2 Link receiver
 -----------------

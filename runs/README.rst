@@ -38,6 +38,17 @@ signoff_full_1     sign-off        n/a      n/a    n/a      n/a       21     n/a
 signoff_full_2     sign-off        +0.09    0.00   n/a      n/a       21     0.991 mm2, 52%
 signoff_full_3     sign-off        +0.09    0.00   +0.07    n/a       21     0.991 mm2, 52%
 signoff_full_4     sign-off        +0.09    0.00   +0.07    n/a       21     0.991 mm2, 52%
+route_7            routed          +0.27    0.00   +0.07    16        0      1.848 mm2, 51%
+signoff_timing_5   sign-off        +0.04    0.00   +0.06    n/a       n/a    n/a
+route_8            routed          +0.03    0.00   +0.07    n/a       0      1.857 mm2, 52%
+signoff_timing_6   sign-off        +0.04    0.00   +0.08    n/a       n/a    n/a
+route_9            routed          +0.07    0.00   +0.06    31        0      1.853 mm2, 51%
+signoff_timing_7   sign-off        +0.08    0.00   +0.07    n/a       n/a    n/a
+route_10           routed          -0.08    -0.08  +0.04    n/a       0      1.850 mm2, 51%
+route_11           routed          +0.43    0.00   +0.06    n/a       0      1.846 mm2, 51%
+signoff_timing_8   sign-off        +0.36    0.00   +0.06    n/a       n/a    n/a
+route_12           routed          +0.65    0.00   +0.04    25        0      1.848 mm2, 51%
+signoff_timing_9   sign-off        +0.64    0.00   +0.06    n/a       n/a    n/a
 =================  ==============  =======  =====  =======  ========  =====  ===============
 
 route_2 and route_3 report the slacks of the finishing stage on extracted
@@ -59,6 +70,16 @@ check passing. The flow's own slacks of route_6 are the
 finishing stage's on extracted wires; sign-off reads 0.40 ns less setup on a
 bank's M-stage path.
 
+route_7 to route_12 are the frozen RTL with LANES = 4 on the 2,700 um die,
+with their own sign-off timing runs (signoff_timing_5 to signoff_timing_9;
+route_10 had none). Their flow slacks are the finishing stage's, from
+route_8 on with the sign-off's corner scales. route_8 added the RC
+correlation and the shift-mode hold stage, route_9 the gpio board model,
+route_10 to route_12 the functional scan_en and the bound on the chain
+heads' scan inputs. signoff_timing_8 failed the constrained check on that
+false path. Overflow is the count of gcell edges over capacity after the
+last global route, where the log was kept.
+
 The records are:
 
 - place_1.rst: the first placement on the designed floorplan
@@ -72,3 +93,5 @@ The records are:
 - signoff_full_1.rst: the full sign-off runs and what they found
 - rtl_freeze.rst: the RTL freeze
 - ir_maps_2.rst: IR drop maps of route_6 at 1.25 times the virus power
+- synth_lanes.rst: the lane count (eight lanes, then four)
+- route_7.rst: four lanes, the flow against sign-off, capture hold, gpio (route_7 to route_12)

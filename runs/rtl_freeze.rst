@@ -7,14 +7,16 @@
 RTL Freeze
 ==========
 
-The RTL is frozen at commit 0bdca27, the last commit that changed rtl/. The
-full sign-off of route_6 (signoff_full_3) and the runs after it found no
-fault that calls for an RTL change. From here on, an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit ab8e0f4, which set LANES = 4 in the chip top as
+the closure review asked, the only change to rtl/ since the first freeze at
+commit 0bdca27. The full sign-off of route_6 (signoff_full_3) and the runs
+after it had found no fault that calls for an RTL change. From here on, an
+RTL change needs a reason from a report, a review or a failing test, named
+in its commit.
 
-The state at the freeze is given below, as measured in signoff_full_3 and
-in the sign-off run of the function checks that followed the testbench fix
-(commit ed0a0ed).
+The table below gives the state at the first freeze, with eight lanes. It
+was measured in signoff_full_3 and in the sign-off run of the function
+checks that followed the testbench fix (commit ed0a0ed).
 
 ====================================  ==========================================
 Check                                 Result

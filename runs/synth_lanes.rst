@@ -55,3 +55,22 @@ The count is 16% above the estimate. Most of the excess is storage that the
 plan's fixes call for (bank FIFOs, move buffers, parity tables and forwarding
 registers) and the mapper's per-lane pipeline, which is the first place to
 look for cells.
+
+3 Four Lanes
+============
+
+The closure review set the lane count by the size rule, which takes the
+count within 4 to 8 that comes nearest the estimate of 32,000 cells. On the
+frozen RTL the chip synthesizes to 36,949 cells with eight lanes and to
+32,519 with four, so the chip top now sets LANES = 4 (commit ab8e0f4). The
+locked limits changed with it: the planned size is 32,000 cells and the die
+area goal is 7,290,000 um2 (2,700 x 2,700 um).
+
+The requirements accept four lanes with a peak equal to the lane count. The
+workload run reads 4.000 drops per cycle. A full-width line at slot pitch 1
+now needs 128 groups, the whole slot time at the highest tick rate, so a
+host spaces the ticks of such a fill by the line time or spreads the fill
+over more slots, as the Interface Datasheet states. The credits run follows
+that rule. With four lanes the floorplan stage gives a 2,690.7 um die for the
+core, rounded to 2,700 um (route_7).
+
