@@ -300,26 +300,48 @@ check-clock-bad: $(BUILD)/final.odb
 	fi
 
 # Static IR drop maps at 1.25 times the virus power
-IR_CHECK = python3 checks/ir_maps.py --pnr "$(PNR)" --db $(BUILD)/final.odb
+VENV               ?= build/venv
+MATPLOTLIB_VERSION := 3.10.8
+NUMPY_VERSION      := 2.4.6
+VENV_STAMP         := $(VENV)/matplotlib-$(MATPLOTLIB_VERSION)
 
-check-ir: $(BUILD)/final.odb
+$(VENV_STAMP):
+	python3 -m venv $(VENV)
+	$(VENV)/bin/pip install --quiet matplotlib==$(MATPLOTLIB_VERSION) numpy==$(NUMPY_VERSION)
+	touch $@
+
+venv: $(VENV_STAMP)
+
+IR_LEFS  := $(call view,lef,sg13g2_io/lef,sg13g2_io.lef) $(foreach sram,$(SRAMS),$(call view,lef,sg13g2_sram/lef,$(sram).lef))
+IR_CHECK = $(VENV)/bin/python checks/ir_maps.py --pnr "$(PNR)" --db $(BUILD)/final.odb --def $(BUILD)/final.def --lef $(IR_LEFS)
+
+check-ir: $(BUILD)/final.odb | $(VENV_STAMP)
 	$(IR_CHECK) --sources $(SIGNOFF_CONFIG) --out $(BUILD)/ir
 
 # Maps at 1.25 times the virus power from the sign-off command's own
-# node voltages, which its ir check leaves in its output folder.
-SIGNOFF_OUT := build/signoff/chicory
+# node voltages, which its ir check leaves in its output folder. The
+# title names the run, as in IR_RUN="signoff_full_5, route_9".
+SIGNOFF_OUT    := build/signoff/chicory
+IR_VOLTAGES    ?= $(SIGNOFF_OUT)/ir
+IR_RUN         ?= sign-off run $(SIGNOFF_OUT)
+IR_TITLE_EXTRA ?=
 
-check-ir-virus:
-	$(IR_CHECK) --sources $(SIGNOFF_CONFIG) --voltages $(SIGNOFF_OUT)/ir --out $(BUILD)/ir_virus
+check-ir-virus: | $(VENV_STAMP)
+	$(IR_CHECK) --sources $(SIGNOFF_CONFIG) --voltages $(IR_VOLTAGES) --out $(BUILD)/ir_virus \
+	    --run "$(IR_RUN)" --title-extra "$(IR_TITLE_EXTRA)"
 	cp $(BUILD)/ir_virus/VDD.png doc/ir_vdd.png
 	cp $(BUILD)/ir_virus/VSS.png doc/ir_vss.png
 
-# The check must refuse a grid fed at one pad a rail.
-check-ir-bad: $(BUILD)/final.odb
-	@if $(IR_CHECK) --sources tests/cases/ir_one_pad.toml --out $(BUILD)/ir_bad; then \
-	    echo "IR check passed a grid fed at one pad"; exit 1; \
-	else \
+# The check must refuse a grid fed at one pad a rail, by its verdict
+# and not by failing to run.
+check-ir-bad: $(BUILD)/final.odb | $(VENV_STAMP)
+	@mkdir -p $(BUILD)/ir_bad
+	@if $(IR_CHECK) --sources tests/cases/ir_one_pad.toml --out $(BUILD)/ir_bad > $(BUILD)/ir_bad/check.log 2>&1; then \
+	    cat $(BUILD)/ir_bad/check.log; echo "IR check passed a grid fed at one pad"; exit 1; \
+	elif grep -E '^ir_maps: (VDD|VSS) worst drop .* FAIL,' $(BUILD)/ir_bad/check.log; then \
 	    echo "IR check refused the grid fed at one pad, as it must"; \
+	else \
+	    cat $(BUILD)/ir_bad/check.log; echo "IR check stopped before its verdict on the grid fed at one pad"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------
@@ -335,7 +357,7 @@ signoff: gds
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-.PHONY: check-clock check-clock-bad check-ir check-ir-bad check-ir-virus signoff
+.PHONY: check-clock check-clock-bad check-ir check-ir-bad check-ir-virus signoff venv
 
 # ------------------------------------------------------------------
 # Layout picture
