@@ -83,8 +83,8 @@ other framing, so the host must never send a partial record.
 in_ready is driven from a register on in_clk. After the first rising edge of
 in_clk at which in_ready is low, the host may send at most four more bytes.
 in_ready is low while rst_n is asserted, for the image clear after every
-reset and MBIST run (section 5.5), and while MBIST runs. Bytes sent while
-in_ready has been low for more than four edges are lost.
+reset and MBIST run (section 5.3), and while MBIST runs (section 5.5). Bytes
+sent while in_ready has been low for more than four edges are lost.
 
 3.2 Record format
 -----------------
@@ -136,9 +136,8 @@ skipped and counted.
 - Records arrive sorted by first_slot. The host sends no record whose first
   line is below fire_slot + 2 when it is drawn.
 - The drawing of all records whose first lines fall in one slot must end
-  before that slot is closed. A span of g groups takes g core cycles, so the
-  sum of groups over those records' lines must stay below the core cycles
-  left before the slot closes. Drops that arrive later are counted as late.
+  before that slot is closed (section 4.5 gives the drawing time). Drops
+  that arrive later are counted as late.
 
 4 Drop Placement
 ================
@@ -146,9 +145,9 @@ skipped and counted.
 4.1 Slot of a drop
 ------------------
 
-The span generator issues the drops of a line in aligned groups of eight
-nozzles, one group per core cycle. The nozzle mapper gives each drop of nozzle
-n on a line at slot line_slot the absolute slot
+The span generator issues the drops of a line in aligned groups of four
+nozzles (4g to 4g + 3), one group per core cycle. The nozzle mapper gives
+each drop of nozzle n on a line at slot line_slot the absolute slot
 
   s = line_slot + offset(n), modulo 2^16
 
@@ -240,6 +239,46 @@ section 4.3 gives when the drops are taken one by one in that order. With TOL
 above zero, moved drops meet later drops in an order that is free, and only
 the rules of section 4.3 and the count of section 4.3 hold.
 
+4.5 Drawing rate
+----------------
+
+One group of four nozzles is drawn per core cycle, so the peak rate is four
+drops per cycle. A full-width line at slot pitch 1 is 128 groups and takes
+128 cycles, which is the whole slot time at the maximum tick rate. Drawing
+and streaming therefore keep pace exactly in a continuous fill at TOL 0, with
+no cycle to spare.
+
+With TOL above zero the rate falls to less than a third of the peak. All
+drops of a line lie in one slot and so in one bank, and each group of the
+line is one operation there. An operation with a budget above zero holds an
+entry of the next bank's move buffer, one budget level down, from its
+arbitration until that bank has taken its move, about 6.8 cycles, and each
+level of that buffer has two entries. The bank thus takes about 0.3
+operations of four drops a cycle. TOL 1, 2 and 3 give the same rate, since
+every group needs such an entry when it first reaches its bank.
+
+The figures below were measured on the RTL with zero calibration and TILT 0.
+The lead is counted from the rising in_clk edge that takes the last byte of a
+single record of one full-width line to the enc_tick edge that closes its
+slot, and is the shortest at which no drop of the line is late.
+
+==================================================  ============  ============
+Figure                                              TOL 0         TOL 1 to 3
+==================================================  ============  ============
+Drops per cycle, continuous full-width fill         4.00          1.17 to 1.18
+Cycles per line, continuous full-width fill         128           434
+Lead of a single full-width line, cycles            147           463
+==================================================  ============  ============
+
+A line is drawn in time when its last byte is taken at least the lead before
+the tick that closes its slot, with 3 cycles added for the synchronizers of
+the input link and of enc_tick, which makes 150 cycles at TOL 0 and 466 above
+zero. A continuous full-width fill then keeps pace with ticks spaced by the
+cycles per line, which at TOL 0 is the maximum tick rate. The host must
+therefore draw the window ahead by at least the lead before the ticks start,
+space the ticks further apart, or spread the records so that fewer groups
+close in each slot time, at most 128 at TOL 0 and 37 above zero.
+
 5 Firing and Output Link
 ========================
 
@@ -298,6 +337,48 @@ short, and the host must start MBIST only while nothing is drawn.
 
 out_clk stops while rst_n is low and starts two to three clk cycles after
 its release.
+
+5.5 Memory BIST
+---------------
+
+A write of 1 to MBIST_CTRL bit 0 while printing is not active starts a
+March C- test of all eleven SRAM macros. The test takes the macros from the
+logic, so in_ready is low, ticks are ignored, and any stream in progress is
+cut short. The test runs six March elements over 256 addresses (up w0, up r0
+w1, up r1 w0, down r0 w1, down r1 w0, up r0), with one read or write a
+cycle, which makes 256 + 4 x 512 + 256 = 2,560 cycles. The 64-word
+calibration macros see the address modulo 64 and are compared in the first
+quarter of each element only. The banks are read on both ports. The image
+clear of section 5.3 starts when the last read has been compared.
+
+The events of a run are listed below in core clock edges. Edge 1 is the
+first rising edge of clk after the rising pclk edge that ends the first
+access cycle of the MBIST_CTRL write, the first pclk edge at which penable
+is high. The write reaches the core through a two-stage synchronizer, so in
+the chip each edge can come one cycle later.
+
+==========================  =================================================
+Edge                        Event
+==========================  =================================================
+5                           MBIST_CTRL bit 0 (running) and STATUS bit 2 set,
+                            March started
+2,565                       Last March read
+2,567                       Running cleared, done (MBIST_CTRL bit 1) set,
+                            fail and the failing macro final, image clear
+                            started
+2,568                       IRQ_STATUS bit 5 set
+2,569                       irq high, where IRQ_ENABLE bit 5 is set
+2,825                       Image clear done, STATUS bit 1 (CLEARING) cleared
+2,826                       Link bytes accepted again, and in_ready rises on
+                            the third rising in_clk edge after this edge
+==========================  =================================================
+
+A run that passes leaves every image word at zero and every calibration
+entry at zero, so that CAL_CMD 2 then returns 0x00 in CAL_LO and CAL_HI for
+every nozzle and every nozzle is live with a delay of 0. The trapezoid queue
+is empty, and fire_slot and clear_slot are 0. The host must load its
+calibration again after a run. After a run that fails, the memory contents
+are not defined.
 
 6 Image Check
 =============
@@ -370,8 +451,10 @@ Address  Name            Access  Side   Content
                                         3 discarded drop, 4 bad record, 5 MBIST done,
                                         6 head fault
 0x0E     IRQ_ENABLE      RW      core   Same bits; irq = any enabled status bit
-0x0F     MBIST_CTRL      RW      core   Write bit 0 to start; reads bit 0 running,
-                                        1 done, 2 fail, bits 7:4 first failing macro
+0x0F     MBIST_CTRL      RW      core   Write bit 0 to start (section 5.5); reads
+                                        bit 0 running, 1 done, 2 fail, bits 7:4
+                                        first failing macro (0 to 7 banks, 8 and
+                                        9 calibration, 10 queue)
 0x10     REQUESTED       RO      core   Counter bytes 0 to 2 at 0x10 to 0x12
 0x14     PLACED          RO      core   Counter at 0x14 to 0x16
 0x18     DISCARDED       RO      core   Counter at 0x18 to 0x1A
@@ -401,8 +484,8 @@ fault present at reset release). An event wins over a write-one-to-clear in
 the same cycle.
 
 Reserved bits read 0. Registers reset to 0, except as stated. MBIST
-overwrites the calibration memories and empties the trapezoid queue, so the
-host must load the calibration again after an MBIST run.
+leaves every calibration entry at zero and empties the trapezoid queue
+(section 5.5), so the host must load the calibration again after a run.
 
 8 Resets and Modes
 ==================

@@ -187,8 +187,9 @@ is made. Stage A takes the sequencer first, then the move buffers from the
 lowest budget up, then the FIFO, choosing the first that holds its
 reservation, so a blocked buffer never blocks the others. With two entries a
 level, a reservation held for five to seven cycles caps operations of budget
-above zero at about 0.4 per bank per cycle, so a fill with TOL above zero
-draws at about a third of the peak rate.
+above zero at about 0.3 per bank per cycle, so a fill with TOL above zero
+draws at about 30% of the peak rate (1.17 drops per cycle with four lanes in
+the credits run).
 Budget-zero buffers drain without any reservation, so by induction over the
 budget no circular wait can form.
 

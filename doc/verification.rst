@@ -28,7 +28,10 @@ tb/ref_model.sv             Record decode, edge stepping, spans, offsets,
                             placement in mapper order, request matching
 tb/stream_monitor.sv        Output link capture and chk_pair watch
 tb/bench.f                  Source list for the simulator
-tb/bench.mk                 make bench, every run on the RTL
+tb/bench.mk                 make bench, every run on the RTL, and make
+                            virus-activity
+tb/activity_probe.sv        Lane and bank activity of the virus run, bound
+                            into the bench by make virus-activity only
 ==========================  ==================================================
 
 clk runs at the period given by +period_ns (7.518 ns unless given), in_clk
@@ -130,20 +133,27 @@ workload    Eight idle ticks at random phase, then a        O3, O5, L6 (full-wid
             full-width fill of 127 lines at pitch 1 drawn   figures of section 4
             into the empty window, then streamed with
             ticks exactly 128 cycles apart
-virus       Delay n mod 8 slots so each lane of a group     Power workload, O3
-            lands in its own bank, TOL 3, five full-width
-            records at pitch 1. The window is filled
-            (100 lines drawn), then ticks run at the
-            maximum rate while drawing goes on. Loose
+virus       Delay (n div 4) mod 8 slots with fraction       Power workload, O3
+            bytes 0x55 and 0xAA in turn, TILT 0x0D55, TOL
+            3, five full-width records at pitch 1 whose
+            edges lie off the head and step every line.
+            40 lines are drawn ahead, then ticks run at
+            the maximum rate while drawing goes on, with
+            an overrun after every 13th tick. Loose
 mbist       MBIST start while printing, MBIST with          L2 (MBIST followed by a
-            PRINT_EN written and a tick given while it      print)
-            runs, the done interrupt, then calibration
-            with dead nozzles and tilt 0x0C40 reloaded,
-            read back and printed
+            PRINT_EN written and a tick given while it      print), section 5.5 of the
+            runs, run length and in_ready timed at the      Interface Datasheet
+            pins, the done interrupt, calibration read
+            back as zero and a full-width line drawn
+            before any reload, then calibration with dead
+            nozzles and tilt 0x0C40 reloaded, read back
+            and printed
 ==========  ==============================================  ==============================
 
-The virus run prints virus_from_ns and virus_to_ns, the drawing window in
-which every lane and bank is busy, for the power analysis.
+The virus run prints virus_from_ns and virus_to_ns for the power analysis,
+from its first tick to the last group drawn. In that window the lanes draw
+and every bank takes inserts, moves, sequencer reads and clears, as section
+4.1 below shows.
 
 3.2 Design review cases
 -----------------------
@@ -160,10 +170,11 @@ forwarding  Pitch-1 spans over nozzles 90 to 130 with       O1
             four records at TOL 0 (exact), then four at
             TOL 3 behind them, streamed at the maximum
             rate
-credits     Uniform full-width lines into one bank while    O4
-            ticks run every 128 cycles (TOL 0, exact),
+credits     Uniform full-width lines into one bank while    O4, drawing rate at TOL
+            ticks run every 144 cycles (TOL 0, exact),      above zero
             then TOL 3 lines and a second fill over the
-            same slots with ticks every 400 cycles
+            same slots with ticks every 800 cycles, with
+            the drawing rate measured over 6,500 cycles
 records     Tilt 0x1E00 (60 slots over the head) with       O2, L1, case 1
             fraction delays and one dead nozzle. Two
             records at one first slot with pitch 8 and
@@ -174,7 +185,9 @@ records     Tilt 0x1E00 (60 slots over the head) with       O2, L1, case 1
             at the maximum tick rate
 ticks       Parity injection. A full-width line for         L3, O5, case 2, case 4
             fire_slot + 2 with the closing tick 0 to 62
-            cycles after the record (32 trials, loose).
+            cycles after the record (32 trials, loose),
+            and two with the tick 150 cycles after their
+            last byte (exact, no drop late).
             Ticks 40, 127, 128 and six times 100 cycles
             apart, each after a line aimed at fire_slot +
             128. An overrun (three ticks 20 cycles apart)
@@ -270,12 +283,29 @@ ticks       Eight full-width lines at TOL 3 for fire_slot   A drop in flight whe
             + 2, each closed 30 to 120 cycles after it is   closes (section 4.4), no drop
             sent and abandoned by an overrun at once, so    fires 128 slots on
             every bank holds an abandoned slot once
-ticks       Delays of 0, 8, 16 and 24 slots by group        Overrun clear (section 5.2),
-            position on nozzles 0 to 63, a full-width       no drop fires 128 slots on
-            line for fire_slot + 2 and three pitch-8
-            records into the same bank, and an overrun
-            that abandons the line's slot while the bank
-            is saturated
+ticks       Delays of 0 and 8 slots by group parity on      Overrun clear (section 5.2),
+            nozzles 0 to 63, a full-width line for          no drop fires 128 slots on
+            fire_slot + 2 and three pitch-8 records into
+            the same bank, and an overrun that abandons
+            the line's slot, moved by one cycle in each of
+            11 trials. The bank writes port B in every
+            cycle and holds the last group of each word
+            three cycles at stage R, so in some trials the
+            clear finds the sequencer queue full
+ticks       Two full-width lines whose closing tick comes   Lead of a line (section 4.5),
+            150 cycles after the in_clk edge that takes     LATE stays 0, exact image
+            their last byte, at random phase
+credits     REQUESTED read 6,500 cycles apart during the    Drawing rate at TOL above zero
+            first TOL 3 fill                                (section 4.5), at least 1.16
+mbist       The MBIST_CTRL write, irq and in_ready traced   MBIST run length (section
+            at the pins, the core edges counted from the    5.5): irq at edge 2,569,
+            first clk edge after the pclk edge that ends    in_ready on the third in_clk
+            the write's first access cycle                  edge after edge 2,826, exact
+mbist       Calibration word 0 loaded with mixed values     Calibration zero after MBIST
+            before the run, CAL_CMD 2 on nozzles 0 to 7     (section 5.5), exact image
+            and 511 after it with CAL_LO and CAL_HI set
+            to 0xFF first, and two full-width lines drawn
+            before any reload
 resets      test_mode high and scan_en low with pclk        test_mode selects clk for
             stopped, APB transfers timed on clk             every register (section 2.1)
 ==========  ==============================================  ==============================
@@ -288,19 +318,118 @@ phase of the run, and any drop that fires there breaks the request check.
 4 Figures
 =========
 
-The figures below are printed as FIGURE lines by the workload run.
+The figures below are printed as FIGURE lines by the runs named.
 
-================  ====================================================  ========
-Figure            Definition                                            Measured
-================  ====================================================  ========
-drops_per_cycle   REQUESTED read twice over APB 6,500 core cycles       8.000
-                  apart during the drawing of the fill
-lanes             Lane count of the design                              8
-slot_cycles       Core cycles between out_frame of back-to-back slots   128
-tick_cycles       Core cycles from the enc_tick pad edge to out_frame   7
-                  of that slot, rounded up, worst over ticks at random
-                  phase
-================  ====================================================  ========
+===================  =========  ========================================  ========
+Figure               Run        Definition                                Measured
+===================  =========  ========================================  ========
+drops_per_cycle      workload   REQUESTED read twice over APB 6,500 core  4.000
+                                cycles apart during the drawing of the
+                                fill
+lanes                workload   Lane count of the design                  4
+slot_cycles          workload   Core cycles between out_frame of          128
+                                back-to-back slots
+tick_cycles          workload   Core cycles from the enc_tick pad edge    7
+                                to out_frame of that slot, rounded up,
+                                worst over ticks at random phase
+tol_drops_per_cycle  credits    As drops_per_cycle, during the first      1.169
+                                fill at TOL 3
+virus_from_ns        virus      First tick of the power window            366264
+virus_to_ns          virus      REQUESTED reaches the last drop           483864
+===================  =========  ========================================  ========
+
+The line leads of section 4.5 of the Interface Datasheet were measured with
+a sweep of the closing tick against the in_clk edge that took the last byte
+of a single full-width line, in one-cycle steps at four phases a step, with
+LATE read after each trial. At TOL 0 the first lead without a late drop is
+147 cycles, and every cycle less makes one more group of four late. At TOL
+1, 2 and 3 it is 463 cycles. The sweep is not one of the runs, and the ticks
+run checks the 150-cycle rule that follows from it.
+
+4.1 Virus activity
+------------------
+
+``make virus-activity`` runs the virus run on the RTL in the simulator with
+tb/activity_probe.sv bound into the testbench, and prints the activity of
+each lane and bank over the power window as FIGURE lines. The probe reaches
+into the core, so it is never part of the bench that the sign-off and the
+gate-level runs use. It samples on the falling clk edge and counts:
+
+- a lane as busy in a cycle in which the sorter issues a drop of that lane
+  to its bank (the span generator gives the same counts, a few cycles
+  ahead),
+- a bank as busy in a cycle in which its stage A hands an operation to
+  stage R, and the operation as an insert from the input FIFO, a move from
+  the move buffers, a sequencer read (read and clear) or a clear of an
+  abandoned slot.
+
+The table below gives the share of the 15,643 cycles of the window
+(366,264 to 483,864 ns, seed 1). The eight banks agree to within 0.001,
+except that the sequencer reads and clears follow the slots streamed and
+abandoned.
+
+==========  =====  =======  =====  =====  ======
+Unit        Busy   Inserts  Moves  Reads  Clears
+==========  =====  =======  =====  =====  ======
+Lane 0      0.976
+Lane 1      0.976
+Lane 2      0.976
+Lane 3      0.976
+Bank 0      0.750  0.184    0.549  0.015  0.002
+Bank 1      0.751  0.184    0.550  0.016  0.001
+Bank 2      0.751  0.184    0.550  0.015  0.002
+Bank 3      0.751  0.184    0.550  0.016  0.001
+Bank 4      0.751  0.184    0.550  0.015  0.002
+Bank 5      0.751  0.184    0.550  0.016  0.001
+Bank 6      0.751  0.184    0.549  0.014  0.003
+Bank 7      0.751  0.184    0.550  0.016  0.001
+==========  =====  =======  =====  =====  ======
+
+The first measurement, on the virus stimulus of the earlier revision, found
+the lanes idle for most of the window. That stimulus gave nozzle n a delay
+of n mod 8 slots, so that each lane of a group went to a bank of its own and
+a full-width line needed half an insert per bank and cycle. At TOL 3 every
+insert holds one of the two entries of the next bank's move buffer from
+stage A until its move is taken, which leaves room for about 0.3 a bank and
+cycle, and stage A takes moves ahead of inserts. The sorter waited for
+credits, and the lanes drew in 41% of the cycles. The window also began at
+the first drop, 100 lines before the first tick, and no tick came early
+enough to abandon a slot, so the banks took few reads and no clears.
+
+The stimulus was changed within the Interface Datasheet as follows. Nozzle
+n has a delay of (n div 4) mod 8 slots, so every group of four lands whole
+in one bank and the next group one bank on. TILT 0x0D55 and delay fractions
+of 0x55 and 0xAA in turn split about half of the groups over two slots,
+which gives 1.5 operations a group. Of eight tilts from 0x07FF to 0x1A00
+tried without the overruns, this one gave the busiest banks (0.756) of those
+that kept the lanes at 99%, and the higher ones reached 0.78 with the lanes
+at 97%. The records place their edges off the head and step them every
+line, with slopes and fractions of opposite bit patterns in turn. The window
+now starts at the first tick, after 40 lines have been drawn, and an overrun
+after every 13th tick abandons one slot in each bank in turn. The
+before-and-after figures are listed below.
+
+==========================  =========  ==============
+Figure                      Before     After
+==========================  =========  ==============
+Window, core cycles         49,593     15,643
+Lane busy                   0.410      0.976
+Bank busy                   0.822      0.751
+Inserts per bank            0.205      0.184
+Moves per bank              0.611      0.550
+Sequencer reads per bank    0.006      0.015
+Clears per bank             0          0.001 to 0.003
+Operations, all banks       6.58       6.01
+==========================  =========  ==============
+
+The lanes still wait 2.4% of the window. For 0.9% the span generator waits
+for the next line or record, and for 1.6% the sorter waits for a bank's
+credit, mostly while a bank takes the 16 clears of an abandoned slot ahead
+of its inserts (without the overruns the lanes are busy 99.0% of the
+window). The banks are less busy than before, because the full lane rate
+needs fewer inserts a bank, and each insert brings about three moves. The
+virus run passes with these changes, and its simulated time fell from 719
+to 562 us.
 
 5 Results
 =========
@@ -313,54 +442,97 @@ time is that of the sign-off check's Verilator run.
 ==========  =========  =========  ======================================
 Run         Simulated  Wall       Result
 ==========  =========  =========  ======================================
-workload    530 us     6.1 s      Pass
-virus       719 us     6.2 s      Pass
-mbist       510 us     4.3 s      Pass (MBIST takes 18.5 us)
-resets      674 us     6.2 s      Pass, also from a random start
-forwarding  224 us     2.3 s      Pass
-credits     575 us     5.7 s      Pass
-records     734 us     4.7 s      Pass
-ticks       624 us     6.3 s      Pass
-tolerance   705 us     5.2 s      Pass
-edges       609 us     4.5 s      Pass
+workload    591 us     3.3 s      Pass
+virus       562 us     3.3 s      Pass
+mbist       562 us     3.1 s      Pass (done 19.3 us after the write)
+resets      683 us     3.7 s      Pass, also from a random start
+forwarding  228 us     1.3 s      Pass
+credits     744 us     4.4 s      Pass
+records     738 us     4.3 s      Pass
+ticks       670 us     3.8 s      Pass
+tolerance   706 us     4.0 s      Pass
+edges       613 us     3.4 s      Pass
 ==========  =========  =========  ======================================
 
-The runs simulate 5.90 ms in all, 1.9% more than before the cases of
-section 3.4 were added. Wall time depends strongly on the load of the shared
-machine. The ten runs took 27.7 to 36.4 s of simulation before those cases
-were added, and 41 to 51 s in the sign-off check with them, under a load
-that also slowed the unchanged runs by a third or more. The table gives the
-51 s check. The workload figure drops_per_cycle reads 8.000 to 8.001,
-because the two counter reads are timed to a pclk edge, which leaves about 5
-core cycles of uncertainty over the 6,500 measured.
+The runs simulate 6.10 ms in all, 1.2% less than the same bench with LANES
+= 4 before the changes of this revision (6.17 ms). The virus run is 157 us
+shorter, and the mbist and ticks runs are 38 and 46 us longer for the cases
+of section 3.4. The ten Verilator runs took 34.6 s, and the sign-off
+testbench check 44 s with its build, on a lightly loaded machine. Wall time
+depends strongly on that load. The workload figure drops_per_cycle reads
+4.000, and like tol_drops_per_cycle it carries about 5 core cycles of
+uncertainty over the 6,500 measured, because the two counter reads are timed
+to a pclk edge.
 
-Before the cases of section 3.4 were added, the runs reached 99.2% of the
-RTL's lines (1,404 of 1,416) and 97.8% of its branches (536 of 548).
+Over all ten runs the sign-off coverage check measures 99.4% of the RTL's
+lines (1,409 of 1,417) and 98.9% of its branches (543 of 549), in 48 s.
 
 5.1 Mutants
 -----------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 more in
-control logic. The runs catch 27 of the 30 (90%, one more proved
-equivalent) and all 20 of the control mutants (two more proved equivalent).
-The three survivors change nothing that the Interface Datasheet states at
-the pins, as listed below.
+control logic. With LANES = 4 and the bench of this revision the runs catch
+28 of the 30 (93.3%, one more proved equivalent) and all 20 control mutants
+(two more proved equivalent), in 317 s. The same draw on the bench before
+this revision left four survivors (26 of 30). Two of them are now caught,
+as listed below.
 
-===========================================  ===================================================
-Survivor                                     Effect
-===========================================  ===================================================
-MBIST pairing stuck at 1 (mbist)             The first and last March elements take two cycles
-                                             an address, and the last also writes ones after
-                                             its reads. MBIST still passes, the image clear
-                                             follows, and only the run time and the contents
-                                             left in the calibration and queue memories
-                                             change, none of which is specified.
-Queue byte mask bit 58 stuck at 1            Byte 7 of each queue word is written last, so the
-(trap_queue)                                 final value of every word is unchanged before it
-                                             is read.
-Mapper stage D group not reset (nozzle_map)  The group fields are used only with their valid
-                                             flag, which is reset.
-===========================================  ===================================================
+========================================  ==========================================
+Mutant                                    Caught by
+========================================  ==========================================
+MBIST pairing stuck at 1 (mbist)          mbist: done and irq come 511 cycles late,
+                                          in_ready too, and every calibration entry
+                                          reads 0xFF after the run, all nozzles dead
+Sequencer issue_free stuck at 1           virus and ticks: a request that the full
+(fire_seq)                                sequencer queue refuses is overwritten by
+                                          the next, so a word of an abandoned slot
+                                          is never cleared and fires 128 slots on,
+                                          or a stream read is lost
+========================================  ==========================================
+
+The two survivors below are equivalent at the pins. The arguments follow
+every path by which the changed signal can reach an output.
+
+Queue byte mask bit 58 stuck at 1 (trap_queue, the functional bit mask of
+the queue macro). The macro applies the functional mask only to a write with
+its BIST enable low, and MBIST drives the BIST mask of its own. The queue
+writes the macro only in a cycle of byte_pop, in which it does not read, and
+then writes one byte, byte write_byte[2:0] of word {write_record[6:0],
+write_byte[3]}, with mask byte write_byte[2:0]. The mutant makes each such
+write also set bit 58 (bit 2 of byte 7) of the addressed word to bit 2 of the
+byte written, and changes no other bit. The bytes of a record are written in
+order, so the last write to each word of the record is its byte 7, which
+sets bit 58 to the value it has without the mutant. A record is read only
+when it is whole. A read needs the record fetched, fetch_word[8:1], to
+differ from write_record, and the fetch runs from head_record up to
+write_record without passing it, since a dropped second word restarts it at
+head_record + 1. A byte is written only while write_record - head_record is
+below 128, so the record being written never shares its slot with a record
+being read. A reset or an MBIST flush between two bytes leaves a part-written
+word, but write_byte restarts at 0 and that slot is written whole again
+before a read can reach it. The read data reach the pins through read_word,
+low_word and rec_data, which take only words of whole records, and through
+the MBIST compare, which reads the queue only after its first element has
+written every word. No output changes.
+
+Mapper stage D group not reset (nozzle_map, d_group, the slot, index and lane
+mask of stage D). After a reset d_group keeps its old value until the first
+cycle in which move is high, while d_valid is still reset. The value reaches
+the outputs only through e_group, then e_slot, f_index, f_live and f_slot,
+then g_index, g_live and g_slot, each loaded in the same move as the valid
+bit of its stage. From there it acts in three ways. The flags g_late, g_hold
+and g_send are worked out every cycle from f_live and f_slot, or from g_live
+and g_slot while a group waits in stage G. drop_index, drop_mask, drop_slot
+and the spare entry are loaded only when deliver = g_leave && g_send holds.
+dead_count and late_count are zero unless g_leave holds. g_leave needs
+g_valid, and move is 1 whenever g_valid is 0, so no flag acts while stage G is
+empty. Every valid bit is reset and is set only in the move that loads its
+stage from the stage before, so a stage holds a valid group only if that
+group entered stage D after the reset, which wrote d_group. A flag that acts
+in a cycle with g_valid high was worked out from a valid group, the one that
+entered stage G on that edge or the one that waited there. The old value of
+d_group therefore never reaches drop_valid, the drop fields, the counts or
+grp_ready, and the calibration and dead paths do not read it.
 
 5.2 Gate-level Runs
 -------------------
@@ -375,14 +547,15 @@ so the monitor now waits for it. An earlier read of PARITY_INJECT that
 returned 0x00 on a synthesis netlist does not appear in the gate-level
 check, which passes the ticks run on both netlists.
 
-Coverage over all ten runs, as the sign-off check measures it in
-signoff_full_3, is 99.4% of lines and 98.9% of branches.
+These netlists have LANES = 8 and were run with the bench before this
+revision. The present bench has not yet been run on netlists with LANES = 4.
 
 5.3 Not covered
 ---------------
 
 The slot wrap at 65,536 (L8) needs about 1.4 million core cycles, which is
 far beyond the time allowed for the runs. It runs with +test=edges +wrap and
-passed in 13.9 ms of simulated time (51,539 overruns, 119 slots compared
-exactly across the wrap, FIRE_SLOT equal to the tick count modulo 2^16).
+passed with LANES = 4 and this bench in 13.9 ms of simulated time (51,540
+overruns, 121 slots compared exactly across the wrap, FIRE_SLOT equal to the
+tick count modulo 2^16).
 Scan shift and the gate-level runs are made by other checks.

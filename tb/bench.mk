@@ -25,3 +25,16 @@ $(BENCH_DIR)/resets.log: BENCH_START = $(SIM_RANDOM_START)
 $(BENCH_DIR)/%.log: $(RTL_FILES) $(BENCH_SOURCES) tb/bench.f
 	mkdir -p $(BENCH_DIR)
 	-$(call simulate,$(KIT_MODELS),+define+FUNCTIONAL $(BENCH_START) $(RTL_FILES) -f tb/bench.f,chicory_tb,--seed $(BENCH_SEED) +test=$* +period_ns=$(BENCH_PERIOD)) > $@ 2>&1
+
+# ------------------------------------------------------------------
+# Virus activity
+# ------------------------------------------------------------------
+
+# The probe reaches into the core, so it is bound in here only and
+# never in the bench that the sign-off and the gate-level runs use.
+.PHONY: virus-activity
+virus-activity: $(RTL_FILES) $(BENCH_SOURCES) tb/bench.f tb/activity_probe.sv
+	mkdir -p $(BENCH_DIR)
+	$(call simulate,$(KIT_MODELS),+define+FUNCTIONAL $(RTL_FILES) -f tb/bench.f tb/activity_probe.sv,chicory_tb,--seed $(BENCH_SEED) +test=virus +period_ns=$(BENCH_PERIOD)) > $(BENCH_DIR)/virus_activity.log 2>&1
+	@tail -n 1 $(BENCH_DIR)/virus_activity.log | grep -q '^BENCH PASS' || { echo "failed: $(BENCH_DIR)/virus_activity.log"; exit 1; }
+	@grep -h '^FIGURE' $(BENCH_DIR)/virus_activity.log

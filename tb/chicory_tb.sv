@@ -202,6 +202,9 @@ module chicory_tb;
   int      ticker_target   = 0;
   int      ticker_spacing  = 130;
 
+  realtime virus_from_ns   = -1.0;
+  realtime virus_to_ns     = -1.0;
+
   function automatic void fail(string message);
     errors = errors + 1;
     if (errors <= 60)
@@ -241,7 +244,11 @@ module chicory_tb;
   always @(negedge in_clk)
     link_ready_seen = (in_ready === 1'b1);
 
+  realtime      link_taken_time  = 0.0;
+
   always @(posedge in_clk) begin
+    if (in_valid === 1'b1 && rst_n === 1'b1)
+      link_taken_time = $realtime;
     if (link_ready_seen)
       link_slack_left = 4;
     if (rst_n !== 1'b1) begin
@@ -270,6 +277,14 @@ module chicory_tb;
     model.draw(bytes, fire_count, budget, exact);
     foreach (bytes[i])
       link_queue.push_back(bytes[i]);
+  endtask
+
+  // Returns the time of the in_clk edge that takes the last queued byte
+  task automatic wait_link_taken(output realtime taken);
+    wait_link_idle();
+    @(posedge in_clk);
+    #0.001;
+    taken = link_taken_time;
   endtask
 
   task automatic wait_link_idle();
@@ -1015,41 +1030,138 @@ module chicory_tb;
   // Test: virus
   // ----------------------------------------------------------------
 
+  // Each group of four nozzles lands whole in one bank and the next group
+  // one bank on, so a full-width line spreads over all eight banks. Lanes
+  // in banks of their own would need half an insert per bank and cycle,
+  // more than the move reservations of TOL 3 allow, and would wait most
+  // of the time. The tilt and the delay fractions split some groups over
+  // two slots.
+  localparam int VIRUS_TILT          = 16'h0D55;
+  localparam int VIRUS_RECORDS       = 5;
+  localparam int VIRUS_AHEAD         = 40;
+  localparam int VIRUS_OVERRUN_TICKS = 13;
+
+  bit virus_drawing = 0;
+
   task automatic test_virus();
     int first;
-    int requested_start;
 
     watchdog_ns = 2.5e6;
     power_up();
-    set_calibration_lanes();
+    for (int n = 0; n < 512; n++) begin
+      model.delay[n] = (((n >> 2) % 8) << 8) | ((n % 2) ? 8'hAA : 8'h55);
+      model.dead[n]  = 0;
+    end
     load_calibration();
-    configure(0, 3);
+    configure(VIRUS_TILT, 3);
     start_printing();
 
-    // Moves take most of each bank, so a line takes about 140 cycles to
-    // draw, longer than a slot. The window is filled first, and the
-    // ticks then run at the maximum rate while drawing goes on.
+    // Full-width records whose edges lie off the head and step every
+    // line, with slopes and fractions of opposite bit patterns in turn
     first = fire_count + 3;
-    for (int r = 0; r < 5; r++)
-      send_record(make_record(first + 32 * r, 32, 1, (r % 2) ? -0.5 : 0.0, (r % 2) ? 512.5 : 512.0),
-                  3, 0);
+    for (int r = 0; r < VIRUS_RECORDS; r++)
+      if (r % 2)
+        send_record(make_record(first + 32 * r, 32, 1, -0.00390625, 512.99609375,
+                                -0.000244140625, 0.999755859375), 3, 0);
+      else
+        send_record(make_record(first + 32 * r, 32, 1, -60.0, 571.5, 1.875, -1.875), 3, 0);
 
-    requested_start = 0;
-    while (requested_start == 0)
-      read_counter(REQUESTED, requested_start);
-    $display("FIGURE virus_from_ns %0.0f", $realtime);
-    wait_requested(100 * 512, 1.0e6);
-    ticker_spacing = SLOT_CYCLES;
-    ticker_target  = first + 160 + 12;
+    // The window is drawn ahead first. Then ticks run at the maximum rate
+    // while drawing goes on, and every 13th tick is followed by two more
+    // in the next slot time, so one slot is abandoned and cleared, in
+    // each bank in turn.
+    wait_requested(VIRUS_AHEAD * 512, 1.0e6);
+    virus_from_ns = $realtime;
+    $display("FIGURE virus_from_ns %0.0f", virus_from_ns);
+    virus_drawing   = 1;
+    abandoned_drops = 1;
+    fork
+      begin
+        int count;
+        count = 0;
+        while (virus_drawing) begin
+          tick(1'b0);
+          count++;
+          if (count % VIRUS_OVERRUN_TICKS == 0) begin
+            while (!monitor.in_stream)
+              @(negedge clk);
+            #(20 * clk_period);
+            tick(1'b0);
+            #(20 * clk_period);
+            tick(1'b0);
+          end
+          #((SLOT_CYCLES - 3) * clk_period);
+        end
+      end
+    join_none
 
-    wait_drawn(3.0e6);
-    $display("FIGURE virus_to_ns %0.0f", $realtime);
-    stream_through(first + 160 + 12, SLOT_CYCLES);
+    wait_requested(VIRUS_RECORDS * 32 * 512, 1.0e6);
+    virus_drawing = 0;
+    virus_to_ns = $realtime;
+    $display("FIGURE virus_to_ns %0.0f", virus_to_ns);
+    wait_drawn();
+    stream_through(model.highest_slot + 1, SLOT_CYCLES);
+    if (overruns_model == 0)
+      fail("no slot was abandoned in the virus window");
   endtask
 
   // ----------------------------------------------------------------
   // Test: mbist
   // ----------------------------------------------------------------
+
+  // Core clock edges counted from the first clk edge after the pclk edge
+  // that ends the first access cycle of the start write
+  localparam int MBIST_DONE_EDGE  = 2567;
+  localparam int MBIST_IRQ_EDGE   = 2569;
+  localparam int MBIST_CLEAR_EDGE = 2825;
+
+  realtime mbist_access_edge = -1.0;
+  realtime mbist_first_edge  = -1.0;
+  realtime mbist_irq_rise    = -1.0;
+  int      mbist_ready_edges = -1;
+
+  function automatic int edges_after_start(realtime event_time);
+    return int'((event_time - mbist_first_edge) / clk_period) + 1;
+  endfunction
+
+  // The write of MBIST_CTRL is traced at the pins. The edge is taken
+  // 1 ps after the pclk edge, so a clk edge at the same time is not
+  // counted, as the synchronizer would not see the request on it.
+  task automatic trace_mbist_start();
+    wait (psel === 1'b1 && penable === 1'b1 && pwrite === 1'b1 && paddr === MBIST_CTRL);
+    @(posedge pclk);
+    mbist_access_edge = $realtime;
+    #0.001;
+    @(posedge clk);
+    mbist_first_edge = $realtime;
+    @(posedge irq);
+    mbist_irq_rise = $realtime;
+
+    // accept rises on the core edge after the clear ends, and in_ready
+    // follows on the third in_clk edge after it
+    wait_ns(mbist_first_edge + MBIST_CLEAR_EDGE * clk_period + 0.001 - $realtime);
+    mbist_ready_edges = 0;
+    while (in_ready !== 1'b1 && mbist_ready_edges < 20) begin
+      @(posedge in_clk);
+      #0.001;
+      mbist_ready_edges++;
+    end
+  endtask
+
+  // Every calibration entry reads zero after a passing run. CAL_LO and
+  // CAL_HI are set to ones first, so a read that has no effect fails.
+  task automatic check_calibration_cleared(int nozzle);
+    bit [7:0] low, high;
+    reg_write(CAL_INDEX_HI, 8'(nozzle >> 8));
+    reg_write(CAL_INDEX_LO, 8'(nozzle));
+    reg_write(CAL_LO, 8'hFF);
+    reg_write(CAL_HI, 8'hFF);
+    reg_write(CAL_CMD, 8'h02);
+    reg_read(CAL_LO, low);
+    reg_read(CAL_HI, high);
+    if (low !== 8'h00 || high !== 8'h00)
+      fail($sformatf("calibration of nozzle %0d reads %h%h after MBIST, expected 0000", nozzle, high, low));
+  endtask
 
   task automatic test_mbist();
     bit [7:0] data;
@@ -1057,10 +1169,18 @@ module chicory_tb;
     int length;
     realtime start;
     int first;
+    int edges;
 
     watchdog_ns = 3.0e6;
     power_up();
+
+    // Nozzles 0 to 7 fill calibration word 0 with ones and zeros in every
+    // byte, which MBIST must leave at zero
     set_calibration_zero();
+    for (int n = 0; n < 8; n++) begin
+      model.delay[n] = ((n % 2) ? 16'h2A55 : 16'h15AA) ^ (n << 4);
+      model.dead[n]  = n == 6;
+    end
     load_calibration(0, 63);
     configure(0, 0);
     start_printing();
@@ -1077,14 +1197,18 @@ module chicory_tb;
     send_record(make_record(first, 8, 1, 0.0, 64.0));
     wait_drawn();
 
-    // Run
+    // Run, timed at the pins
+    phase = "MBIST run";
     reg_write(CTRL, 8'h00);
     reg_expect(STATUS, 8'h00, 8'h01);
     printing = 0;
     reg_write(IRQ_ENABLE, 8'h20);
+    fork
+      trace_mbist_start();
+    join_none
     reg_write(MBIST_CTRL, 8'h01);
     reg_expect(STATUS, 8'h04, 8'h04);
-    reg_expect(MBIST_CTRL, 8'h01, 8'h01);
+    reg_expect(MBIST_CTRL, 8'h01, 8'h03);
     #(20 * clk_period);
     if (in_ready !== 1'b0)
       fail("in_ready high while MBIST runs");
@@ -1107,7 +1231,6 @@ module chicory_tb;
       end
       #(2000.0);
     end
-    note($sformatf("MBIST took %0.0f ns", $realtime - start));
     if (data[2])
       fail($sformatf("MBIST reports a failure in macro %0d", data[7:4]));
     if (data[0])
@@ -1116,6 +1239,25 @@ module chicory_tb;
       if (slot_order.size() != monitor.frames)
         fail("a slot was streamed during MBIST");
     wait_clear_done();
+
+    // Run length: the irq edge is exact, in_ready follows the end of the
+    // image clear through the accept register and the link synchronizer
+    if (mbist_irq_rise < 0.0) begin
+      fail("irq never rose for MBIST done");
+    end else begin
+      edges = edges_after_start(mbist_irq_rise);
+      note($sformatf("MBIST done at edge %0d, irq at edge %0d (%0.0f ns after the write)",
+                     edges - (MBIST_IRQ_EDGE - MBIST_DONE_EDGE), edges,
+                     mbist_irq_rise - mbist_access_edge));
+      if (edges != MBIST_IRQ_EDGE)
+        fail($sformatf("irq for MBIST done at core edge %0d after the start write, expected %0d",
+                       edges, MBIST_IRQ_EDGE));
+    end
+    if (mbist_ready_edges != 3)
+      fail($sformatf("in_ready rose on in_clk edge %0d after core edge %0d, expected the third",
+                     mbist_ready_edges, MBIST_CLEAR_EDGE + 1));
+    phase = "after MBIST";
+
     reg_expect(IRQ_STATUS, 8'h20, 8'h20);
     if (irq !== 1'b1)
       fail("irq low with MBIST done enabled");
@@ -1124,11 +1266,27 @@ module chicory_tb;
     if (irq !== 1'b0)
       fail("irq high after MBIST done was cleared");
     reg_expect(QUEUE_LEVEL, 8'h00);
+    reg_expect(MBIST_CTRL, 8'h02, 8'h07);
     reg_write(CTRL, 8'h00);
 
-    // MBIST leaves the image clear and the calibration to be reloaded.
-    // The model forgets the erased print.
+    // MBIST leaves the image and every calibration entry at zero. The
+    // model forgets the erased print, and a full-width line drawn before
+    // any reload must fire every nozzle at its line slot.
     model.clear();
+    set_calibration_zero();
+    reg_write(CNT_CLEAR, 8'h01);
+    for (int n = 0; n < 8; n++)
+      check_calibration_cleared(n);
+    check_calibration_cleared(511);
+    start_printing();
+    first = fire_count + 3;
+    send_record(make_record(first, 2, 1, 0.0, 512.0));
+    send_record(make_record(first + 1, 1, 1, 1.0, 512.0));
+    wait_drawn();
+    stream_through(first + 1);
+    reg_write(CTRL, 8'h00);
+    printing = 0;
+
     for (int n = 0; n < 512; n++) begin
       model.delay[n] = ((n * 37) % 11) << 6;
       model.dead[n]  = (n % 97) == 13;
@@ -1137,7 +1295,6 @@ module chicory_tb;
     check_calibration(13);
     check_calibration(300);
     configure(16'h0C40, 0);
-    reg_write(CNT_CLEAR, 8'h01);
     start_printing();
 
     first = fire_count + 3;
@@ -1687,10 +1844,17 @@ module chicory_tb;
   // Test: credits
   // ----------------------------------------------------------------
 
+  // Drawing rate of a full-width fill at TOL above zero
+  localparam real TOL_DROPS_PER_CYCLE = 1.17;
+
   // Uniform full-width lines into one bank while the sequencer reads
   // it and moved drops arrive over the ring.
+
   task automatic test_credits();
     int first;
+    int requested_start, requested_end;
+    realtime time_start;
+    real rate;
 
     watchdog_ns = 2.0e6;
     power_up();
@@ -1710,14 +1874,23 @@ module chicory_tb;
     send_record(make_record(first + 32, 32, 1, 0.0, 512.0));
     wait_drawn(500000.0);
 
-    // Moves cut the drawing rate to about a third of the lanes' peak, so
-    // the ticks slow down, in step with the lane count, to keep every
-    // line ahead of its slot.
+    // Moves cut the drawing rate to TOL_DROPS_PER_CYCLE, a line every
+    // 434 cycles, so the ticks slow down to keep every line ahead of its
+    // slot. The rate is measured like drops_per_cycle of the workload.
     ticker_spacing = 400 * 8 / LANES;
     reg_write(TOL, 8'h03);
     send_record(make_record(first + 64, 32, 1, 0.0, 512.0), 3, 0);
     send_record(make_record(first + 96, 32, 1, 0.0, 512.0), 3, 0);
     send_record(make_record(first + 96, 32, 1, 0.0, 512.0), 3, 0);
+    wait_requested(68 * 512);
+    read_counter(REQUESTED, requested_start);
+    time_start = $realtime;
+    #(6500 * clk_period);
+    read_counter(REQUESTED, requested_end);
+    rate = real'(requested_end - requested_start) / (($realtime - time_start) / clk_period);
+    $display("FIGURE tol_drops_per_cycle %0.3f", rate);
+    if (rate < TOL_DROPS_PER_CYCLE - 0.01)
+      fail($sformatf("a fill at TOL 3 draws %0.3f drops a cycle, below %0.2f", rate, TOL_DROPS_PER_CYCLE));
     wait_drawn(800000.0);
     stream_through(model.highest_slot + 1, SLOT_CYCLES);
   endtask
@@ -1778,8 +1951,13 @@ module chicory_tb;
   // Test: ticks
   // ----------------------------------------------------------------
 
+  // Core cycles from the last byte of a full-width line to its closing tick
+  localparam int LINE_LEAD = 150;
+
   task automatic test_ticks();
     int first;
+    int late_before, late_after;
+    realtime taken;
     int gap;
     int gaps [9];
     int before_frames;
@@ -1839,6 +2017,24 @@ module chicory_tb;
     end
     stream_through(fire_count + 2);
 
+    // A full-width line whose last byte is taken LINE_LEAD cycles before
+    // the tick that closes its slot is drawn whole
+    phase = "full-width line ahead of its closing tick";
+    for (int trial = 0; trial < 2; trial++) begin
+      read_counter(LATE, late_before);
+      send_record(make_record(fire_count + 2, 1, 1, 0.0, 512.0));
+      wait_link_taken(taken);
+      wait_ns((LINE_LEAD + $urandom_range(0, 999) / 1000.0) * clk_period - ($realtime - taken));
+      tick(1'b0);
+      #((SLOT_CYCLES + 20) * clk_period);
+      while (pending_slots() != 0 || monitor.in_stream)
+        #(10 * clk_period);
+      read_counter(LATE, late_after);
+      if (late_after != late_before)
+        fail($sformatf("%0d drops late of a line sent %0d cycles before its closing tick",
+                       late_after - late_before, LINE_LEAD));
+    end
+
     // Ticks 127, 128 and 100 cycles apart with a drop at the window top
     phase = "ticks 127, 128 and 100 cycles apart";
     gaps = '{40, 127, 128, 100, 100, 100, 100, 100, 100};
@@ -1873,26 +2069,32 @@ module chicory_tb;
     reg_write(TOL, 8'h00);
     #(300 * clk_period);
 
-    // Overrun clear of a slot whose bank is saturated. Delays of 0, 8,
-    // 16 and 24 slots by group position send every group of nozzles 0
-    // to 63 to that bank, each to another word, so the bank is slow to
-    // take the clear. A word left uncleared fires 128 slots on.
+    // Overrun clear of a slot whose bank is busy. Delays of 0 and 8 slots
+    // by group parity on nozzles 0 to 63 send their groups to two rows of
+    // one bank in turn, so that bank writes port B in every cycle and
+    // holds the last group of each word three cycles at stage R, where it
+    // reads the word above. A clear that meets such a hold must wait in
+    // the sequencer. The overrun moves by one cycle a trial to meet one,
+    // and a word left uncleared fires 128 slots on.
     phase = "abandoned slot clear in a busy bank";
     for (int n = 0; n < 64; n++)
-      model.delay[n] = (8 * ((n >> 3) % 4)) << 8;
+      model.delay[n] = (8 * ((n >> 2) % 2)) << 8;
     load_calibration(0, 63);
-    while (pending_slots() != 0 || monitor.in_stream)
-      #(10 * clk_period);
-    first = fire_count + 2;
-    send_record(make_record(first, 1, 1, 0.0, 512.0), 0, 0);
-    for (int r = 0; r < 3; r++)
-      send_record(make_record(first + 8 + 32 * r, 4, 8, 0.0, 64.0));
-    wait_link_idle();
-    #(150 * clk_period);
-    tick();
-    tick(1'b0);
-    #(6 * clk_period);
-    tick(1'b0);
+    for (int trial = 0; trial < 11; trial++) begin
+      while (pending_slots() != 0 || monitor.in_stream)
+        #(10 * clk_period);
+      first = fire_count + 2;
+      send_record(make_record(first, 1, 1, 0.0, 512.0), 0, 0);
+      for (int r = 0; r < 3; r++)
+        send_record(make_record(first + 8 + 32 * r, 4, 8, 0.0, 64.0));
+      wait_link_idle();
+      @(negedge clk);
+      #((150 + trial) * clk_period);
+      tick(1'b0);
+      tick(1'b0);
+      #(6 * clk_period);
+      tick(1'b0);
+    end
     while (pending_slots() != 0 || monitor.in_stream)
       #(10 * clk_period);
     #(300 * clk_period);
