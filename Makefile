@@ -384,3 +384,4 @@ clean:
 	rm -rf $(BUILD)
 
 .PHONY: synth floorplan pdn place cts global_route scan_hold route gds early check-floorplan check-floorplan-bad ci versions clean FORCE
+include eco/eco.mk
