@@ -162,6 +162,17 @@ The ring occupies 20 to 45 um outside the core, which leaves 35 um of the
 80 um gap for the wires of the pads that face the notch. Sign-off feeds each
 supply at the ring in front of its five pads.
 
+The static drop of this grid at virus power is a broad dome over the middle
+of the L, highest in the north band west of the notch and over the upper
+bank pairs. The IR ECO on the routed layout widens the top straps that
+cross those two areas along their whole run, to 12 um where the next strap
+of the layer is 37.8 um away and 8 um where it is 18.9 um away, and joins
+every crossing of one supply with a TopVia2 array. It adds no cell and
+changes nothing from Metal1 to TopVia1. The ECO aims to cut the worst drop
+of each rail at virus power by at least 40%, from 0.71% on VDD to 0.42% or
+less on either rail, and the ECO's sign-off configuration holds it to that
+as a goal. Run ir_eco_1 gives the spots, the changes and the figures.
+
 5 Scan Chains
 =============
 

@@ -325,6 +325,14 @@ The static IR limit is 2% per rail at 1.25 times the power-virus power.
 Static drop is linear in current, so the limit at the simulated virus power
 is 1.6%, which is 19 mV at 1.2 V.
 
+The grid as routed meets that limit, but its drop peaks in the north band
+west of the notch and over the upper bank pairs. An ECO on the routed
+layout widens the top straps there and aims to cut the worst drop of each
+rail at virus power by at least 40%, from 0.71% to 0.42% or less. That
+leaves room for a later rise in virus power and takes the hot spot off the
+bank pipelines, whose paths carry the least setup margin. The ECO's
+sign-off configuration states the aim as its goal.
+
 The 5.3 ns read of the macros at the slow corner leaves about 1.5 ns on the
 read-data register path after uncertainty, derate and setup, and about 2 ns
 with the early SRAM clock, so that path carries no logic. Every other core
