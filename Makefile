@@ -351,10 +351,13 @@ check-ir-bad: $(BUILD)/final.odb | $(VENV_STAMP)
 OWN_CHECKS := check-floorplan check-clock check-ir-virus check-scan check-reset
 
 # The own checks run whatever the verdict, and either failing fails.
+# The ECO's sign-off follows the chip's, since its maps need both runs.
 signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) check-ir-eco || status=1; \
 	exit $$status
 
 .PHONY: check-clock check-clock-bad check-ir check-ir-bad check-ir-virus signoff venv

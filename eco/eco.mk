@@ -48,6 +48,49 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb FORCE
 
 eco-gds: $(ECO_BUILD)/final.gds
 
-.PHONY: eco eco-gds
+# ------------------------------------------------------------------
+# Sign-off and drop maps
+# ------------------------------------------------------------------
+
+ECO_CONFIG      := signoff/chicory_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/chicory_eco
+ECO_IR_RUN      ?= sign-off run $(ECO_SIGNOFF_OUT)
+ECO_IR_BEFORE   ?= sign-off run $(SIGNOFF_OUT)
+
+eco-signoff: eco-gds
+	signoff run $(ECO_CONFIG) -j $(THREADS)
+
+# Before-and-after maps at 1.25 times the virus power, on one colour
+# scale, from the node voltages of the two sign-off runs. They are
+# generated here and committed.
+check-ir-eco: | $(VENV_STAMP)
+	$(VENV)/bin/python checks/ir_maps.py --pnr "$(PNR)" --db $(ECO_BUILD)/final.odb --def $(ECO_BUILD)/final.def \
+	    --lef $(IR_LEFS) --sources $(ECO_CONFIG) --voltages $(ECO_SIGNOFF_OUT)/ir --run "$(ECO_IR_RUN)" \
+	    --before-voltages $(IR_VOLTAGES) --before-run "$(ECO_IR_BEFORE)" --before-def $(BUILD)/final.def \
+	    --pair-names '{net}_before.png' '{net}_after.png' --out $(ECO_BUILD)/ir_virus
+	cp $(ECO_BUILD)/ir_virus/VDD_before.png doc/ir_eco_vdd_before.png
+	cp $(ECO_BUILD)/ir_virus/VDD_after.png doc/ir_eco_vdd_after.png
+	cp $(ECO_BUILD)/ir_virus/VSS_before.png doc/ir_eco_vss_before.png
+	cp $(ECO_BUILD)/ir_virus/VSS_after.png doc/ir_eco_vss_after.png
+
+# ------------------------------------------------------------------
+# Scan flush on the ECO's netlist
+# ------------------------------------------------------------------
+
+ECO_NETLIST := $(ECO_BUILD)/final.v
+
+# The flush below runs with EQUIV_NETLIST set to this file, which then
+# has the main Makefile's rule, so this one stands aside.
+ifneq ($(EQUIV_NETLIST),$(ECO_NETLIST))
+$(ECO_NETLIST): $(ECO_BUILD)/final.odb flow/netlist.tcl
+	BUILD_DIR=$(ECO_BUILD) STAGE=final $(PNR) flow/netlist.tcl > $(ECO_LOGS)/netlist.log 2>&1 || { tail -20 $(ECO_LOGS)/netlist.log; exit 1; }
+endif
+
+# The chip's flush runs on the netlist written from the ECO's database,
+# which is taken as it stands (-o).
+check-scan-eco: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory -o $(ECO_NETLIST) check-scan EQUIV_NETLIST=$(ECO_NETLIST) CHECK_LOGS=$(ECO_BUILD)/checks
+
+.PHONY: eco eco-gds eco-signoff check-ir-eco check-scan-eco
 
 endif
