@@ -57,7 +57,7 @@ ECO_SIGNOFF_OUT := build/signoff/chicory_eco
 ECO_IR_RUN      ?= sign-off run $(ECO_SIGNOFF_OUT)
 ECO_IR_BEFORE   ?= sign-off run $(SIGNOFF_OUT)
 
-eco-signoff: eco-gds
+eco-signoff: eco-gds views
 	signoff run $(ECO_CONFIG) -j $(THREADS)
 
 # Before-and-after maps at 1.25 times the virus power, on one colour

@@ -36,3 +36,15 @@ max    = 0.42
 [[goal]]
 figure = "ir_drop_mv"
 max    = 5.1
+
+# ------------------------------------------------------------------
+# Hand-off views committed in views/
+# ------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built     = "build/views/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "views/lib/*.lib"
+built     = "build/views/lib/*.lib"

@@ -1,0 +1,355 @@
+.. ----------------------------------------------------------------
+.. integration.rst
+.. Chip integration: supplies, board, clocks, test, views
+.. ----------------------------------------------------------------
+
+================================
+Chicory-DPR Integration Guide
+================================
+
+1 Design
+========
+
+Chicory-DPR is one flat chip in IHP SG13G2 on a 2,700 um square die, with
+93 pads around an L-shaped core. The north-east corner of the core is a
+notch kept empty for the next revision's head-waveform DAC. The chip runs
+at 133 MHz from its own clock pad and talks to a host over the input link
+and APB, and to the head driver over the output link and the printer
+control pins. What is seen at the pins and registers is given in the
+Chicory-DPR Interface Datasheet. This guide gives what the package, the
+board and the next revision must provide, and the views that are handed
+over.
+
+The pad order, each pad's cell, signal, direction, drive and centre, and
+the notch check are generated from the final DEF into the Chicory-DPR Pad
+List, with a CSV copy for tools, by ``make pads``.
+
+2 Supplies
+==========
+
+The chip has two supply domains. The core and the SRAMs run from VDD and
+VSS, which feed the core grid only through the ten core supply pads and
+the core ring. The pad ring runs from IOVDD and IOVSS, whose eight pads
+feed only the pads. The voltages in the following table are those of the
+Liberty corners at which the chip is timed and checked by sign-off.
+
+==============  =====  ==========================  ===============================
+Supply          Pads   Voltage (slow, typ, fast)   Pads by edge
+==============  =====  ==========================  ===============================
+VDD             5      1.08, 1.20, 1.32 V          West 1, south 2, north 1, east 1
+VSS             5      0 V                         West 1, south 2, north 1, east 1
+IOVDD           4      3.0, 3.3, 3.6 V             North 2, east 2, facing the notch
+IOVSS           4      0 V                         North 2, east 2, facing the notch
+==============  =====  ==========================  ===============================
+
+The corners are slow at 125 C, typical at 25 C and fast at -40 C (-55 C
+for the SRAMs' fast view). Every
+supply pad must be bonded, and every VDD and VSS pad must be fed, because
+sign-off checks the static IR drop against 2% per rail at 1.25 times the
+power-virus power with the core fed at the ring in front of each of its
+ten pads and nowhere else. The south VDD and VSS pads sit under the two bank
+columns, where the virus load is highest.
+
+3 Pads and Board
+================
+
+3.1 Pad cells
+-------------
+
+Every signal pad is a cell of the kit's I/O library. The count and drive of
+each cell are given in the following table.
+
+=====================  =====  =======  ===============================================
+Pad cell               Pads   Drive    Signals
+=====================  =====  =======  ===============================================
+sg13g2_IOPadIn         38     none     Every input but gpio
+sg13g2_IOPadOut4mA     15     4 mA     in_ready, prdata[7:0], pready, pslverr,
+                                       print_busy, irq, chk_pair[1:0]
+sg13g2_IOPadOut16mA    10     16 mA    out_clk, out_frame, out_data[7:0]
+sg13g2_IOPadInOut4mA   12     4 mA     gpio[11:0]
+sg13g2_IOPadVdd        5      supply   VDD
+sg13g2_IOPadVss        5      supply   VSS
+sg13g2_IOPadIOVdd      4      supply   IOVDD
+sg13g2_IOPadIOVss      4      supply   IOVSS
+=====================  =====  =======  ===============================================
+
+3.2 Board drive and loads
+-------------------------
+
+The chip is timed and checked with the board given in the following table,
+which the board constraints and the sign-off configuration both state. A
+board must drive and load the pins no harder than this.
+
+============================================  ===========================================
+Pins                                          Board assumed
+============================================  ===========================================
+Every input but gpio                          Driven by a 4 mA output of the same I/O
+                                              family (sg13g2_IOPadOut4mA)
+gpio[11:0] as inputs                          2.5 ns edge at the pad
+out_clk, out_frame, out_data[7:0]             8.0 pF
+in_ready                                      8.0 pF (in the input link's cable)
+prdata[7:0], pready, pslverr                  10.0 pF
+print_busy, irq, chk_pair[1:0]                10.0 pF (a trace and one CMOS input)
+gpio[11:0] as outputs                         9.5 pF at most
+============================================  ===========================================
+
+These loads lie above the output pads' own Liberty capacitance limits,
+which end near 0.6 to 1.7 pF, but within their delay tables, which reach
+10 to 30 pF. The inout pad's tables end at 10 pF with its own pin and wire,
+which leaves 9.5 pF for the board on a gpio line.
+
+3.3 Board timing
+----------------
+
+Port timing is counted from each clock at its own pad. The budgets that
+the board must meet are given in the following table.
+
+=======================================  ==========  ===============================
+Pins                                     Clock       Budget
+=======================================  ==========  ===============================
+in_data[7:0], in_valid (inputs)          in_clk      4.5 ns max, 1.0 ns min
+out_data[7:0], out_frame (outputs)       out_clk     5.7 ns max, 0 ns min
+psel, penable, pwrite, paddr, pwdata     pclk        16 ns max, 2 ns min
+prdata[7:0], pready, pslverr             pclk        18 ns max, 0 ns min
+=======================================  ==========  ===============================
+
+in_ready is flow control and is read with the byte count of slack that the
+Interface Datasheet gives in section 3.1. enc_tick, print_go, head_fault_n,
+rst_n, presetn and the gpio inputs are asynchronous, and print_busy, irq,
+chk_pair and the gpio outputs are read at the reader's own pace.
+
+4 Clocks
+========
+
+The chip has three clock inputs and forwards one clock. Their sources are
+given in the following table.
+
+=============  ============  ==========  ==========================================
+Pin            Clock         Frequency   Source
+=============  ============  ==========  ==========================================
+clk            core_clk      133 MHz     Board oscillator, 7.518 ns
+in_clk         link_in_clk   100 MHz     Forwarded by the host with its data
+pclk           apb_clk       25 MHz      APB master
+out_clk        link_out_clk  66.5 MHz    clk divided by two, forwarded to the head
+                                         driver with out_data and out_frame
+=============  ============  ==========  ==========================================
+
+The three input clocks are asynchronous to each other, and every crossing
+between them goes through a synchronizer. In shift mode clk is the only
+clock, at 25 MHz, and out_clk carries it back to the tester through its
+test mux. out_clk stops while rst_n is low and starts two to three clk
+cycles after its release.
+
+5 Resets
+========
+
+Both resets are active low, assert asynchronously and are released through
+a synchronizer in every clock domain that they reach. Their minimum lengths
+are given in the following table.
+
+=======  ========================================================  =======
+Reset    Clears                                                    Minimum
+=======  ========================================================  =======
+rst_n    Core, input link, output link, the core half of the APB   160 ns
+         crossing
+presetn  APB registers, GPIO, the APB half of the crossing         160 ns
+=======  ========================================================  =======
+
+The minimum is four periods of pclk, the slowest clock that each reset must
+clear, so it holds with all three clocks running. After every release of
+rst_n the image clear takes 256 core cycles, during which in_ready is low.
+
+6 Test
+======
+
+6.1 Test mode
+-------------
+
+The chip has three modes. func and mbist are normal operation with
+test_mode and scan_en low. The board must tie both low outside test,
+because the functional constraints hold them there and no scan path is
+timed in those modes. In shift mode test_mode and scan_en are high, clk
+drives every register at 25 MHz, and both resets are held off inside the
+chip. The tester holds rst_n and presetn high while it shifts, drives every
+data pin with the APB budgets (16 ns max and 2 ns min on the 40 ns cycle)
+and strobes every output at 18 ns max and 0 ns min.
+
+6.2 Scan chains
+---------------
+
+Every flop is a scan flop on one of eight chains. Chain i enters at
+in_data[i] and leaves at out_data[i] through a test mux ahead of the pad,
+which selects the chain while test_mode is high. The chain lengths of the
+routed layout are given in the following table. They come from the scan
+stitching stage of route_12 (build/chicory/scan_chains.txt).
+
+=======  ============  ============  ======
+Chain    Scan in       Scan out      Flops
+=======  ============  ============  ======
+0        in_data[0]    out_data[0]   1,060
+1        in_data[1]    out_data[1]   1,060
+2 to 7   in_data[i]    out_data[i]   1,059
+=======  ============  ============  ======
+
+The eight chains hold 8,474 flops. A full load takes 1,060 shift cycles,
+42.4 us at 25 MHz.
+
+7 Memory BIST
+=============
+
+The eleven SRAM macros are tested by a March C- run through their BIST
+ports at the core clock, started and read over APB. Registers and events
+are those of the Interface Datasheet, sections 5.5 and 7. A run is made
+in the following steps.
+
+1. Stop printing and drawing. CTRL.PRINT_EN (0x02 bit 0) is cleared or
+   print_go is low, and the host sends no records while the run and the
+   image clear after it last. STATUS (0x03) bit 0 must read 0.
+2. To be told by interrupt, set IRQ_ENABLE (0x0E) bit 5.
+3. Write 0x01 to MBIST_CTRL (0x0F). The write ends with pslverr high, and
+   the run does not start, while printing is active. A write while a run
+   is going is ignored.
+4. Wait for the end. MBIST_CTRL bit 0 (running) falls and bit 1 (done)
+   rises at core clock edge 2,567, counted as in section 5.5 of the
+   Interface Datasheet, about 19.3 us after the write. IRQ_STATUS (0x0D)
+   bit 5 is set one cycle later, and irq rises where it is enabled.
+5. Read MBIST_CTRL. Bit 2 is the fail flag, and bits 7:4 name the first
+   failing macro (0 to 7 the banks, 8 and 9 the calibration SRAMs, 10 the
+   trapezoid queue). Write 0x20 to IRQ_STATUS to clear the event.
+6. Wait for STATUS bit 1 (CLEARING) to fall, 258 core cycles after done.
+   in_ready rises on the third in_clk edge after that.
+7. Load the calibration, TILT and TOL again. A run that passes leaves every
+   calibration entry, the image and the queue at zero. After a run that
+   fails, the memory contents are not defined.
+
+The write reaches the core through a two-stage synchronizer, so each event
+can come one core cycle later than given. The whole run, with the image
+clear, takes 2,826 core cycles (about 21.2 us). mbist mode is timed with the
+functional constraints, since the macros' timing does not depend on their
+BIST enable.
+
+8 Notch
+=======
+
+The notch is the north-east quarter of the core's width by a third of its
+height, 474.72 by 631.26 um. In die coordinates it runs from
+(1824.96, 1666.98) to (2299.68, 2298.24) um, which is (1424.64, 1266.30) to
+(1899.36, 1897.56) um from the core's south-west corner. It is a placement
+blockage and a routing blockage on Metal1 to TopMetal2, and holds no rows.
+
+Nothing crosses the notch. No cell, signal wire or grid shape lies in it.
+This is checked on the final DEF by the pad list generator
+(flow/pad_list.py, run by ``make pads``). The generator takes the notch
+from the DEF's placement blockage and tests against it every row, the box
+of every component from its LEF size, every signal wire segment at its
+layer's width, every via and patch, and every grid shape at its own width.
+It fails on any overlap, and ``make pads-bad`` shows it failing on a layout
+with a wire across the notch. The count of each kind and the result are
+printed in section 3 of the Chicory-DPR Pad List. The check passes on the
+routed layout of route_12 and on the ECO's layout of ir_eco_1, whose wider
+straps stop 4.2 um short of the notch.
+
+On its east and north sides the notch is bounded by the core ring, 20 to
+45 um outside the core's edge, and beyond it by a 35 um channel that holds
+the wires of the pads that face the notch (Chicory-DPR Floorplan, section
+4). Those pads are the eight I/O supply pads and gpio[11:6]. No core grid
+or signal reaches into the notch, so the DAC of the next revision must
+bring its own supply and wiring.
+
+9 What the Integrator Provides
+==============================
+
+The chip needs the following from the package, the board and the next
+revision:
+
+- A bond to every one of the 93 pads, in the order of the Chicory-DPR Pad
+  List.
+- VDD at 1.2 V and IOVDD at 3.3 V, within the corner voltages of section 2,
+  on every supply pad.
+- clk at 133 MHz, in_clk at 100 MHz from the host, and pclk at 25 MHz.
+- rst_n and presetn each held low for at least 160 ns with the clocks
+  running.
+- test_mode and scan_en tied low outside test.
+- Board drivers, loads and timing within sections 3.2 and 3.3.
+- For the head-waveform DAC, the notch of section 8 and its own supply and
+  wiring.
+
+10 Hand-off Views
+=================
+
+The views are made from the hand-off layout, the ECO's routed database
+(build/eco/final.odb) and its DEF. The small generated views are committed,
+each with a line naming its generator. They are listed in the following
+table.
+
+=============================  ==============================  ===================
+File                           Content                         Made by
+=============================  ==============================  ===================
+doc/pads.rst                   Pad list, notch check           make pads
+doc/pads.csv                   Pad list for tools              make pads
+doc/layout.png                 Layout picture                  make picture
+doc/ir_vdd.png and             IR drop maps at 1.25 times      make check-ir-virus
+doc/ir_vss.png                 the virus power, before the
+                               ECO
+doc/ir_eco_vdd_before.png and  The same before and after the   make check-ir-eco
+three more                     ECO, on one scale
+views/sdc/chicory_MODE.sdc     Constraints of each mode as     make views-update
+                               the timer holds them
+views/lib/chicory_CORNER.lib   Liberty timing model of each    make views-update
+                               corner, func mode
+=============================  ==============================  ===================
+
+MODE stands for func, mbist and shift, and CORNER for slow, typ and fast.
+The ECO's sign-off run holds the committed constraints and models to the
+ones that ``make views`` has just built (its rebuilt check).
+
+The large views are never committed. Each is made by the command in the
+following table, which ``make views`` prints with the sizes.
+
+====================================  ================================  ============
+File                                  Content                           Made by
+====================================  ================================  ============
+build/eco/final.gds                   GDS with seal ring and fill       make eco-gds
+build/eco/final.def                   Routed DEF after the ECO          make eco
+build/views/lef/chicory.lef           LEF abstract of the chip          make views
+build/views/verilog/chicory.v         Gate netlist                      make views
+build/views/verilog/chicory_pwr.v     Gate netlist with supply pins     make views
+build/views/spef/chicory_CORNER.spef  Parasitics                        make views
+====================================  ================================  ============
+
+``make views`` runs one layout session for the abstract, netlists,
+constraints and parasitics, and then one session a corner for the timing
+models, because with several corners loaded the fast model would take the
+slow corner's clock-to-output delays. The models are timed from the
+functional constraints without the board's driving cells, since the model
+writer would otherwise count a driver into every arc. They leave out the
+path exceptions that end at a port (in_ready, the static outputs), so they
+are tighter than the chip there. The parasitics come from one extraction,
+scaled per corner as sign-off scales it. Other layouts can be named, as in
+``make views VIEWS_DB=build/chicory/final.odb VIEWS_DIR=build/views_chip``.
+
+The view sizes and the worst slacks that the timing sessions printed are
+given in the following table, from ``make views`` on the ECO's database of
+ir_eco_1 (build/eco/final.odb). The slacks are of the func mode with the
+board's drivers. The model mode, without them, gives the same figures
+except fast setup (+4.13 ns). On the routed layout of route_12 before the
+ECO (build/chicory/final.odb) slow setup reads +0.65 ns, typical setup
++3.36 ns and every other figure is the same.
+
+=========  ============  ===========  ==============
+Corner     Setup (ns)    Hold (ns)    Liberty (kB)
+=========  ============  ===========  ==============
+slow       +0.64         +0.10        199
+typ        +3.35         +0.13        195
+fast       +3.92         +0.04        196
+=========  ============  ===========  ==============
+
+OpenSTA, given only the gate netlist, the func SDC and the SPEF of these
+views with the kit's Liberty of the cells, pads and SRAMs, reads the same
+slacks at the slow and fast corners, so these views time the chip without
+the layout database.
+
+The LEF abstract is 4.9 MB, the netlists 10.8 and 14.8 MB, each SPEF 22 MB
+and each SDC 23 to 24 kB. In the abstract, the signal pins are the pads'
+outer Metal5 pins, and IOVDD and IOVSS have no shapes, because their pads
+are joined by abutment in the pad ring and carry no routed wire.
