@@ -21,9 +21,12 @@ macro, forwarding registers and parity table. Both use the rules stated in
 the Chicory-DPR Architecture Plan, sections 3 to 5, and the image memory
 rules of the specification, with the corrections of section 5 below.
 
-``make model`` builds both verifiers in ``build/model/`` with rumur and runs
-them one after the other on 8 threads. It fails when either model reports an
-error or does not finish. It is not part of CI.
+``make model`` builds both verifiers in ``build/model/`` (``MODEL_DIR``) with
+rumur and runs them one after the other on 8 threads, each to the end of its
+state space. It fails when either model reports an error or a deadlock, or
+does not finish within 600 s. ``make model-bad`` runs a copy of the message
+model whose move buffers never drain and passes only when rumur reports the
+deadlock. Neither is part of CI.
 
 2 Message Model
 ===============
@@ -54,13 +57,23 @@ Sequencer          Ticks (idle, held one deep, overrun), slot reads word by word
                    of ``clear_slot``
 =================  ==============================================================
 
+Every step that advances ``clear_slot`` lowers every slot number in the
+state by the same amount and turns the banks and rows with it, so that
+``clear_slot`` is always 0. The rules see a bank or row only through the
+slot number, so two states that differ by such a turn behave alike and are
+stored once. Slot numbers in a trace are therefore relative to
+``clear_slot``, and slot 15 is the slot below it.
+
 2.2 Sizes
 ---------
 
 The model is run at the sizes below, which are the smallest at which two
-drops meet at one nozzle or at neighbours across a word edge, a refused drop
-moves into a slot that is already taken and a tick closes a slot that has a
-drop in flight. A lane group holds one drop at these sizes.
+drops meet at one nozzle, a refused drop moves into the next bank and a slot
+that is already taken, and a tick closes a slot that has a drop in flight. A
+lane group holds one drop at these sizes. The mapper draws drops for word 0
+only (``DRAW_WORDS``), so that the search ends within five minutes with the
+deadlock property on. Word 1 is still cleared, read and abandoned in every
+slot.
 
 ==========================  =========  ======================================
 Quantity                    Model      Chip
@@ -68,6 +81,7 @@ Quantity                    Model      Chip
 Banks                       2          8
 Image slots                 4          128
 Words per slot              2          16
+Words drops are drawn for   1          16
 Nozzles per word            1          32
 Drops in flight or placed   2          no limit
 Move budget                 0 to 1     0 to 3
@@ -99,10 +113,10 @@ Order      A drop lands only in a word that is cleared for its own slot (not
            read since, nor left from an earlier slot). The sequencer reads
            only words cleared for the slot it reads. ``clear_slot`` passes
            slots in order. The input FIFO never receives a group while full
-Deadlock   From every state, a state with no op in flight, no drop placed
-           and the sequencer idle is reachable (rumur liveness). The
-           property is switched on only in a run without a depth bound
-           (``QUIESCENT_RUN``), because every state at the bound fails it
+Deadlock   Every state has a step that changes it (rumur deadlock check).
+           From every state, a state with no op in flight, no drop placed
+           and the sequencer idle is reachable (rumur liveness,
+           ``QUIESCENT_RUN``). Both need the search to run to its end
 =========  ==============================================================
 
 2.4 What It Leaves Out
@@ -122,12 +136,39 @@ not exercised. The mapper draws drops for fire_slot + 2 and fire_slot + 3
 only. The reset in mid-traffic (``RESET_ANY_TIME``) is switched off, and the
 image clear is checked from the power-up state with every word stale.
 
-The full state space was not explored. Without a depth bound the model
-passed 28 million states in 200 s on 8 threads with no error and had not
-finished, so ``make model`` explores it to 60 steps from power-up. This
-covers the image clear and the first few slots after it, with overrun and
-abandon, and every order of two drops within them. It does not cover longer
-runs, and the deadlock property is not checked.
+Because drops are drawn for word 0 only, two drops meet only at one nozzle,
+never as neighbours across a word edge, and the neighbour property holds
+trivially. A refusal at a neighbour is checked in the pipeline model, and
+the ring only sees that a bit was refused, not why.
+
+The search runs to the end of the state space (run model_2, section 4).
+It covers every order of the steps from power-up, with overrun, abandon and
+moves, for runs of any length.
+
+2.5 Move Ring
+-------------
+
+The move ring cannot hang (second design review, case 3) because of the
+argument below, which the model checks at its smallest step.
+
+* An op of budget 0 needs no reservation, so the head of a budget 0 move
+  buffer enters stage A whenever no sequencer op is waiting, and every
+  budget 0 buffer drains.
+* An op of budget k > 0 enters stage A only with an entry reserved in the
+  next bank's buffer k - 1, so its move always finds room, and stage M
+  never waits on the ring.
+* Stage A serves the lowest budget whose head holds a reservation, and a
+  head that cannot reserve blocks neither another buffer nor the FIFO, so
+  buffer k drains once buffer k - 1 has room.
+
+The model has two banks, which form a ring of two with budgets 0 and 1,
+buffers of one entry and refusals in both banks, and it checks that a
+quiescent state is reachable from every state. One entry per buffer is the
+tightest case, because a reservation is refused most often. The steps of
+the argument for budgets 2 and 3 are the same rule one level up, with the
+lowest budget first (rule 2 of section 5), and a ring of eight banks has
+the same reservation on each of its edges. The argument for them rests on
+this reading of the RTL (``bank_rmw``), not on the model.
 
 3 Pipeline Model
 ================
@@ -197,25 +238,30 @@ The runs below were made with rumur 2025.02.02, compiled with
 ``cc -O2 -mcx16``. Each switch in the table is a constant at the top of the
 model file.
 
-The runs of the models as specified are in the first table, with ``make
-model`` on 8 threads.
+The runs of the models as specified are in the first table. They are run
+model_2, ``make model`` on 8 threads, with both models searched to the end
+and the message model's deadlock check and liveness property on. The
+machine was shared during the run, so the times are an upper figure. The
+message model spent 55 s in the search and the rest proving the liveness
+property.
 
-=================  ==============  ===========  ===========  ======  ======
-Model              Depth           States       Rules fired  Time    Result
-=================  ==============  ===========  ===========  ======  ======
-image_messages     60 steps        9,269,891    44,228,453    66 s    pass
-image_messages     unbounded       28,050,000   17,958,673   200 s   none
-                                                                     (not
-                                                                     finished)
-bank_pipeline      unbounded       5,862,098    54,688,065   58 s    pass
-=================  ==============  ===========  ===========  ======  ======
+==============================  ===========  ===========  ======  ======
+Model                           States       Rules fired  Time    Result
+==============================  ===========  ===========  ======  ======
+image_messages                  5,503,444    29,383,166   188 s   pass
+bank_pipeline                   5,862,098    54,688,065    96 s   pass
+image_messages_deadlock         4,392,948    23,219,596    39 s   deadlock
+(``make model-bad``)                                              found
+==============================  ===========  ===========  ======  ======
 
-The count of the bounded run varies by about 1% between runs, because the
-threads reach some states first at different depths.
+The trace of the broken copy's deadlock has 106 steps from power-up. At its
+end the move buffer of bank 0 holds a move two slots behind the fire slot,
+the FIFO op waits behind it, and the tick waits for the move.
 
 Each rule was also switched off once, to show that the model finds its
-failing case (image_messages to 60 steps). The table gives the first error
-and the states explored until it was found.
+failing case. The table gives the first error and the states explored
+until it was found. The image_messages rows come from model_2's sizes with
+the full search, and the bank_pipeline rows from the runs before it.
 
 =========================  ===============  =================================  =========
 Switch set false           Model            First error                        States
@@ -224,14 +270,14 @@ Switch set false           Model            First error                        S
 ``FULL_WORD_DATA``         bank_pipeline    stage M sees a stale left          787,485
                                             neighbour
 ``CLEAR_ZEROES_PARITY``    bank_pipeline    predicted parity does not match    3,172,321
-``LATE_AT_M``              image_messages   drop lands in a word not cleared   16,878
-                                            for its slot
-``CLEAR_IN_ORDER``         image_messages   drop lands in a word not cleared   1,633,068
-                                            for its slot
-``ABANDON_COUNT``          image_messages   drop in no place and not           17,662
+``LATE_AT_M``              image_messages   drop lands in a word read or not   2,362
+                                            yet cleared for its slot
+``CLEAR_IN_ORDER``         image_messages   drop lands in a word read or not   364,395
+                                            yet cleared for its slot
+``ABANDON_COUNT``          image_messages   drop in no place and not           71,195
                                             accounted
-``READ_IN_WINDOW``         image_messages   none in 13.7 million states        not
-                                            (180 s)                            found
+``READ_IN_WINDOW``         image_messages   sequencer reads a word not         3,529,891
+                                            cleared for its slot
 =========================  ===============  =================================  =========
 
 5 Rules the Specification Must State
@@ -356,7 +402,12 @@ The traces behind the cases are as follows, with the model slot numbers.
   (refused, nothing written) and insert word 1 bit 0 make the last op take
   word 0 from the op ahead with bit 1 clear, and stage M sees a stale left
   neighbour. Fixed by rule 9.
-* A read of a slot beyond clear_slot + 128 was found once, in a run with drop
-  offsets up to 4 and an overrun clear that the model delayed for four
-  slots. It is not a bench case, because the chip's clear cannot lag so far.
+* A read of a slot beyond clear_slot + 128 was found first in a run with
+  drop offsets up to 4 and an overrun clear that the model delayed for four
+  slots. The full search of model_2 finds it at the sizes of section 2.2
+  with ``READ_IN_WINDOW`` false, in 78 steps: an overrun abandons slot 2,
+  its clear is not yet issued while slots 3 to 5 stream, and the prefetch
+  of slot 6 reads row 2, still cleared for slot 2. It is not a bench case,
+  because the chip's clear takes 16 cycles of a 128-cycle slot, and the
+  sequencer starts a slot only when clear_slot has reached the fire slot.
   Rule 4 removes it.

@@ -21,6 +21,9 @@ const
   PIPE_DEPTH    : 1;
   MOVE_DEPTH    : 1;
 
+  -- words the mapper draws for, word 0 only to keep the full search short
+  DRAW_WORDS    : 1;
+
   -- rule switches, true for the rules as specified
   ABANDON_COUNT : true;
   RING_LOW_FIRST: true;
@@ -28,10 +31,10 @@ const
   CLEAR_IN_ORDER: true;
   READ_IN_WINDOW: true;
 
-  -- run switches, off to keep the run under five minutes
+  -- run switches
   RESET_ANY_TIME: false;
   OVERRUN       : true;
-  QUIESCENT_RUN : false;
+  QUIESCENT_RUN : true;
 
 -- ----------------------------------------------------------------------------
 -- Types
@@ -53,6 +56,7 @@ type
   pcount_t : 0..PIPE_DEPTH;
   mcount_t : 0..MOVE_DEPTH;
   rcount_t : 0..(SLOTS/BANKS)*WORDS;
+  tally_t  : array [drop_t] of 0..100;
 
   kind_t   : enum { INSERT, MOVE, READ, CLEAR_ABANDON, CLEAR_RESET };
   status_t : enum { FREE, HELD, LIVE, PLACED };
@@ -212,43 +216,67 @@ begin
   return n;
 end;
 
-function places_of(d: drop_t): 0..100;
-var n: 0..100;
+procedure tally_op(o: op_t; var n: tally_t);
 begin
-  n := 0;
+  for l: lane_t do
+    if o.bits[l] != 0 & o.bits[l] != DROPS + 1 then
+      n[o.bits[l]] := n[o.bits[l]] + 1;
+    endif;
+  endfor;
+end;
+
+-- places of every drop, counted in one pass over the state
+function places(): tally_t;
+var n: tally_t;
+begin
+  for d: drop_t do
+    n[d] := 0;
+  endfor;
   if group_valid then
-    n := n + op_has(group, d);
+    tally_op(group, n);
   endif;
   for b: bank_t do
     for i: fcount_t do
       if i < fifo_count[b] then
-        n := n + op_has(fifo[b][i], d);
+        tally_op(fifo[b][i], n);
       endif;
     endfor;
     for v: level_t do
       for i: mcount_t do
         if i < move_count[b][v] then
-          n := n + op_has(move_buf[b][v][i], d);
+          tally_op(move_buf[b][v][i], n);
         endif;
       endfor;
     endfor;
     for i: pcount_t do
       if i < pipe_count[b] & (pipe[b][i].kind = INSERT | pipe[b][i].kind = MOVE) then
-        n := n + op_has(pipe[b][i], d);
+        tally_op(pipe[b][i], n);
       endif;
     endfor;
   endfor;
   if resp_valid then
-    n := n + op_has(resp, d);
+    tally_op(resp, n);
   endif;
   for r: row_t do
     for z: nozzle_t do
-      if image[r][z] = d then
-        n := n + 1;
+      if image[r][z] != 0 & image[r][z] != DROPS + 1 then
+        n[image[r][z]] := n[image[r][z]] + 1;
       endif;
     endfor;
   endfor;
   return n;
+end;
+
+function drops_in_one_place(): boolean;
+var n: tally_t;
+begin
+  n := places();
+  for d: drop_t do
+    if n[d] != (drops[d].status = FREE ? 0 : 1) then
+      return false;
+    endif;
+  endfor;
+  return true;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -412,7 +440,7 @@ end;
 -- Mapper
 -- ----------------------------------------------------------------------------
 
-ruleset offset: 2..3; w: word_t; mask: 1..MASKS; k: budget_t do
+ruleset offset: 2..3; w: 0..DRAW_WORDS-1; mask: 1..MASKS; k: budget_t do
   rule "mapper draws a group"
     !clearing & !group_valid & free_drops() >= (mask = 3 ? 2 : 1)
   ==>
@@ -806,6 +834,113 @@ begin
   endif;
 end;
 
+-- ----------------------------------------------------------------------------
+-- Slot renumbering
+-- ----------------------------------------------------------------------------
+
+procedure slot_back(var s: slot_t);
+begin
+  if !isundefined(s) then
+    s := slot_add(s, SLOT_MOD - 1);
+  endif;
+end;
+
+procedure op_back(var o: op_t);
+begin
+  slot_back(o.slot);
+end;
+
+-- Every slot number is lowered by one, and the banks and rows turn with it,
+-- until clear_slot is 0 again. The rules depend on a bank or row only
+-- through the slot, so states that differ by such a turn are stored once.
+-- The image clear walks the rows by bank number instead, which is safe only
+-- because clear_slot holds while it runs.
+procedure renumber();
+var old_image     : array [row_t] of array [nozzle_t] of cell_t;
+    old_cleared   : array [row_t] of array [word_t] of slot_t;
+    old_credit    : array [bank_t] of fcount_t;
+    old_fifo      : array [bank_t] of array [fcount_t] of op_t;
+    old_fcount    : array [bank_t] of fcount_t;
+    old_move      : array [bank_t] of array [level_t] of array [mcount_t] of op_t;
+    old_mcount    : array [bank_t] of array [level_t] of mcount_t;
+    old_reserved  : array [bank_t] of array [level_t] of mcount_t;
+    old_pipe      : array [bank_t] of array [pcount_t] of op_t;
+    old_pcount    : array [bank_t] of pcount_t;
+    old_req       : array [bank_t] of op_t;
+    old_req_valid : array [bank_t] of boolean;
+    old_open      : array [bank_t] of slot_t;
+    old_acked     : array [bank_t] of boolean;
+    old_sent      : array [bank_t] of rcount_t;
+    old_done      : array [bank_t] of rcount_t;
+begin
+  old_image := image;
+  old_cleared := cleared_for;
+  for r: row_t do
+    image[r] := old_image[(r + 1) % SLOTS];
+    cleared_for[r] := old_cleared[(r + 1) % SLOTS];
+    for w: word_t do
+      slot_back(cleared_for[r][w]);
+    endfor;
+  endfor;
+
+  old_credit := credit;
+  old_fifo := fifo;
+  old_fcount := fifo_count;
+  old_move := move_buf;
+  old_mcount := move_count;
+  old_reserved := reserved;
+  old_pipe := pipe;
+  old_pcount := pipe_count;
+  old_req := seq_req;
+  old_req_valid := seq_req_valid;
+  old_open := bank_open;
+  old_acked := bank_acked;
+  old_sent := reset_sent;
+  old_done := reset_done;
+  for b: bank_t do
+    credit[b] := old_credit[(b + 1) % BANKS];
+    fifo[b] := old_fifo[(b + 1) % BANKS];
+    fifo_count[b] := old_fcount[(b + 1) % BANKS];
+    move_buf[b] := old_move[(b + 1) % BANKS];
+    move_count[b] := old_mcount[(b + 1) % BANKS];
+    reserved[b] := old_reserved[(b + 1) % BANKS];
+    pipe[b] := old_pipe[(b + 1) % BANKS];
+    pipe_count[b] := old_pcount[(b + 1) % BANKS];
+    seq_req[b] := old_req[(b + 1) % BANKS];
+    seq_req_valid[b] := old_req_valid[(b + 1) % BANKS];
+    bank_open[b] := old_open[(b + 1) % BANKS];
+    bank_acked[b] := old_acked[(b + 1) % BANKS];
+    reset_sent[b] := old_sent[(b + 1) % BANKS];
+    reset_done[b] := old_done[(b + 1) % BANKS];
+
+    for i: fcount_t do
+      op_back(fifo[b][i]);
+    endfor;
+    for v: level_t do
+      for i: mcount_t do
+        op_back(move_buf[b][v][i]);
+      endfor;
+    endfor;
+    for i: pcount_t do
+      op_back(pipe[b][i]);
+    endfor;
+    op_back(seq_req[b]);
+    slot_back(bank_open[b]);
+  endfor;
+
+  for d: drop_t do
+    slot_back(drops[d].slot);
+  endfor;
+  op_back(group);
+  op_back(resp);
+  slot_back(fire_slot);
+  slot_back(closed_top);
+  slot_back(clear_slot);
+  slot_back(read_upto);
+  slot_back(read_slot);
+  slot_back(abandon_slot);
+end;
+
 -- clear_slot passes a slot only when every earlier slot is passed
 rule "clear_slot advances"
   !clearing &
@@ -828,6 +963,10 @@ begin
   else
     clear_slot := slot_add(clear_slot, 1);
   endif;
+
+  while clear_slot != 0 do
+    renumber();
+  endwhile;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -835,9 +974,7 @@ end;
 -- ----------------------------------------------------------------------------
 
 invariant "every drop is in exactly one place or accounted"
-  forall d: drop_t do
-    places_of(d) = (drops[d].status = FREE ? 0 : 1)
-  endforall;
+  drops_in_one_place();
 
 invariant "placed drops are in the image or in read data"
   forall d: drop_t do
