@@ -57,8 +57,11 @@ ECO_SIGNOFF_OUT := build/signoff/chicory_eco
 ECO_IR_RUN      ?= sign-off run $(ECO_SIGNOFF_OUT)
 ECO_IR_BEFORE   ?= sign-off run $(SIGNOFF_OUT)
 
+# ECO_SIGNOFF_FLAGS=--release makes it the release run.
+ECO_SIGNOFF_FLAGS ?=
+
 eco-signoff: eco-gds views
-	signoff run $(ECO_CONFIG) -j $(THREADS)
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_FLAGS)
 
 # Before-and-after maps at 1.25 times the virus power, on one colour
 # scale, from the node voltages of the two sign-off runs. They are
