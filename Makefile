@@ -271,7 +271,7 @@ check-reset-bad:
 	fi
 
 ci: check-sources check-placed check-placed-bad equiv early check-floorplan check-floorplan-bad \
-    check-scan check-scan-bad check-reset check-reset-bad
+    check-scan check-scan-bad check-reset check-reset-bad pads-bad
 
 .PHONY: check-sources check-placed check-placed-bad check-scan check-scan-bad check-reset check-reset-bad
 

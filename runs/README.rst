@@ -49,6 +49,9 @@ route_11           routed          +0.43    0.00   +0.06    n/a       0      1.8
 signoff_timing_8   sign-off        +0.36    0.00   +0.06    n/a       n/a    n/a
 route_12           routed          +0.65    0.00   +0.04    25        0      1.848 mm2, 51%
 signoff_timing_9   sign-off        +0.64    0.00   +0.06    n/a       n/a    n/a
+signoff_full_5     sign-off        +0.64    0.00   +0.06    n/a       18     0.883 mm2, 51%
+ir_eco_1           ECO             n/a      n/a    n/a      n/a       n/a    0.883 mm2, 51%
+signoff_eco_1      sign-off (part) +0.62    0.00   +0.06    n/a       n/a    n/a
 =================  ==============  =======  =====  =======  ========  =====  ===============
 
 route_2 and route_3 report the slacks of the finishing stage on extracted
@@ -80,6 +83,14 @@ heads' scan inputs. signoff_timing_8 failed the constrained check on that
 false path. Overflow is the count of gcell edges over capacity after the
 last global route, where the log was kept.
 
+signoff_full_5 is the full sign-off of route_12, rebuilt by ``make route``
+and ``make gds`` from the committed files on a fresh machine with the same
+final DEF (SHA-256 beginning 2faf6fc3); its DRC figure counts the density
+markers. ir_eco_1 is the IR ECO on that database (``make eco``), which adds
+no cell. signoff_eco_1 ran the frozen, routing, parasitics, slack, clocks,
+electrical, power and ir checks of the ECO's configuration on it, all
+passing.
+
 The records are:
 
 - place_1.rst: the first placement on the designed floorplan
@@ -95,3 +106,6 @@ The records are:
 - ir_maps_2.rst: IR drop maps of route_6 at 1.25 times the virus power
 - synth_lanes.rst: the lane count (eight lanes, then four)
 - route_7.rst: four lanes, the flow against sign-off, capture hold, gpio (route_7 to route_12)
+- signoff_full_5.rst: the full sign-off of the four-lane chip with the kit's fill
+- ir_eco_1.rst: the IR ECO, its spots, changes and drop figures
+- model_2.rst: the message model searched to its end

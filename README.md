@@ -7,60 +7,127 @@ line, maps each drop to its slot with the head tilt and the nozzle's
 calibrated delay, and sorts the drops into a 128-slot by 512-nozzle firing
 image in eight two-port SRAM banks. One slot is read, cleared, checked
 against its predicted parity and streamed to the head driver on every
-encoder tick. The chip has 93 pads around an L-shaped core and 11 SRAM
-macros.
+encoder tick. The chip has four drawing lanes, 93 pads around an L-shaped
+core and 11 SRAM macros on a 2.7 mm die.
 
 <img src="doc/layout.png" width="360" alt="Routed layout of Chicory-DPR">
 
-**Status: not signed off.** The chip is routed to a merged GDS with seal
-ring and fill. `make signoff` on a clean clone of commit 3377897 (37
-minutes, signoff_full_4) gives SIGNOFF OPEN: 28 checks pass, timing, LVS,
-gate-level runs and IR drop among them, and two are open in
-`signoff/pending`, metal density over the SRAM field and the gpio pads'
-capacitance. The project's own checks all pass in that run. The clean clone
-rebuilt the same synthesized netlist, placed DEF and routed DEF, byte for
-byte. No IR ECO has been made yet.
+**Status: not signed off.** The chip is routed to a merged GDS with seal ring and
+fill, and its IR ECO is made. The full sign-off of the chip,
+signoff_full_5 (commit 2ed0c56 of the flow, on route_12 with the kit's
+fill), passes 28 of its 29 checks: timing in every mode at every corner,
+LVS, the gate-level runs and IR drop among them. The drc check fails on
+metal density (M2Fil.h to M5Fil.h, 18 windows of 800 x 800 um over the
+SRAM field and the north band), listed in `signoff/pending`, whose fix is
+the flow's own fill (density_1). The ECO's timing, drop and frozen checks
+pass (signoff_eco_1); its whole sign-off and the release run have not been
+made.
 
 ## Targets and results
 
-The table gives the customer's targets against the measured figures. The
-run named in each row is recorded in `runs/`. The layout figures come from
-route_6, built from commit cc7d635, and the sign-off run signoff_full_3 on
-it; the function figures from the same run.
+The table gives the customer's targets against the measured figures, for
+the routed layout route_12 (final DEF sum beginning 2faf6fc3) and its IR
+ECO ir_eco_1. The runs named are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, slow corner | 7.518 ns, 0.21 ns uncertainty, 5% OCV | +0.091 ns slack (func, mbist) | signoff_full_3 |
-| Hold, fast corner | 0.05 ns uncertainty | +0.067 ns (func), +0.019 ns (shift) | signoff_full_3 |
-| Core clock insertion from the pad | 3.5 ns, slow corner | 2.08 ns max, 1.89 ns mean | check-clock, route_6 |
-| Tick pad to first bit at the output register | 9 cycles | 7 cycles | bench, test=workload |
-| Slot time on the output link | 128 cycles | 128 cycles | bench, test=workload |
-| Drops per cycle, full-width fill | 0.95 x 8 lanes | 8.0 | bench, test=workload |
-| Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | VDD 0.90%, VSS 0.83% (114 mW virus) | ir_maps_2 |
-| Utilization over the L | 53% | 52.8% at the floorplan, 54.1% placed | check-floorplan |
-| Pads | 93 (75 signal, 5 + 5 core, 4 + 4 I/O) | 93 | check-floorplan |
-| Cells | about 32,000 | 36,961 logic cells (LANES = 8) | signoff_full_3, synth_lanes |
-| Port budgets and skew at port registers | lock | pass in every mode and corner | signoff_full_3 |
-| Modes | func, mbist, shift at 25 MHz | all timed, all pass | signoff_full_3 |
-| DRC, LVS | clean | LVS clean; DRC: 21 density windows (M1Fil.h to M5Fil.h) | signoff_full_3 |
+| Core clock, setup, slow corner, 5% OCV | 7.518 ns, 0.21 ns uncertainty | +0.641 ns (func, mbist); +0.624 ns after the ECO | signoff_full_5, signoff_eco_1 |
+| Hold, fast corner | 0.05 ns uncertainty | +0.056 ns (func, mbist, shift); +0.057 ns after the ECO | signoff_full_5, signoff_eco_1 |
+| Core clock insertion from the pad, slow corner | 3.5 ns | 2.31 ns max, 2.13 ns mean | check-clock on route_12 |
+| Input link delay | 4.5 ns max, 1.0 ns min | met in every mode and corner | signoff_full_5 |
+| Output link delay and load | 5.7 ns, 8 pF | met in every mode and corner | signoff_full_5 |
+| APB delays and load | 16 ns in, 18 ns out, 2 ns input hold, 10 pF | met in every mode and corner | signoff_full_5 |
+| Modes | func, mbist, shift at 25 MHz | all timed, all pass (shift setup +7.84 ns) | signoff_full_5 |
+| Tick pad to first bit at the output register | 9 cycles | 7 cycles | signoff_full_5, bench |
+| Slot time on the output link | 128 cycles | 128 cycles | signoff_full_5, bench |
+| Peak drops per cycle | equal to the lanes (4) | 4.0 | signoff_full_5, bench |
+| Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | before the ECO: VDD 0.89%, VSS 0.80%; after: VDD 0.41%, VSS 0.40% (virus 130.9 mW) | signoff_full_5, signoff_eco_1, ir_eco_1 |
+| Utilization over the L | 53% | 52.6% at the floorplan, 53.8% placed | check-floorplan on route_12 |
+| Die | smallest holding the pad ring and the L at 53% | 2,700 x 2,700 um | signoff_full_5 |
+| Pads | 93 (75 signal, 5 + 5 core, 4 + 4 I/O) | 93 | make pads, check-floorplan |
+| Cells | about 32,000 | 32,531 logic cells (34,464 with buffers), LANES = 4 | signoff_full_5 |
+| Scan | eight chains | 8 chains of 1,059 to 1,060 flops, 8,474 in all, flushed on the ECO's netlist | check-scan-eco |
+| MBIST over APB on the final netlist | shown by simulation | pass (gatesim, +test=mbist) | signoff_full_5 |
+| DRC, LVS | clean | LVS clean; DRC: 18 density windows | signoff_full_5 |
 
 ## Building and testing
 
 The test command is `.ci/run`, which runs `make ci`: the locked-limit
-comparison, the design and testbench checks of the sign-off command, the
-flow through placement with its own checks, the equivalence of the placed
-netlist against the RTL, the early sign-off on the placed layout, the
-floorplan, scan and reset checks, each with its bad-input test.
+comparison, the design and testbench checks of the sign-off command with
+coverage and mutants, the flow through placement with its own checks, the
+equivalence of the placed netlist against the RTL, the early sign-off on
+the placed layout, the floorplan, scan, reset and pad-list checks, each
+with its bad-input test. It takes about 9 minutes on 15 cores.
 
-`make gds` builds the layout from RTL to the merged GDS, `make signoff`
-rebuilds everything and runs the full sign-off and the project's own checks,
-and `make model` runs the Murphi models of the image memory (not in CI).
+| Command | Builds or runs |
+|---|---|
+| `make route` | RTL to the routed database, build/chicory/final.odb and final.def (about 6 minutes) |
+| `make gds` | The merged GDS with seal ring and fill, build/chicory/final.gds |
+| `make eco`, `make eco-gds` | The IR ECO on the routed database, build/eco/, and its GDS |
+| `make views` | Hand-off views of the ECO's database in build/views/ |
+| `make views-update` | The same, and copies the constraints and timing models into views/ |
+| `make pads` | The pad list doc/pads.rst and doc/pads.csv from the ECO's DEF |
+| `make signoff` | Everything from a clean checkout: the chip's sign-off and own checks, then the ECO's GDS, views, sign-off and drop maps |
+| `make signoff ECO_SIGNOFF_FLAGS=--release` | The same, with the ECO's sign-off run as the release run |
+| `make picture` | doc/layout.png from the merged GDS |
+| `make model` | The Murphi models of the image memory (not in CI) |
 
 Required tools: the `signoff` command (the project's sign-off, read
 `signoff help`), OpenROAD, KLayout with the IHP SG13G2 kit in `$PDK_ROOT`,
 Python 3, GNU make, and the synthesis, layout, simulation and equivalence
-tools named in [tools/README.rst](tools/README.rst). rumur is needed for
-`make model` only.
+tools named in [tools/README.rst](tools/README.rst). rumur, from Debian's
+packages, is needed for `make model` only.
+
+## Hand-off views
+
+The views come from the ECO's routed database. The pad list, the drop maps,
+the constraints of each mode (views/sdc/) and the Liberty timing models at
+the slow, typical and fast corners (views/lib/) are committed with a line
+naming their generator. The large views are built by the commands below and
+never committed.
+
+| View | File | Command |
+|---|---|---|
+| GDS with seal ring and fill | build/eco/final.gds | `make eco-gds` |
+| LEF abstract | build/views/lef/chicory.lef | `make views` |
+| Gate netlist, plain and with supply pins | build/views/verilog/chicory.v, chicory_pwr.v | `make views` |
+| SPEF at each corner | build/views/spef/chicory_{slow,typ,fast}.spef | `make views` |
+| Liberty at each corner | build/views/lib/, committed in views/lib/ | `make views` |
+| SDC of each mode | build/views/sdc/, committed in views/sdc/ | `make views` |
+| Pad list | doc/pads.rst, doc/pads.csv | `make pads` |
+| IR maps before and after the ECO | doc/ir_eco_*.png | `make check-ir-eco` |
+
+The Chicory-DPR Integration Guide gives the supplies, pads, board, clocks,
+resets, test and MBIST procedure, and the notch.
+
+## Closed and open
+
+Closed: the specification and interface datasheet, the review table, the
+Murphi models (the message model now searched to its end with the deadlock
+check, model_2), the RTL frozen at commit ab8e0f4 with four lanes
+(runs/rtl_freeze.rst), the testbench with ten runs (coverage 99.4% of
+lines and 98.9% of branches, 28 of 30 and 20 of 20 mutants caught),
+constraints for the three modes, the flow from synthesis to a sealed and
+filled GDS, the IR ECO (ir_eco_1), the pad list, the hand-off views and the
+Integration Guide.
+
+Open:
+
+- DRC density: M2Fil.h to M5Fil.h, listed in `signoff/pending`.
+- The ECO's whole sign-off run, the release run and the kit's extra DRC
+  rules on the released GDS have not been made.
+- The bench runs take 51 s in all, over the sign-off command's 40 s aim
+  (signoff_full_5), which slows gatesim and mutants but fails nothing.
+- The message model leaves out move budgets 2 and 3, more than two banks
+  and two-entry buffers (Image Memory Ordering Models, section 2.5).
+- Margin left: setup +0.64 ns at the slow corner on the bank pipelines'
+  hit-to-write path, hold +0.056 ns at the fast corner on the bank write
+  data into the SRAMs, where the flow's hold margin sets it.
+
+Flat timing across a hierarchy does not apply: the chip is one flat level.
+The layout picture is generated by `make picture` (flow/layout_picture.py),
+and the IR maps by `make check-ir-virus` and `make check-ir-eco`
+(checks/ir_maps.py).
 
 ## Repository
 
@@ -69,49 +136,13 @@ tools named in [tools/README.rst](tools/README.rst). rumur is needed for
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | Testbench, reference model, test runs |
 | constraints/ | SDC by mode (func, mbist, shift) |
-| flow/ | Layout scripts, one per stage |
+| flow/ | Layout scripts, one per stage, the GDS merge and fill, views and pad list |
+| eco/ | The IR ECO on the routed database |
 | tools/ | Tool commands, synthesis script, versions |
 | checks/ | The project's own checks |
 | model/ | Murphi models of the image memory |
-| signoff/ | Sign-off configuration, locked limits, pending items |
-| doc/ | Specification, interface datasheet, floorplan, review, verification |
+| signoff/ | Sign-off configurations of the chip and its ECO, locked limits, pending items |
+| doc/ | Specification, interface datasheet, floorplan, integration guide, pad list, review, verification, models |
+| views/ | Generated constraints and timing models of the hand-off |
 | runs/ | Run table and records |
 | tests/cases/ | Test inputs the project writes, bad inputs of the checks |
-
-## Closed and open
-
-Closed: the specification and interface datasheet, the review table, the
-Murphi models, the full RTL with LANES = 8, the testbench with ten runs
-(coverage 99.4% of lines and 98.9% of branches, 27 of 30 mutants caught),
-constraints for the three modes, and the flow from synthesis to a sealed
-and filled GDS. In signoff_full_3 and the function run after it every check
-passes except the two below. The RTL is frozen at commit 0bdca27
-(runs/rtl_freeze.rst).
-
-Open, each listed in `signoff/pending`:
-
-- DRC density: Metal1 to Metal5 fill coverage under 25% in 21 windows of
-  800 x 800 um over the SRAM field, where the fill cannot enter the macros.
-- Electrical: the 12 gpio ports are held to the inout pad's own capacitance
-  limit with their 10 pF board load; listed as a fault of the sign-off
-  command, with its own macro-pin check standing in.
-
-Also open, and not in the pending list because no check fails on them:
-
-- The IR ECO on the routed database has not been made; the drop meets the
-  limit without it (ir_maps_2).
-- The cell count is 16% above the estimate of 32,000 (runs/synth_lanes.rst).
-- A fill with TOL above zero draws at about a third of the peak rate, because
-  the move buffers hold two entries a level (Chicory-DPR Specification,
-  section 2.8).
-- The message model of the image memory was checked to a depth of 60 steps
-  only, so its deadlock check has not run (Image Memory Ordering Models).
-- The bench runs take about 41 s in all, over the 40 s aim.
-- The kit's DRC extra rules are not run, as at a release of over 10,000
-  cells.
-
-Flat timing across a hierarchy does not apply: the chip is one flat level.
-
-The layout picture is generated by `make picture` (flow/layout_picture.py),
-and the IR maps doc/ir_vdd.png and doc/ir_vss.png by `make check-ir-virus`
-(checks/ir_maps.py).
