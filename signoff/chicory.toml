@@ -9,3 +9,13 @@ include = ["signoff/chicory.limits.toml", "signoff/chicory_common.toml"]
 synth = "build/chicory/synth/chicory.v"
 def   = "build/chicory/final.def"
 gds   = "build/chicory/final.gds"
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# Over 10,000 cells the release runs the main rules only; the extra
+# rules take most of an hour on this die and run in a configuration of
+# their own.
+[decks]
+extra_rules = false

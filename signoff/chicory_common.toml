@@ -206,12 +206,3 @@ sources.VSS = [["TopMetal1", 375.32, 1221.00], ["TopMetal2", 792.00, 375.68], ["
 # pin of each IOVDD and IOVSS pad.
 sources.IOVDD = [["TopMetal2", 2558.50, 1736.00], ["TopMetal2", 2558.50, 1908.00], ["TopMetal2", 2251.00, 2558.50], ["TopMetal2", 2080.00, 2558.50]]
 sources.IOVSS = [["TopMetal2", 2558.50, 1650.00], ["TopMetal2", 2558.50, 1822.00], ["TopMetal2", 2165.00, 2558.50], ["TopMetal2", 1994.00, 2558.50]]
-
-# ------------------------------------------------------------------
-# Decks
-# ------------------------------------------------------------------
-
-# Over 10,000 cells the release runs the main rules only; the extra
-# rules take most of an hour on this die.
-[decks]
-extra_rules = false

@@ -48,3 +48,13 @@ built     = "build/views/sdc/*.sdc"
 [[rebuilt]]
 committed = "views/lib/*.lib"
 built     = "build/views/lib/*.lib"
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# Over 10,000 cells the release runs the main rules only; the extra
+# rules take most of an hour on this die and run in a configuration of
+# their own.
+[decks]
+extra_rules = false
