@@ -143,15 +143,40 @@ $(STAMPS)/gds.sum: STAMP_INPUTS = flow/gds.py $(BUILD)/final.def
 $(STAMPS)/gds.sum: STAMP_VALUES = $(FILL_OPTIONS)
 $(STAMPS)/gds.sum: $(BUILD)/final.odb
 
-# Seal ring and fill come from the kit's own scripts.
-$(BUILD)/final.gds: $(STAMPS)/gds.sum
+# Seal ring and the first fill come from the kit's own scripts.
+$(BUILD)/filled.gds: $(STAMPS)/gds.sum
 	python3 flow/gds.py $(BUILD)/final.def $(BUILD)/merged.gds > $(LOGS)/gds.log 2>&1
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/merged.gds \
 	    -rd output=$(BUILD)/sealed.gds -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) >> $(LOGS)/gds.log 2>&1
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ $(FILL_OPTIONS) $(BUILD)/sealed.gds >> $(LOGS)/gds.log 2>&1
 	@grep -E '^gds:' $(LOGS)/gds.log
 
+# The kit's fill needs wide open areas, so the windows over the SRAM
+# field stay under 25% on Metal2 to Metal5. The own fill adds smaller
+# pieces in the windows under 30%, Metal5 over the SRAMs included.
+FILL_LEFS := $(foreach sram,$(SRAMS),$(call view,lef,sg13g2_sram/lef,$(sram).lef))
+
+$(STAMPS)/metal_fill.sum: STAMP_INPUTS = flow/metal_fill.py $(BUILD)/filled.gds
+$(STAMPS)/metal_fill.sum: $(BUILD)/filled.gds
+
+$(BUILD)/final.gds: $(STAMPS)/metal_fill.sum
+	python3 flow/metal_fill.py $(BUILD)/filled.gds $@ $(FILL_LEFS) > $(LOGS)/metal_fill.log 2>&1 \
+	    || { tail -8 $(LOGS)/metal_fill.log; exit 1; }
+	@grep -E '^metal_fill:' $(LOGS)/metal_fill.log
+
 gds: $(BUILD)/final.gds
+
+# The fill must refuse a die whose Metal2 it may not enter.
+fill-bad:
+	@mkdir -p $(CHECK_LOGS)
+	@python3 tests/cases/fill_blocked.py $(CHECK_LOGS)/fill_blocked.gds
+	@if python3 flow/metal_fill.py $(CHECK_LOGS)/fill_blocked.gds $(CHECK_LOGS)/fill_blocked_out.gds $(FILL_LEFS) \
+	        > $(CHECK_LOGS)/fill_bad.log 2>&1 || ! grep -q 'Metal2 .* FAIL' $(CHECK_LOGS)/fill_bad.log \
+	        || test -f $(CHECK_LOGS)/fill_blocked_out.gds; then \
+	    cat $(CHECK_LOGS)/fill_bad.log; echo "fill passed a die whose Metal2 stays under 25%"; exit 1; \
+	else \
+	    grep 'Metal2' $(CHECK_LOGS)/fill_bad.log; echo "fill refused the blocked die, as it must"; \
+	fi
 
 # ------------------------------------------------------------------
 # Checks
@@ -271,7 +296,7 @@ check-reset-bad:
 	fi
 
 ci: check-sources check-placed check-placed-bad equiv early check-floorplan check-floorplan-bad \
-    check-scan check-scan-bad check-reset check-reset-bad pads-bad
+    check-scan check-scan-bad check-reset check-reset-bad pads-bad fill-bad
 
 .PHONY: check-sources check-placed check-placed-bad check-scan check-scan-bad check-reset check-reset-bad
 
@@ -452,5 +477,5 @@ versions:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: synth floorplan pdn place cts global_route scan_hold route gds early check-floorplan check-floorplan-bad ci versions clean FORCE
+.PHONY: synth floorplan pdn place cts global_route scan_hold route gds fill-bad early check-floorplan check-floorplan-bad ci versions clean FORCE
 include eco/eco.mk
