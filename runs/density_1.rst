@@ -78,7 +78,10 @@ run table.
 4 Unchecked
 ===========
 
-The kit's extra rules were not run with this fill in the tables above. An
+The minimum width, spacing and TRANS rules of the fill (MFil.a1, MFil.b,
+MFil.d) lie in the kit's extra rules, which the tables above leave out;
+the extra-rules run on the ECO's GDS covers them. The layout holds no
+TRANS shape, so the SRAMs are not kept free of fill by MFil.d. An
 earlier own fill that filled every free area on a whole-chip region took
 41 minutes for Metal1 alone and still left Metal2 and Metal5 under 25%;
 it was dropped.
