@@ -141,7 +141,9 @@ proc layer_shapes {layer} {
     return $shapes
 }
 
-# Other nets' metal that lies within the kit's spacing of a box
+# Metal within the kit's spacing of a box: every other net's, and the
+# box's own net where it does not touch, since TM2.b also holds a gap
+# or notch between two shapes of one net to the spacing.
 proc clashes {box net_name layer shapes} {
     lassign $box x0 y0 x1 y1
     set need [dict get $::layer_rules $layer spacing]
@@ -152,7 +154,8 @@ proc clashes {box net_name layer shapes} {
     set found {}
     foreach shape $shapes {
         lassign $shape other_net other_box
-        if {$other_net ne $net_name && [gap $box $other_box] < $need} {
+        set distance [gap $box $other_box]
+        if {$distance < $need && ($other_net ne $net_name || $distance > 0)} {
             lappend found $shape
         }
     }
