@@ -20,3 +20,24 @@ chicory,setup_slack_ns,0.640757
 chicory,synth_cells,34464
 chicory,timed_endpoints,73114
 chicory,wire_length_um,3.29404e+06
+chicory_eco,bench_drops_per_cycle,4
+chicory_eco,bench_lanes,4
+chicory_eco,bench_slot_cycles,128
+chicory_eco,bench_tick_cycles,7
+chicory_eco,bench_tol_drops_per_cycle,1.169
+chicory_eco,bench_virus_from_ns,366264
+chicory_eco,bench_virus_to_ns,483864
+chicory_eco,cell_area_um2,883399
+chicory_eco,core_area_um2,3.60415e+06
+chicory_eco,die_area_um2,7.29e+06
+chicory_eco,excepted_endpoints,922
+chicory_eco,exceptions,22
+chicory_eco,hold_slack_ns,0.057094
+chicory_eco,max_delays_ns,42
+chicory_eco,peak_drops_per_lane,1
+chicory_eco,period_ns,7.518
+chicory_eco,power_mw,131.014
+chicory_eco,setup_slack_ns,0.624132
+chicory_eco,synth_cells,34464
+chicory_eco,timed_endpoints,73114
+chicory_eco,wire_length_um,3.29404e+06
