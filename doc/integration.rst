@@ -246,7 +246,7 @@ layer's width, every via and patch, and every grid shape at its own width.
 It fails on any overlap, and ``make pads-bad`` shows it failing on a layout
 with a wire across the notch. The count of each kind and the result are
 printed in section 3 of the Chicory-DPR Pad List. The check passes on the
-routed layout of route_12 and on the ECO's layout of ir_eco_1, whose wider
+routed layout of route_12 and on the ECO's layout of ir_eco_2, whose wider
 straps stop 4.2 um short of the notch.
 
 On its east and north sides the notch is bounded by the core ring, 20 to
@@ -330,7 +330,7 @@ scaled per corner as sign-off scales it. Other layouts can be named, as in
 
 The view sizes and the worst slacks that the timing sessions printed are
 given in the following table, from ``make views`` on the ECO's database of
-ir_eco_1 (build/eco/final.odb). The slacks are of the func mode with the
+ir_eco_2 (build/eco/final.odb). The slacks are of the func mode with the
 board's drivers. The model mode, without them, gives the same figures
 except fast setup (+4.13 ns). On the routed layout of route_12 before the
 ECO (build/chicory/final.odb) slow setup reads +0.65 ns, typical setup

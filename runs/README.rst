@@ -52,6 +52,10 @@ signoff_timing_9   sign-off        +0.64    0.00   +0.06    n/a       n/a    n/a
 signoff_full_5     sign-off        +0.64    0.00   +0.06    n/a       18     0.883 mm2, 51%
 ir_eco_1           ECO             n/a      n/a    n/a      n/a       n/a    0.883 mm2, 51%
 signoff_eco_1      sign-off (part) +0.62    0.00   +0.06    n/a       n/a    n/a
+signoff_eco_3      sign-off        +0.62    0.00   +0.06    n/a       1      0.883 mm2, 51%
+ir_eco_2           ECO             n/a      n/a    n/a      n/a       n/a    0.883 mm2, 51%
+signoff_full_6     sign-off        +0.64    0.00   +0.06    n/a       0      0.883 mm2, 51%
+signoff_eco_4      sign-off        +0.62    0.00   +0.06    n/a       0      0.883 mm2, 51%
 =================  ==============  =======  =====  =======  ========  =====  ===============
 
 route_2 and route_3 report the slacks of the finishing stage on extracted
@@ -90,6 +94,11 @@ markers. ir_eco_1 is the IR ECO on that database (``make eco``), which adds
 no cell. signoff_eco_1 ran the frozen, routing, parasitics, slack, clocks,
 electrical, power and ir checks of the ECO's configuration on it, all
 passing.
+signoff_eco_3 was the ECO's first full run, with ``--record``, and failed
+one TopMetal2 spacing marker of the ECO's straps (ir_eco_2). signoff_full_6
+and signoff_eco_4 are the release runs from a clean clone, with the own
+metal fill (density_1); signoff_eco_4 ran with ``--release``
+(release_1.rst).
 
 The records are:
 
@@ -109,3 +118,7 @@ The records are:
 - signoff_full_5.rst: the full sign-off of the four-lane chip with the kit's fill
 - ir_eco_1.rst: the IR ECO, its spots, changes and drop figures
 - model_2.rst: the message model searched to its end
+- density_1.rst: the metal density windows and the own fill
+- ir_eco_2.rst: the ECO's straps clear of their own net
+- signoff_full_6.rst: the chip signed off from a clean clone
+- release_1.rst: release 1.0, its commit, runs and results

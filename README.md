@@ -12,43 +12,39 @@ core and 11 SRAM macros on a 2.7 mm die.
 
 <img src="doc/layout.png" width="360" alt="Routed layout of Chicory-DPR">
 
-**Status: not signed off.** The chip is routed to a merged GDS with seal ring and
-fill, and its IR ECO is made. The full sign-off of the chip,
-signoff_full_5 (commit 2ed0c56 of the flow, on route_12 with the kit's
-fill), passes 28 of its 29 checks: timing in every mode at every corner,
-LVS, the gate-level runs and IR drop among them. The drc check fails on
-metal density (M2Fil.h to M5Fil.h, 18 windows of 800 x 800 um over the
-SRAM field and the north band), listed in `signoff/pending`, whose fix is
-the flow's own fill (density_1). The ECO's timing, drop and frozen checks
-pass (signoff_eco_1); its whole sign-off and the release run have not been
-made.
+**Status: signed off.** A clean clone of commit a3433e4 rebuilt the
+layout and both GDS files from the committed files, and the sign-off
+command gave SIGNOFF PASS on the chip (signoff_full_6, 30 checks, pending
+list empty) and on the IR ECO's release run (signoff_eco_4, `--release`),
+with the project's own checks passing. This is release 1.0 (runs/release_1.rst). The figures
+below come from those runs, on route_12 (final DEF sum beginning
+2faf6fc3) and its ECO ir_eco_2.
 
 ## Targets and results
 
-The table gives the customer's targets against the measured figures, for
-the routed layout route_12 (final DEF sum beginning 2faf6fc3) and its IR
-ECO ir_eco_1. The runs named are recorded in `runs/`.
+The table gives the customer's targets against the measured figures. The
+runs named are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV | 7.518 ns, 0.21 ns uncertainty | +0.641 ns (func, mbist); +0.624 ns after the ECO | signoff_full_5, signoff_eco_1 |
-| Hold, fast corner | 0.05 ns uncertainty | +0.056 ns (func, mbist, shift); +0.057 ns after the ECO | signoff_full_5, signoff_eco_1 |
-| Core clock insertion from the pad, slow corner | 3.5 ns | 2.31 ns max, 2.13 ns mean | check-clock on route_12 |
-| Input link delay | 4.5 ns max, 1.0 ns min | met in every mode and corner | signoff_full_5 |
-| Output link delay and load | 5.7 ns, 8 pF | met in every mode and corner | signoff_full_5 |
-| APB delays and load | 16 ns in, 18 ns out, 2 ns input hold, 10 pF | met in every mode and corner | signoff_full_5 |
-| Modes | func, mbist, shift at 25 MHz | all timed, all pass (shift setup +7.84 ns) | signoff_full_5 |
-| Tick pad to first bit at the output register | 9 cycles | 7 cycles | signoff_full_5, bench |
-| Slot time on the output link | 128 cycles | 128 cycles | signoff_full_5, bench |
-| Peak drops per cycle | equal to the lanes (4) | 4.0 | signoff_full_5, bench |
-| Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | before the ECO: VDD 0.89%, VSS 0.80%; after: VDD 0.41%, VSS 0.40% (virus 130.9 mW) | signoff_full_5, signoff_eco_1, ir_eco_1 |
-| Utilization over the L | 53% | 52.6% at the floorplan, 53.8% placed | check-floorplan on route_12 |
-| Die | smallest holding the pad ring and the L at 53% | 2,700 x 2,700 um | signoff_full_5 |
+| Core clock, setup, slow corner, 5% OCV | 7.518 ns, 0.21 ns uncertainty | +0.641 ns (func, mbist); +0.624 ns after the ECO | signoff_full_6, signoff_eco_4 |
+| Hold, fast corner | 0.05 ns uncertainty | +0.056 ns (func, mbist, shift); +0.057 ns after the ECO | signoff_full_6, signoff_eco_4 |
+| Core clock insertion from the pad, slow corner | 3.5 ns | 2.31 ns max, 2.13 ns mean | check-clock, signoff_full_6 |
+| Input link delay | 4.5 ns max, 1.0 ns min | met in every mode and corner | signoff_eco_4 |
+| Output link delay and load | 5.7 ns, 8 pF | met in every mode and corner | signoff_eco_4 |
+| APB delays and load | 16 ns in, 18 ns out, 2 ns input hold, 10 pF | met in every mode and corner | signoff_eco_4 |
+| Modes | func, mbist, shift at 25 MHz | all timed, all pass (shift setup +7.82 ns) | signoff_eco_4 |
+| Tick pad to first bit at the output register | 9 cycles | 7 cycles | signoff_eco_4, bench |
+| Slot time on the output link | 128 cycles | 128 cycles | signoff_eco_4, bench |
+| Peak drops per cycle | equal to the lanes (4) | 4.0 | signoff_eco_4, bench |
+| Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | before the ECO VDD 0.89%, VSS 0.80%; after it VDD 0.43%, VSS 0.40% (virus 131.0 mW) | signoff_full_6, signoff_eco_4, ir_eco_2 |
+| Utilization over the L | 53% | 52.6% at the floorplan, 53.8% placed | check-floorplan, signoff_full_6 |
+| Die | smallest holding the pad ring and the L at 53% | 2,700 x 2,700 um | signoff_eco_4 |
 | Pads | 93 (75 signal, 5 + 5 core, 4 + 4 I/O) | 93 | make pads, check-floorplan |
-| Cells | about 32,000 | 32,531 logic cells (34,464 with buffers), LANES = 4 | signoff_full_5 |
+| Cells | about 32,000 | 32,531 logic cells (34,464 with buffers), LANES = 4 | signoff_eco_4 |
 | Scan | eight chains | 8 chains of 1,059 to 1,060 flops, 8,474 in all, flushed on the ECO's netlist | check-scan-eco |
-| MBIST over APB on the final netlist | shown by simulation | pass (gatesim, +test=mbist) | signoff_full_5 |
-| DRC, LVS | clean | LVS clean; DRC: 18 density windows | signoff_full_5 |
+| MBIST over APB on the final netlist | shown by simulation | pass (gatesim, +test=mbist, on the ECO's netlist) | signoff_eco_4 |
+| DRC, LVS | clean | clean, chip and ECO | signoff_full_6, signoff_eco_4 |
 
 ## Building and testing
 
@@ -103,31 +99,32 @@ resets, test and MBIST procedure, and the notch.
 ## Closed and open
 
 Closed: the specification and interface datasheet, the review table, the
-Murphi models (the message model now searched to its end with the deadlock
+Murphi models (the message model searched to its end with the deadlock
 check, model_2), the RTL frozen at commit ab8e0f4 with four lanes
 (runs/rtl_freeze.rst), the testbench with ten runs (coverage 99.4% of
 lines and 98.9% of branches, 28 of 30 and 20 of 20 mutants caught),
 constraints for the three modes, the flow from synthesis to a sealed and
-filled GDS, the IR ECO (ir_eco_1), the pad list, the hand-off views and the
-Integration Guide.
+filled GDS with the own metal fill (density_1), the IR ECO (ir_eco_1,
+ir_eco_2), the pad list, the hand-off views, the Integration Guide and
+release 1.0 (runs/release_1.rst). `signoff/pending` is empty.
 
-Open:
+Open, with no check failing on them:
 
-- DRC density: M2Fil.h to M5Fil.h, listed in `signoff/pending`.
-- The ECO's whole sign-off run, the release run and the kit's extra DRC
-  rules on the released GDS have not been made.
-- The bench runs take 51 s in all, over the sign-off command's 40 s aim
-  (signoff_full_5), which slows gatesim and mutants but fails nothing.
+- The kit's extra DRC rules on the released GDS (drc_extra_1) were still
+  running when this README was written; release_1 gives their state.
+- The bench runs take 51 to 73 s in all, over the sign-off command's 40 s
+  aim, which slows gatesim and mutants but fails nothing.
 - The message model leaves out move budgets 2 and 3, more than two banks
   and two-entry buffers (Image Memory Ordering Models, section 2.5).
-- Margin left: setup +0.64 ns at the slow corner on the bank pipelines'
+- Margin left: setup +0.62 ns at the slow corner on the bank pipelines'
   hit-to-write path, hold +0.056 ns at the fast corner on the bank write
   data into the SRAMs, where the flow's hold margin sets it.
 
 Flat timing across a hierarchy does not apply: the chip is one flat level.
-The layout picture is generated by `make picture` (flow/layout_picture.py),
-and the IR maps by `make check-ir-virus` and `make check-ir-eco`
-(checks/ir_maps.py).
+The layout picture of the ECO's GDS is generated by
+`make picture BUILD=build/eco` (flow/layout_picture.py), the IR maps by
+`make check-ir-virus` and `make check-ir-eco` (checks/ir_maps.py), and the
+density picture by checks/density_windows.py.
 
 ## Repository
 
