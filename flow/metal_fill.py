@@ -145,7 +145,7 @@ def fill_layer(arguments):
     low = db.Region([window for window, ratio in zip(windows, before) if ratio < TARGET])
     low.merge()
     if low.is_empty():
-        return name, [], before, before, global_before, time.time() - start
+        return name, [], before, before, global_before, time.time() - start, 0
 
     # Inside the seal ring only
     inside = db.Region()
@@ -203,11 +203,23 @@ def fill_layer(arguments):
                     pieces.append(shape.bbox())
                 free = remaining
 
+    # Pieces aligned to two free polygons that a thin keep-out splits can
+    # stand closer than MFil.b, so every piece too near other fill goes.
+    added = db.Region(pieces)
+    others = region_of(layout, top, number, FILL)
+    space = um(FILL_SPACE)
+    near = (added + others).space_check(space, False, db.Metrics.Euclidian).polygons(1)
+    dropped = added.interacting(near)
+    added -= dropped
+    if not (added + others).space_check(space, False, db.Metrics.Euclidian).is_empty():
+        raise SystemExit(f"metal_fill: FAIL, {name} pieces still closer than {FILL_SPACE} um")
+    pieces = [polygon.bbox() for polygon in added.each()]
+
     # Coverage after the fill
-    top.shapes(layer).insert(db.Region(pieces))
+    top.shapes(layer).insert(added)
     after, global_after = coverage(layout, top, number, windows, chip)
     boxes = [(piece.left, piece.bottom, piece.right, piece.top) for piece in pieces]
-    return name, boxes, before, after, global_after, time.time() - start
+    return name, boxes, before, after, global_after, time.time() - start, dropped.count()
 
 
 # ------------------------------------------------------------------
@@ -225,7 +237,7 @@ def main(in_path, out_path, lef_paths):
     layout, top = load(in_path)
     windows = windows_of(layout, die_box(layout, top))
     failed = False
-    for name, boxes, before, after, global_after, seconds in results:
+    for name, boxes, before, after, global_after, seconds, dropped in results:
         layer = layout.layer(METALS[name], FILL)
         for box in boxes:
             top.shapes(layer).insert(db.Box(*box))
@@ -236,7 +248,7 @@ def main(in_path, out_path, lef_paths):
         if under or over or not MIN_GLOBAL <= global_after <= MAX_GLOBAL:
             verdict = "FAIL"
             failed = True
-        print(f"metal_fill: {name} {len(boxes)} pieces, windows {100 * min(before):.2f}% to {100 * max(before):.2f}% before, "
+        print(f"metal_fill: {name} {len(boxes)} pieces ({dropped} too near other fill left out), windows {100 * min(before):.2f}% to {100 * max(before):.2f}% before, "
               f"{100 * min(after):.2f}% to {100 * max(after):.2f}% after, least at {windows[worst].left * layout.dbu:.0f},"
               f"{windows[worst].bottom * layout.dbu:.0f}, {under} under {100 * MIN_WINDOW:.0f}%, {over} over {100 * MAX_WINDOW:.0f}%, "
               f"global {100 * global_after:.2f}%, {verdict}, {seconds:.0f} s", flush=True)

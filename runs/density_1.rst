@@ -78,6 +78,9 @@ run table.
 4 Unchecked
 ===========
 
+The kit's extra rules later found 497 MFil.b markers between pieces of this
+fill (release_1, section 3), and the fill now leaves such pieces out.
+
 The minimum width, spacing and TRANS rules of the fill (MFil.a1, MFil.b,
 MFil.d) lie in the kit's extra rules, which the tables above leave out;
 the extra-rules run on the ECO's GDS covers them. The layout holds no

@@ -36,8 +36,8 @@ signoff_eco_4      signoff run signoff/chicory_eco.toml         SIGNOFF PASS (re
 ECO maps           check-ir-eco                                 VDD 0.43%, VSS 0.40% at
                                                                 1.25 times, PASS
 ECO scan flush     check-scan-eco                               8 chains, PASS
-drc_extra_1        signoff run signoff/chicory_eco_extra.toml   running
-                   --only drc (the kit's extra rules)
+drc_extra_1        signoff run signoff/chicory_eco_extra.toml   497 MFil.b markers; part
+                   --only drc (the kit's extra rules)           extra0 unfinished
 =================  ===========================================  ============================
 
 .. code-block:: text
@@ -50,7 +50,28 @@ drc_extra_1        signoff run signoff/chicory_eco_extra.toml   running
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS chicory_eco: 32 passed; not applicable: levels, faults
 
-3 Open
+3 Extra Rules
+=============
+
+drc_extra_1 ran the kit's extra rules on the released ECO GDS in six parts.
+When the release was recorded, five parts and the front, back, wells and
+density decks had ended, and part extra0 was still running after 70
+minutes. Part extra5 found 497 markers of MFil.b (Metal2 99, Metal3 61,
+Metal4 237, Metal5 100), every one between two pieces of the own fill,
+down to 0.215 um apart against 0.42 um. The fill aligns its pieces to each
+free polygon, and where a keep-out narrower than the spacing splits two
+free polygons, their pieces face each other too closely. The other parts
+found nothing.
+
+flow/metal_fill.py now checks the spacing of all fill on each layer after
+placing its pieces, leaves out every new piece within 0.42 um of other
+fill and fails if any gap stays. On route_12 it left out 762 pieces
+(Metal2 156, Metal3 104, Metal4 356, Metal5 146), and the worst windows
+moved by at most 0.03 points (Metal2 28.24%). That GDS was not run through
+sign-off or the extra rules again, so release 1.0's GDS carries the 497
+markers and the next release takes the fix.
+
+4 Open
 ======
 
 The bench runs take 51 to 73 s in all, over the sign-off command's 40 s

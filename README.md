@@ -110,8 +110,11 @@ release 1.0 (runs/release_1.rst). `signoff/pending` is empty.
 
 Open, with no check failing on them:
 
-- The kit's extra DRC rules on the released GDS (drc_extra_1) were still
-  running when this README was written; release_1 gives their state.
+- The kit's extra DRC rules on the released GDS (drc_extra_1, which
+  sign-off leaves out over 10,000 cells) found 497 MFil.b spacing markers
+  between pieces of the own fill; one part of that run had not ended. The
+  fill now leaves out such pieces (762 on route_12), but that GDS has not
+  been signed off again (runs/release_1.rst, section 3).
 - The bench runs take 51 to 73 s in all, over the sign-off command's 40 s
   aim, which slows gatesim and mutants but fails nothing.
 - The message model leaves out move budgets 2 and 3, more than two banks
