@@ -392,7 +392,12 @@ module chicory_tb;
     apb_now    = 0;
     apb_issued = apb_issued + 1;
     ticket     = apb_issued;
-    wait (apb_completed == ticket);
+
+    // Wait on the shared counter, not on a condition. Each call site of
+    // a task gets its own copy of a wait condition that names a local,
+    // and the simulator evaluates every copy at every time step.
+    while (apb_completed != ticket)
+      @(apb_completed);
     read_data = apb_read_data;
     error     = apb_error;
     done      = apb_done;
@@ -696,7 +701,8 @@ module chicory_tb;
     tick_requests.push_back('{random_phase: random_phase, high_cycles: high_cycles});
     tick_issued = tick_issued + 1;
     ticket      = tick_issued;
-    wait (tick_completed == ticket);
+    while (tick_completed != ticket)
+      @(tick_completed);
   endtask
 
   // Ticks that the chip must ignore
