@@ -26,7 +26,11 @@ rumur and runs them one after the other on 8 threads, each to the end of its
 state space. It fails when either model reports an error or a deadlock, or
 does not finish within 600 s. ``make model-bad`` runs a copy of the message
 model whose move buffers never drain and passes only when rumur reports the
-deadlock. Neither is part of CI.
+deadlock. ``make model-budgets`` runs the message model at every move
+budget and the ring model of section 2.5 on 3 threads, each to the end of
+its state space within 1,500 s, and ``make model-budgets-bad`` passes only
+when two copies that take a budget 2 op without a reservation overflow a
+move buffer. None of these is part of CI.
 
 2 Message Model
 ===============
@@ -67,30 +71,42 @@ stored once. Slot numbers in a trace are therefore relative to
 2.2 Sizes
 ---------
 
-The model is run at the sizes below, which are the smallest at which two
-drops meet at one nozzle, a refused drop moves into the next bank and a slot
-that is already taken, and a tick closes a slot that has a drop in flight. A
-lane group holds one drop at these sizes. The mapper draws drops for word 0
-only (``DRAW_WORDS``), so that the search ends within five minutes with the
-deadlock property on. Word 1 is still cleared, read and abandoned in every
-slot.
+The model is run at two sets of sizes. The first (``make model``) is the
+smallest at which two drops meet at one nozzle, a refused drop moves into
+the next bank and a slot that is already taken, and a tick closes a slot
+that has a drop in flight. A lane group holds one drop at these sizes. The
+mapper draws drops for word 0 only (``DRAW_WORDS``), so that the search ends
+within five minutes with the deadlock property on. Word 1 is still cleared,
+read and abandoned in every slot.
 
-==========================  =========  ======================================
-Quantity                    Model      Chip
-==========================  =========  ======================================
-Banks                       2          8
-Image slots                 4          128
-Words per slot              2          16
-Words drops are drawn for   1          16
-Nozzles per word            1          32
-Drops in flight or placed   2          no limit
-Move budget                 0 to 1     0 to 3
-Slot counter                mod 16     mod 2^16
-Input FIFO entries          1          4
-Ops between A and M         1          4 (A, R, D, M)
-Move buffer entries         1          1 or more per budget
-Mapper slot offsets         2 and 3    any
-==========================  =========  ======================================
+The second (``make model-budgets``) takes every budget of the chip. A drop
+of budget 3 passes the mapper's hold rule only when the window reaches
+fire_slot + 5, so this run has six image slots and a slot counter modulo 24.
+To end within 15 minutes on three threads, the mapper draws for
+fire_slot + 2 only and the overrun tick is switched off (``OVERRUN``), so
+no slot is abandoned in this run. It is made with two banks and with three.
+The sizes are set by name in a copy of the model, and the copy fails when a
+name is not found.
+
+The table gives both sets of sizes against the chip.
+
+==========================  =============  =============  ======================
+Quantity                    Budgets 0-1    Budgets 0-3    Chip
+==========================  =============  =============  ======================
+Banks                       2              2 and 3        8
+Image slots                 4              6              128
+Words per slot              2              2              16
+Words drops are drawn for   1              1              16
+Nozzles per word            1              1              32
+Drops in flight or placed   2              2              no limit
+Move budget                 0 to 1         0 to 3         0 to 3
+Slot counter                mod 16         mod 24         mod 2^16
+Input FIFO entries          1              1              4
+Ops between A and M         1              1              4 (A, R, D, M)
+Move buffer entries         1              1              2 per budget
+Mapper slot offsets         2 and 3        2              any
+Overrun tick                on             off            on
+==========================  =============  =============  ======================
 
 2.3 Properties
 --------------
@@ -130,26 +146,35 @@ The model leaves out timing. Every latency, from the crossbar flight to the
 boundary broadcast, can be any length, so it checks more orders than the chip
 can take. It leaves out the crossbar flight and the credit return path (both
 folded into the FIFO), groups that span two banks, the dead flag (applied in
-the mapper before any memory access), the parity check (in the pipeline
-model) and budgets of 2 and 3, so the move buffers of budgets 2 and 1 are
-not exercised. The mapper draws drops for fire_slot + 2 and fire_slot + 3
-only. The reset in mid-traffic (``RESET_ANY_TIME``) is switched off, and the
-image clear is checked from the power-up state with every word stale.
+the mapper before any memory access) and the parity check (in the pipeline
+model). The reset in mid-traffic (``RESET_ANY_TIME``) is switched off, and
+the image clear is checked from the power-up state with every word stale.
+
+Budgets 2 and 3 are taken only in the second run of section 2.2, which has
+no overrun and draws for one slot offset. Overrun and abandon are checked
+with budgets 0 and 1 only.
 
 Because drops are drawn for word 0 only, two drops meet only at one nozzle,
 never as neighbours across a word edge, and the neighbour property holds
 trivially. A refusal at a neighbour is checked in the pipeline model, and
 the ring only sees that a bit was refused, not why.
 
-The search runs to the end of the state space (run model_2, section 4).
-It covers every order of the steps from power-up, with overrun, abandon and
-moves, for runs of any length.
+Every refusal needs a placed drop, and with two drops the refused drop is
+the only other one, so the model never has two moves in flight. A move
+buffer therefore never fills while its reservation is held, and a move never
+waits at stage A for a reservation. The ring model of section 2.5 checks
+both.
+
+The searches run to the end of the state space (runs model_2 and model_3).
+They cover every order of the steps from power-up, with moves at every
+budget, and with overrun and abandon at budgets 0 and 1, for runs of any
+length.
 
 2.5 Move Ring
 -------------
 
 The move ring cannot hang (second design review, case 3) because of the
-argument below, which the model checks at its smallest step.
+argument below.
 
 * An op of budget 0 needs no reservation, so the head of a budget 0 move
   buffer enters stage A whenever no sequencer op is waiting, and every
@@ -161,14 +186,40 @@ argument below, which the model checks at its smallest step.
   head that cannot reserve blocks neither another buffer nor the FIFO, so
   buffer k drains once buffer k - 1 has room.
 
-The model has two banks, which form a ring of two with budgets 0 and 1,
-buffers of one entry and refusals in both banks, and it checks that a
-quiescent state is reachable from every state. One entry per buffer is the
-tightest case, because a reservation is refused most often. The steps of
-the argument for budgets 2 and 3 are the same rule one level up, with the
-lowest budget first (rule 2 of section 5), and a ring of eight banks has
-the same reservation on each of its edges. The argument for them rests on
-this reading of the RTL (``bank_rmw``), not on the model.
+The message model cannot fill a move buffer (section 2.4), so the argument
+is checked in a ring model (``model/image_messages_ring.m``). It holds the
+input FIFO, stage A, the pipeline to stage M and the move buffers of every
+bank, with an op reduced to its budget. Stage M may place or refuse any op
+that has budget left, which covers every image the message model can hold.
+The mapper issues ops of any budget to any bank while fewer than a set
+number are in flight, enough to fill every FIFO, pipeline and move buffer at
+once. A sequencer op only delays stage A, which every order of the rules
+already covers, so it is left out. The model checks that no move buffer
+overflows and that the reservations cover the buffers, with rumur's deadlock
+check and the liveness property that a state with no op in flight is
+reachable from every state.
+
+The ring model is run at the sizes below (run model_3), each to the end of
+its state space.
+
+======  ==============  =============  ===========  ======
+Banks   Buffer entries  Ops in flight  States       Result
+======  ==============  =============  ===========  ======
+3       1               15             2,505,500    pass
+2       1               10             15,475       pass
+2       2               16             90,425       pass
+======  ==============  =============  ===========  ======
+
+In the ring of three, every move buffer is full at once, and heads of
+budget 1 and 2 wait for their reservations, all three budget 2 heads at
+once. One entry per buffer is the tightest case, because a reservation is
+refused most often, and two entries are the RTL depth. A copy whose stage A
+takes a budget 2 op without a reservation overflows a buffer in 7 steps
+(``make model-budgets-bad``), and taking the highest budget first with a
+blocking head deadlocks, as rule 2 of section 5 states. A ring of three
+banks with two-entry buffers did not end within 400 s and is not checked.
+A ring of eight banks has the same reservation on each of its edges, and
+the argument for it rests on that, not on the model.
 
 3 Pipeline Model
 ================
@@ -254,6 +305,22 @@ image_messages_deadlock         4,392,948    23,219,596    39 s   deadlock
 (``make model-bad``)                                              found
 ==============================  ===========  ===========  ======  ======
 
+The runs of ``make model-budgets`` and ``make model-budgets-bad`` are in
+the table below (run model_3, 3 threads). The message model with three
+banks was run on its own.
+
+==============================  ===========  ===========  ======  ========
+Model                           States       Rules fired  Time    Result
+==============================  ===========  ===========  ======  ========
+image_messages_budgets          1,981,574    9,168,852    131 s   pass
+image_messages_budgets_three    9,076,948    49,561,139   637 s   pass
+image_messages_ring             2,505,500    16,198,500   166 s   pass
+image_messages_ring_two         15,475       65,860       0 s     pass
+image_messages_ring_two_deep    90,425       394,160      3 s     pass
+image_messages_ring_unreserved  5,648        16,128       0 s     overflow
+image_messages_unreserved       17,458       45,703       0 s     overflow
+==============================  ===========  ===========  ======  ========
+
 The trace of the broken copy's deadlock has 106 steps from power-up. At its
 end the move buffer of bank 0 holds a move two slots behind the fire slot,
 the FIFO op waits behind it, and the tick waits for the move.
@@ -297,8 +364,8 @@ The rules are listed in the order of the data flow.
    reservation, then the input FIFO. A buffer whose head cannot reserve never
    blocks another buffer or the FIFO. Taking the highest budget first with a
    blocking head can deadlock the ring (budget 1 heads in two banks, each
-   waiting on the other's full budget 0 buffer). The model runs at budgets 0
-   and 1 only, so this is a stated rule that the model has not exercised.
+   waiting on the other's full budget 0 buffer). The ring model finds that
+   deadlock when the highest budget is taken first (run model_3).
 #. Every sequencer op on a slot (read, prefetch of word 0, overrun clear) is
    issued only after the boundary that closed that slot has reached the bank
    of the slot. This holds for the held slot that starts right after the

@@ -21,8 +21,11 @@ const
   PIPE_DEPTH    : 1;
   MOVE_DEPTH    : 1;
 
-  -- words the mapper draws for, word 0 only to keep the full search short
+  -- words and slot offsets the mapper draws for, word 0 only to keep the
+  -- full search short
   DRAW_WORDS    : 1;
+  FIRST_OFFSET  : 2;
+  LAST_OFFSET   : 3;
 
   -- rule switches, true for the rules as specified
   ABANDON_COUNT : true;
@@ -440,7 +443,7 @@ end;
 -- Mapper
 -- ----------------------------------------------------------------------------
 
-ruleset offset: 2..3; w: 0..DRAW_WORDS-1; mask: 1..MASKS; k: budget_t do
+ruleset offset: FIRST_OFFSET..LAST_OFFSET; w: 0..DRAW_WORDS-1; mask: 1..MASKS; k: budget_t do
   rule "mapper draws a group"
     !clearing & !group_valid & free_drops() >= (mask = 3 ? 2 : 1)
   ==>

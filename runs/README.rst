@@ -122,3 +122,5 @@ The records are:
 - ir_eco_2.rst: the ECO's straps clear of their own net
 - signoff_full_6.rst: the chip signed off from a clean clone
 - release_1.rst: release 1.0, its commit, runs and results
+- model_3.rst: move budgets 0 to 3 in the message and ring models
+- bench_1.rst: the bench run time
