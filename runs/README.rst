@@ -56,6 +56,8 @@ signoff_eco_3      sign-off        +0.62    0.00   +0.06    n/a       1      0.8
 ir_eco_2           ECO             n/a      n/a    n/a      n/a       n/a    0.883 mm2, 51%
 signoff_full_6     sign-off        +0.64    0.00   +0.06    n/a       0      0.883 mm2, 51%
 signoff_eco_4      sign-off        +0.62    0.00   +0.06    n/a       0      0.883 mm2, 51%
+signoff_full_7     sign-off        +0.64    0.00   +0.06    n/a       0      0.883 mm2, 51%
+signoff_eco_5      sign-off        +0.62    0.00   +0.06    n/a       0      0.883 mm2, 51%
 =================  ==============  =======  =====  =======  ========  =====  ===============
 
 route_2 and route_3 report the slacks of the finishing stage on extracted
@@ -98,7 +100,9 @@ signoff_eco_3 was the ECO's first full run, with ``--record``, and failed
 one TopMetal2 spacing marker of the ECO's straps (ir_eco_2). signoff_full_6
 and signoff_eco_4 are the release runs from a clean clone, with the own
 metal fill (density_1); signoff_eco_4 ran with ``--release``
-(release_1.rst).
+(release_1.rst). signoff_full_7 and signoff_eco_5 are release 1.1's runs
+from a clean clone, with the own fill spaced from other fill;
+signoff_eco_5 ran with ``--release`` (release_2.rst).
 
 The records are:
 
@@ -124,3 +128,5 @@ The records are:
 - release_1.rst: release 1.0, its commit, runs and results
 - model_3.rst: move budgets 0 to 3 in the message and ring models
 - bench_1.rst: the bench run time
+- signoff_full_7.rst: the chip signed off with the spaced own fill
+- release_2.rst: release 1.1, its commit, runs and results

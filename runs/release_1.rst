@@ -67,14 +67,14 @@ flow/metal_fill.py now checks the spacing of all fill on each layer after
 placing its pieces, leaves out every new piece within 0.42 um of other
 fill and fails if any gap stays. On route_12 it left out 762 pieces
 (Metal2 156, Metal3 104, Metal4 356, Metal5 146), and the worst windows
-moved by at most 0.03 points (Metal2 28.24%). That GDS was not run through
-sign-off or the extra rules again, so release 1.0's GDS carries the 497
-markers and the next release takes the fix.
+moved by at most 0.03 points (Metal2 28.24%). Release 1.0's GDS carries
+the 497 markers. Release 1.1 takes the fix, and the extra rules found no
+marker on its GDS (release_2).
 
 4 Open
 ======
 
-The bench runs take 51 to 73 s in all, over the sign-off command's 40 s
-aim, which slows gatesim and mutants and fails nothing. The message model
-leaves out move budgets 2 and 3, more than two banks and two-entry
-buffers (model_2).
+The bench runs took 51 to 73 s in all, over the sign-off command's 40 s
+aim, which slows gatesim and mutants and fails nothing (12.6 s since
+bench_1). The message model leaves out move budgets 2 and 3, more than
+two banks and two-entry buffers (model_2; budgets 2 and 3 since model_3).

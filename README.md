@@ -12,13 +12,16 @@ core and 11 SRAM macros on a 2.7 mm die.
 
 <img src="doc/layout.png" width="360" alt="Routed layout of Chicory-DPR">
 
-**Status: signed off.** A clean clone of commit a3433e4 rebuilt the
+**Status: signed off.** A clean clone of commit 7cdf842 rebuilt the
 layout and both GDS files from the committed files, and the sign-off
-command gave SIGNOFF PASS on the chip (signoff_full_6, 30 checks, pending
-list empty) and on the IR ECO's release run (signoff_eco_4, `--release`),
-with the project's own checks passing. This is release 1.0 (runs/release_1.rst). The figures
-below come from those runs, on route_12 (final DEF sum beginning
-2faf6fc3) and its ECO ir_eco_2.
+command gave SIGNOFF PASS on the chip (signoff_full_7, 30 checks, pending
+list empty) and on the IR ECO's release run (signoff_eco_5, `--release`),
+with the project's own checks passing. The kit's extra DRC rules found no
+marker on the ECO's GDS (drc_extra_2). This is release 1.1
+(runs/release_2.rst), which replaces release 1.0's fill. The figures below
+come from those runs, on route_12 (final DEF sum beginning 2faf6fc3) and
+its ECO ir_eco_2. Later commits change only the image memory models and
+the documents.
 
 ## Targets and results
 
@@ -27,24 +30,24 @@ runs named are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV | 7.518 ns, 0.21 ns uncertainty | +0.641 ns (func, mbist); +0.624 ns after the ECO | signoff_full_6, signoff_eco_4 |
-| Hold, fast corner | 0.05 ns uncertainty | +0.056 ns (func, mbist, shift); +0.057 ns after the ECO | signoff_full_6, signoff_eco_4 |
-| Core clock insertion from the pad, slow corner | 3.5 ns | 2.31 ns max, 2.13 ns mean | check-clock, signoff_full_6 |
-| Input link delay | 4.5 ns max, 1.0 ns min | met in every mode and corner | signoff_eco_4 |
-| Output link delay and load | 5.7 ns, 8 pF | met in every mode and corner | signoff_eco_4 |
-| APB delays and load | 16 ns in, 18 ns out, 2 ns input hold, 10 pF | met in every mode and corner | signoff_eco_4 |
-| Modes | func, mbist, shift at 25 MHz | all timed, all pass (shift setup +7.82 ns) | signoff_eco_4 |
-| Tick pad to first bit at the output register | 9 cycles | 7 cycles | signoff_eco_4, bench |
-| Slot time on the output link | 128 cycles | 128 cycles | signoff_eco_4, bench |
-| Peak drops per cycle | equal to the lanes (4) | 4.0 | signoff_eco_4, bench |
-| Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | before the ECO VDD 0.89%, VSS 0.80%; after it VDD 0.43%, VSS 0.40% (virus 131.0 mW) | signoff_full_6, signoff_eco_4, ir_eco_2 |
-| Utilization over the L | 53% | 52.6% at the floorplan, 53.8% placed | check-floorplan, signoff_full_6 |
-| Die | smallest holding the pad ring and the L at 53% | 2,700 x 2,700 um | signoff_eco_4 |
+| Core clock, setup, slow corner, 5% OCV | 7.518 ns, 0.21 ns uncertainty | +0.641 ns (func, mbist); +0.624 ns after the ECO | signoff_full_7, signoff_eco_5 |
+| Hold, fast corner | 0.05 ns uncertainty | +0.056 ns (func, mbist, shift); +0.057 ns after the ECO | signoff_full_7, signoff_eco_5 |
+| Core clock insertion from the pad, slow corner | 3.5 ns | 2.31 ns max, 2.13 ns mean | check-clock, signoff_full_7 |
+| Input link delay | 4.5 ns max, 1.0 ns min | met in every mode and corner | signoff_eco_5 |
+| Output link delay and load | 5.7 ns, 8 pF | met in every mode and corner | signoff_eco_5 |
+| APB delays and load | 16 ns in, 18 ns out, 2 ns input hold, 10 pF | met in every mode and corner | signoff_eco_5 |
+| Modes | func, mbist, shift at 25 MHz | all timed, all pass (shift setup +7.82 ns) | signoff_eco_5 |
+| Tick pad to first bit at the output register | 9 cycles | 7 cycles | signoff_eco_5, bench |
+| Slot time on the output link | 128 cycles | 128 cycles | signoff_eco_5, bench |
+| Peak drops per cycle | equal to the lanes (4) | 4.0 | signoff_eco_5, bench |
+| Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | before the ECO VDD 0.89%, VSS 0.80%; after it VDD 0.43%, VSS 0.40% (virus 131.0 mW) | signoff_full_7, signoff_eco_5, ir_eco_2 |
+| Utilization over the L | 53% | 52.6% at the floorplan, 53.8% placed | check-floorplan, signoff_full_7 |
+| Die | smallest holding the pad ring and the L at 53% | 2,700 x 2,700 um | signoff_eco_5 |
 | Pads | 93 (75 signal, 5 + 5 core, 4 + 4 I/O) | 93 | make pads, check-floorplan |
-| Cells | about 32,000 | 32,531 logic cells (34,464 with buffers), LANES = 4 | signoff_eco_4 |
+| Cells | about 32,000 | 32,531 logic cells (34,464 with buffers), LANES = 4 | signoff_eco_5 |
 | Scan | eight chains | 8 chains of 1,059 to 1,060 flops, 8,474 in all, flushed on the ECO's netlist | check-scan-eco |
-| MBIST over APB on the final netlist | shown by simulation | pass (gatesim, +test=mbist, on the ECO's netlist) | signoff_eco_4 |
-| DRC, LVS | clean | clean, chip and ECO | signoff_full_6, signoff_eco_4 |
+| MBIST over APB on the final netlist | shown by simulation | pass (gatesim, +test=mbist, on the ECO's netlist) | signoff_eco_5 |
+| DRC, LVS | clean | clean, chip and ECO; the kit's extra rules clean on the ECO's GDS | signoff_full_7, signoff_eco_5, drc_extra_2 |
 
 ## Building and testing
 
@@ -67,6 +70,7 @@ with its bad-input test. It takes about 9 minutes on 15 cores.
 | `make signoff ECO_SIGNOFF_FLAGS=--release` | The same, with the ECO's sign-off run as the release run |
 | `make picture` | doc/layout.png from the merged GDS |
 | `make model` | The Murphi models of the image memory (not in CI) |
+| `make model-budgets` | The message and ring models at move budgets 0 to 3 (not in CI) |
 
 Required tools: the `signoff` command (the project's sign-off, read
 `signoff help`), OpenROAD, KLayout with the IHP SG13G2 kit in `$PDK_ROOT`,
@@ -100,25 +104,23 @@ resets, test and MBIST procedure, and the notch.
 
 Closed: the specification and interface datasheet, the review table, the
 Murphi models (the message model searched to its end with the deadlock
-check, model_2), the RTL frozen at commit ab8e0f4 with four lanes
-(runs/rtl_freeze.rst), the testbench with ten runs (coverage 99.4% of
-lines and 98.9% of branches, 28 of 30 and 20 of 20 mutants caught),
-constraints for the three modes, the flow from synthesis to a sealed and
-filled GDS with the own metal fill (density_1), the IR ECO (ir_eco_1,
-ir_eco_2), the pad list, the hand-off views, the Integration Guide and
-release 1.0 (runs/release_1.rst). `signoff/pending` is empty.
+check, model_2, and move budgets 0 to 3 in the message and ring models,
+model_3), the RTL frozen at commit ab8e0f4 with four lanes
+(runs/rtl_freeze.rst), the testbench with ten runs taking 11 to 13 s in
+all (bench_1; coverage 99.4% of lines and 98.9% of branches, 28 of 30 and
+20 of 20 mutants caught), constraints for the three modes, the flow from
+synthesis to a sealed and filled GDS with the own metal fill (density_1),
+the IR ECO (ir_eco_1, ir_eco_2), the pad list, the hand-off views, the
+Integration Guide, release 1.0 (runs/release_1.rst) and release 1.1 with
+the kit's extra DRC rules clean (runs/release_2.rst). `signoff/pending` is
+empty.
 
 Open, with no check failing on them:
 
-- The kit's extra DRC rules on the released GDS (drc_extra_1, which
-  sign-off leaves out over 10,000 cells) found 497 MFil.b spacing markers
-  between pieces of the own fill; one part of that run had not ended. The
-  fill now leaves out such pieces (762 on route_12), but that GDS has not
-  been signed off again (runs/release_1.rst, section 3).
-- The bench runs take 51 to 73 s in all, over the sign-off command's 40 s
-  aim, which slows gatesim and mutants but fails nothing.
-- The message model leaves out move budgets 2 and 3, more than two banks
-  and two-entry buffers (Image Memory Ordering Models, section 2.5).
+- The message model checks overrun and abandon at budgets 0 and 1 only,
+  and the ring model leaves out rings of more than three banks and a ring
+  of three with two-entry buffers (model_3, Image Memory Ordering Models,
+  sections 2.4 and 2.5).
 - Margin left: setup +0.62 ns at the slow corner on the bank pipelines'
   hit-to-write path, hold +0.056 ns at the fast corner on the bank write
   data into the SRAMs, where the flow's hold margin sets it.
