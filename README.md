@@ -56,7 +56,7 @@ comparison, the design and testbench checks of the sign-off command with
 coverage and mutants, the flow through placement with its own checks, the
 equivalence of the placed netlist against the RTL, the early sign-off on
 the placed layout, the floorplan, scan, reset and pad-list checks, each
-with its bad-input test. It takes about 9 minutes on 15 cores.
+with its bad-input test. It takes about 7 minutes on 15 cores.
 
 | Command | Builds or runs |
 |---|---|
