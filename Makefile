@@ -8,9 +8,24 @@ SHELL        := /bin/bash
 .DEFAULT_GOAL := place
 
 DESIGN_JSON    ?= design.json
-SIGNOFF_CONFIG ?= signoff/chicory.toml
 THREADS        ?= 8
-BUILD          := build/chicory
+
+# ------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------
+
+# 133 is the released chip. Another grade has its own core period in
+# constraints/grade_NNN.sdc, its own build folders and sign-off files.
+GRADE ?= 133
+export GRADE
+
+GRADE_SUFFIX   := $(if $(filter 133,$(GRADE)),,_$(GRADE))
+GRADE_SDC      := constraints/grade_$(GRADE).sdc
+CORE_PERIOD    := $(shell awk '$$1 == "set" && $$2 == "core_period" {print $$3}' $(GRADE_SDC) 2>/dev/null)
+$(if $(CORE_PERIOD),,$(error grade $(GRADE): $(GRADE_SDC) sets no core_period))
+
+SIGNOFF_CONFIG ?= signoff/chicory$(GRADE_SUFFIX).toml
+BUILD          := build/chicory$(GRADE_SUFFIX)
 STAMPS         := $(BUILD)/stamps
 LOGS           := $(BUILD)/logs
 
@@ -38,8 +53,8 @@ SLOW_LIBS := $(call view,lib,sg13g2_stdcell/lib,sg13g2_stdcell_slow_1p08V_125C.l
 WIRE_LEFS := $(call view,lef,sg13g2_stdcell/lef,sg13g2_tech.lef) \
              $(call view,lef,sg13g2_stdcell/lef,sg13g2_stdcell.lef)
 
-SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/platform.tcl flow/settings.tcl
+SDC_FILES := $(filter-out constraints/grade_%,$(wildcard constraints/*.sdc)) $(GRADE_SDC)
+FLOW_COMMON := flow/platform.tcl flow/settings.tcl $(wildcard flow/settings_$(GRADE).tcl)
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -279,7 +294,7 @@ check-reset: $(NETLIST)
 	@mkdir -p $(CHECK_LOGS)
 	@for design in rtl synth; do \
 	    sources="$(RTL_FILES)"; [ $$design = synth ] && sources=$(NETLIST); \
-	    $(call simulate,$(KIT_MODELS),$$sources checks/reset_x_tb.sv,reset_x_tb,) > $(CHECK_LOGS)/reset_x_$$design.log 2>&1; status=$$?; \
+	    $(call simulate,$(KIT_MODELS),$$sources checks/reset_x_tb.sv,reset_x_tb,+core_period_ns=$(CORE_PERIOD)) > $(CHECK_LOGS)/reset_x_$$design.log 2>&1; status=$$?; \
 	    grep -E '^reset_x:|ERROR' $(CHECK_LOGS)/reset_x_$$design.log | tail -4 | sed "s/^/$$design: /"; \
 	    grep -q '^reset_x: PASS' $(CHECK_LOGS)/reset_x_$$design.log || status=1; \
 	    [ $$status -eq 0 ] || exit 1; \
@@ -288,14 +303,41 @@ check-reset: $(NETLIST)
 # The check must see unknown outputs where presetn is never asserted.
 check-reset-bad:
 	@mkdir -p $(CHECK_LOGS)
-	@if $(call simulate,$(KIT_MODELS),$(RTL_FILES) checks/reset_x_tb.sv,reset_x_tb,+presetn_ns=0) \
+	@if $(call simulate,$(KIT_MODELS),$(RTL_FILES) checks/reset_x_tb.sv,reset_x_tb,+presetn_ns=0 +core_period_ns=$(CORE_PERIOD)) \
 	    > $(CHECK_LOGS)/reset_x_bad.log 2>&1 || ! grep -q 'unknown control output' $(CHECK_LOGS)/reset_x_bad.log; then \
 	    echo "reset check passed a chip without APB reset"; exit 1; \
 	else \
 	    echo "reset check saw unknown outputs without APB reset, as it must"; \
 	fi
 
-ci: check-sources check-placed check-placed-bad equiv early check-floorplan check-floorplan-bad \
+# ------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------
+
+# Each grade's design description and sign-off modes follow its core
+# period. grade-files writes them, and grade-check fails where one of
+# the committed files no longer does.
+GRADES := 133 150
+
+grade-files:
+	python3 flow/grade.py $(GRADES)
+
+grade-check:
+	python3 flow/grade.py --check $(GRADES)
+
+# The check must refuse a grade's description with the other period.
+grade-check-bad:
+	@mkdir -p $(BUILD)
+	@if python3 flow/grade.py --check 150 --against design_150.json tests/cases/design_150_slow.json > $(BUILD)/grade_bad.log 2>&1 \
+	        || ! grep -q 'tests/cases/design_150_slow.json FAIL' $(BUILD)/grade_bad.log; then \
+	    cat $(BUILD)/grade_bad.log; echo "grade check passed a description with the 133 MHz period"; exit 1; \
+	else \
+	    grep FAIL $(BUILD)/grade_bad.log; echo "grade check refused the description with the 133 MHz period, as it must"; \
+	fi
+
+.PHONY: grade-files grade-check grade-check-bad
+
+ci: grade-check grade-check-bad check-sources check-placed check-placed-bad equiv early check-floorplan check-floorplan-bad \
     check-scan check-scan-bad check-reset check-reset-bad pads-bad fill-bad
 
 .PHONY: check-sources check-placed check-placed-bad check-scan check-scan-bad check-reset check-reset-bad
@@ -346,7 +388,7 @@ check-ir: $(BUILD)/final.odb | $(VENV_STAMP)
 # Maps at 1.25 times the virus power from the sign-off command's own
 # node voltages, which its ir check leaves in its output folder. The
 # title names the run, as in IR_RUN="signoff_full_5, route_9".
-SIGNOFF_OUT    := build/signoff/chicory
+SIGNOFF_OUT    := build/signoff/chicory$(GRADE_SUFFIX)
 IR_VOLTAGES    ?= $(SIGNOFF_OUT)/ir
 IR_RUN         ?= sign-off run $(SIGNOFF_OUT)
 IR_TITLE_EXTRA ?=
@@ -354,8 +396,17 @@ IR_TITLE_EXTRA ?=
 check-ir-virus: | $(VENV_STAMP)
 	$(IR_CHECK) --sources $(SIGNOFF_CONFIG) --voltages $(IR_VOLTAGES) --out $(BUILD)/ir_virus \
 	    --run "$(IR_RUN)" --title-extra "$(IR_TITLE_EXTRA)"
-	cp $(BUILD)/ir_virus/VDD.png doc/ir_vdd.png
-	cp $(BUILD)/ir_virus/VSS.png doc/ir_vss.png
+
+# The maps stay under build/ until copied into doc/ here, in a commit
+# that names their run.
+DOC_MAPS := doc/ir$(GRADE_SUFFIX)
+
+maps-update:
+	@for map in $(BUILD)/ir_virus/VDD.png $(BUILD)/ir_virus/VSS.png; do \
+	    test -s $$map || { echo "maps-update: $$map not found, run check-ir-virus first"; exit 1; }; \
+	done
+	cp $(BUILD)/ir_virus/VDD.png $(DOC_MAPS)_vdd.png
+	cp $(BUILD)/ir_virus/VSS.png $(DOC_MAPS)_vss.png
 
 # The check must refuse a grid fed at one pad a rail, by its verdict
 # and not by failing to run.
@@ -385,7 +436,7 @@ signoff: gds
 	$(MAKE) check-ir-eco || status=1; \
 	exit $$status
 
-.PHONY: check-clock check-clock-bad check-ir check-ir-bad check-ir-virus signoff venv
+.PHONY: check-clock check-clock-bad check-ir check-ir-bad check-ir-virus maps-update signoff venv
 
 # ------------------------------------------------------------------
 # Layout picture
@@ -394,7 +445,7 @@ signoff: gds
 # doc/layout.png is generated here from the merged GDS and committed.
 picture: $(BUILD)/final.gds
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd gds=$< \
-	    -rd lyp=$(PLATFORM)/sg13g2.lyp -rd out=doc/layout.png
+	    -rd lyp=$(PLATFORM)/sg13g2.lyp -rd out=doc/layout$(GRADE_SUFFIX).png
 
 .PHONY: picture
 
@@ -404,10 +455,11 @@ picture: $(BUILD)/final.gds
 
 # Both read the hand-off layout as it stands, the ECO's, and never
 # start its stages. Another layout can be named on the command line.
-PADS_DEF  ?= build/eco/final.def
+PADS_DEF  ?= build/eco$(GRADE_SUFFIX)/final.def
 PADS_LEFS := $(WIRE_LEFS) $(IR_LEFS)
-VIEWS_DB  ?= build/eco/final.odb
-VIEWS_DIR ?= build/views
+VIEWS_DB  ?= build/eco$(GRADE_SUFFIX)/final.odb
+VIEWS_DIR ?= build/views$(GRADE_SUFFIX)
+VIEWS_COMMITTED := views$(GRADE_SUFFIX)
 VIEW_CORNERS := slow typ fast
 VIEW_FILES   := lef/chicory.lef verilog/chicory.v verilog/chicory_pwr.v \
                 $(foreach mode,func mbist shift,sdc/chicory_$(mode).sdc) \
@@ -458,9 +510,9 @@ SDC_HEADER := \# Generated by flow/views.tcl (make views) from the routed databa
 LIB_HEADER := /* Generated by flow/views.tcl (make views) from the routed database of the ECO; do not edit. */
 
 views-update: views
-	mkdir -p views/sdc views/lib
-	cp $(VIEWS_DIR)/sdc/*.sdc views/sdc/
-	cp $(VIEWS_DIR)/lib/*.lib views/lib/
+	mkdir -p $(VIEWS_COMMITTED)/sdc $(VIEWS_COMMITTED)/lib
+	cp $(VIEWS_DIR)/sdc/*.sdc $(VIEWS_COMMITTED)/sdc/
+	cp $(VIEWS_DIR)/lib/*.lib $(VIEWS_COMMITTED)/lib/
 
 .PHONY: pads pads-bad views views-update
 

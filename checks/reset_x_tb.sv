@@ -7,7 +7,6 @@
 
 module reset_x_tb;
 
-  localparam real CORE_HALF_NS = 7.518 / 2.0;
   localparam real LINK_HALF_NS = 10.0 / 2.0;
   localparam real APB_HALF_NS  = 40.0 / 2.0;
 
@@ -71,7 +70,19 @@ module reset_x_tb;
   // Clocks from time zero
   // ----------------------------------------------------------------
 
-  always #(CORE_HALF_NS) clk = !clk;
+  // Core clock at the period of the grade (+core_period_ns)
+  real core_half_ns = 0.0;
+
+  initial begin
+    real core_period_ns;
+    if (!$value$plusargs("core_period_ns=%f", core_period_ns)) begin
+      $display("reset_x: ERROR no +core_period_ns given");
+      $finish;
+    end
+    core_half_ns = core_period_ns / 2.0;
+    forever #(core_half_ns) clk = !clk;
+  end
+
   always #(LINK_HALF_NS) in_clk = !in_clk;
   always #(APB_HALF_NS) pclk = !pclk;
 

@@ -29,7 +29,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Core clock
 # ------------------------------------------------------------------
 
-create_clock -name core_clk -period 7.518 [get_ports clk]
+# The speed grade, given by GRADE, sets the period.
+source constraints/grade_$::env(GRADE).sdc
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # ------------------------------------------------------------------
 # Output link clock
@@ -139,9 +141,12 @@ set_false_path -hold -to $static_outputs
 # Crossings
 # ------------------------------------------------------------------
 
+# Crossing bound: the core period less 0.5 ns, rounded down to 0.1 ns
+set crossing_bound [expr {floor(($core_period - 0.5) * 10.0) / 10.0}]
+
 # Gray pointers and synchronized toggles: the bits of one word must
 # arrive within one period of the faster clock.
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks link_in_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks link_in_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks link_in_clk] -to [get_clocks core_clk]
 
 # The in_data pads reach core-clock registers only at the scan inputs
@@ -150,13 +155,13 @@ set_false_path -hold -from [get_clocks link_in_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports {in_data[*]}] -to [get_clocks core_clk]
 
 # Core handshakes back to the link receiver, through synchronizers
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks core_clk] -to [get_clocks link_in_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks link_in_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_in_clk]
 
 # APB requests into the core, through synchronizers
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # Core status and acknowledges into the APB domain, through synchronizers
-set_max_delay -ignore_clock_latency 7.0 -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -3,7 +3,7 @@
 # IR drop ECO on the frozen routed layout
 # ------------------------------------------------------------------
 
-ECO_BUILD  ?= build/eco
+ECO_BUILD  ?= build/eco$(GRADE_SUFFIX)
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_LOGS   := $(ECO_BUILD)/logs
 
@@ -52,8 +52,8 @@ eco-gds: $(ECO_BUILD)/final.gds
 # Sign-off and drop maps
 # ------------------------------------------------------------------
 
-ECO_CONFIG      := signoff/chicory_eco.toml
-ECO_SIGNOFF_OUT := build/signoff/chicory_eco
+ECO_CONFIG      := signoff/chicory$(GRADE_SUFFIX)_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/chicory$(GRADE_SUFFIX)_eco
 ECO_IR_RUN      ?= sign-off run $(ECO_SIGNOFF_OUT)
 ECO_IR_BEFORE   ?= sign-off run $(SIGNOFF_OUT)
 
@@ -71,10 +71,18 @@ check-ir-eco: | $(VENV_STAMP)
 	    --lef $(IR_LEFS) --sources $(ECO_CONFIG) --voltages $(ECO_SIGNOFF_OUT)/ir --run "$(ECO_IR_RUN)" \
 	    --before-voltages $(IR_VOLTAGES) --before-run "$(ECO_IR_BEFORE)" --before-def $(BUILD)/final.def \
 	    --pair-names '{net}_before.png' '{net}_after.png' --out $(ECO_BUILD)/ir_virus
-	cp $(ECO_BUILD)/ir_virus/VDD_before.png doc/ir_eco_vdd_before.png
-	cp $(ECO_BUILD)/ir_virus/VDD_after.png doc/ir_eco_vdd_after.png
-	cp $(ECO_BUILD)/ir_virus/VSS_before.png doc/ir_eco_vss_before.png
-	cp $(ECO_BUILD)/ir_virus/VSS_after.png doc/ir_eco_vss_after.png
+
+# Copied into doc/ only here, in a commit that names the runs
+ECO_DOC_MAPS := doc/ir$(GRADE_SUFFIX)_eco
+
+eco-maps-update:
+	@for map in VDD_before VDD_after VSS_before VSS_after; do \
+	    test -s $(ECO_BUILD)/ir_virus/$$map.png || { echo "eco-maps-update: $(ECO_BUILD)/ir_virus/$$map.png not found, run check-ir-eco first"; exit 1; }; \
+	done
+	cp $(ECO_BUILD)/ir_virus/VDD_before.png $(ECO_DOC_MAPS)_vdd_before.png
+	cp $(ECO_BUILD)/ir_virus/VDD_after.png $(ECO_DOC_MAPS)_vdd_after.png
+	cp $(ECO_BUILD)/ir_virus/VSS_before.png $(ECO_DOC_MAPS)_vss_before.png
+	cp $(ECO_BUILD)/ir_virus/VSS_after.png $(ECO_DOC_MAPS)_vss_after.png
 
 # ------------------------------------------------------------------
 # Scan flush on the ECO's netlist
@@ -94,6 +102,6 @@ endif
 check-scan-eco: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -o $(ECO_NETLIST) check-scan EQUIV_NETLIST=$(ECO_NETLIST) CHECK_LOGS=$(ECO_BUILD)/checks
 
-.PHONY: eco eco-gds eco-signoff check-ir-eco check-scan-eco
+.PHONY: eco eco-gds eco-signoff check-ir-eco eco-maps-update check-scan-eco
 
 endif

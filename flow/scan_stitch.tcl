@@ -45,6 +45,19 @@ set flops [lsort -integer -index 2 $flops]
 set total [llength $flops]
 set stripe [dbu $scan_stripe]
 
+# The divider's Q is a clock and, in its chain, scan data. A flop on
+# the divided clock right after it captures on an edge that the same Q
+# launches, a hold race that no buffer on a clock net can mend, so the
+# divider moves past such flops.
+set divider [instance_named {divide_state}]
+set divided {}
+set divided_net [[[instance_named {u_mux_out_clk}] findITerm X] getNet]
+foreach iterm [$divided_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+        dict set divided [[$iterm getInst] getName] 1
+    }
+}
+
 set chains {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -72,6 +85,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set keeper [lindex $ordered $end]
         set ordered [lreplace $ordered $end $end]
         lappend ordered $keeper
+    }
+
+    set at [lsearch -exact $ordered $divider]
+    while {$at >= 0 && $at < [llength $ordered] - 1
+           && [dict exists $divided [[lindex $ordered [expr {$at + 1}]] getName]]} {
+        set ordered [lreplace $ordered $at [expr {$at + 1}] [lindex $ordered [expr {$at + 1}]] $divider]
+        incr at
+        puts "scan_stitch: divider moved past [[lindex $ordered [expr {$at - 1}]] getName]"
     }
     lappend chains $ordered
 }

@@ -3,8 +3,6 @@
 # Sign-off settings shared by the chip and its ECO
 # ------------------------------------------------------------------
 
-design = "design.json"
-
 # ------------------------------------------------------------------
 # Corners: pad views beside the kit's cells
 # ------------------------------------------------------------------
@@ -40,32 +38,8 @@ name = "sg13g2_Corner"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 
 # ------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc  = ["constraints/mbist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ------------------------------------------------------------------
 # Implementation clocks and ports
 # ------------------------------------------------------------------
-
-# The divider's own clock, ahead of the pad that forwards it as
-# link_out_clk
-[[timing.clock]]
-name           = "link_div_clk"
-modes          = ["func", "mbist"]
-period_ns      = 15.036
-uncertainty_ns = [0.05, 0.21]
 
 # The scan clock forwarded to the tester on out_clk in shift mode
 [[timing.clock]]

@@ -3,7 +3,7 @@
 # Sign-off configuration of the IR drop ECO
 # ------------------------------------------------------------------
 
-include = ["signoff/chicory.limits.toml", "signoff/chicory_common.toml"]
+include = ["signoff/chicory.limits.toml", "signoff/chicory_common.toml", "signoff/grade_133.toml"]
 
 [files]
 synth = "build/chicory/synth/chicory.v"

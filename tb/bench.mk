@@ -7,9 +7,9 @@
 # start
 SIM_RANDOM_START ?=
 
-BENCH_DIR    := build/bench
+BENCH_DIR    := build/bench$(GRADE_SUFFIX)
 BENCH_TESTS  := workload virus mbist resets forwarding credits records ticks tolerance edges
-BENCH_PERIOD := 7.518
+BENCH_PERIOD := $(CORE_PERIOD)
 BENCH_SEED   ?= 1
 
 BENCH_SOURCES := $(shell sed -e '/^\/\//d' tb/bench.f)
