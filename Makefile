@@ -338,7 +338,7 @@ grade-check-bad:
 .PHONY: grade-files grade-check grade-check-bad
 
 ci: grade-check grade-check-bad check-sources check-placed check-placed-bad equiv early check-floorplan check-floorplan-bad \
-    check-scan check-scan-bad check-reset check-reset-bad pads-bad fill-bad
+    check-scan check-scan-bad check-reset check-reset-bad pads-bad fill-bad antenna-strict-bad
 
 .PHONY: check-sources check-placed check-placed-bad check-scan check-scan-bad check-reset check-reset-bad
 
@@ -521,6 +521,7 @@ views-update: views
 # ------------------------------------------------------------------
 
 -include model/model.mk
+-include checks/antenna.mk
 -include tb/bench.mk
 
 versions:
