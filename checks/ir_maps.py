@@ -417,8 +417,13 @@ def summary_of(net, points, voltage_dir, verdict):
     return {"text": "\n".join(lines), "verdict": f"{verdict}, {1000 * worst:.1f} mV against {SUPPLY_V * 10 * LIMIT_PCT:.0f} mV"}
 
 
+# Paths as the repository names them, never the machine's
+def repository_path(path):
+    return os.path.relpath(os.path.abspath(path))
+
+
 def footer_of(voltage_dir, layout):
-    return (f"Node voltages {os.path.abspath(voltage_dir)}, geometry {layout['path']}. "
+    return (f"Node voltages {repository_path(voltage_dir)}, geometry {repository_path(layout['path'])}. "
             f"Each {CELL_UM:g} µm cell shows its worst node, and blank cells hold no node.")
 
 
