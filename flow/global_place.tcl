@@ -10,7 +10,10 @@ load_stage $::env(BUILD_DIR)/3_pdn.odb
 
 set_routing_layers -signal [join $signal_layers -]
 
-global_placement -density $place_density
+# Timing weights the nets only, and the netlist stays as it is for the
+# scan stitch, which builds the scan enable tree itself.
+set timing_options [expr {$place_timing_driven ? "-timing_driven -keep_resize_below_overflow 0" : ""}]
+global_placement -density $place_density {*}$timing_options
 
 # ------------------------------------------------------------------
 # Stage checks

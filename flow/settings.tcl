@@ -54,6 +54,7 @@ set scan_stripe           40.0
 # ------------------------------------------------------------------
 
 set place_density          0.60
+set place_timing_driven    0
 set signal_layers          {Metal1 Metal5}
 set supply_layers          {TopMetal1 TopMetal2}
 
@@ -78,3 +79,14 @@ set antenna_margin         10
 set repair_slew_margin     15
 set route_threads          8
 set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------
+
+# A grade other than 133 MHz changes some of the values above in a
+# file of its own.
+set grade_settings flow/settings_$::env(GRADE).tcl
+if {[file exists $grade_settings]} {
+    source $grade_settings
+}
