@@ -27,7 +27,6 @@ def design_text(grade, period):
         if clock["port"] == "clk":
             clock["period_ns"] = float(period)
             clock["target_ns"] = float(period)
-    design["bench"]["plusargs"] = [f"{args} +period_ns={period}" for args in design["bench"]["plusargs"]]
     return json.dumps(design, indent=2) + "\n"
 
 
