@@ -26,7 +26,7 @@ $(ECO_STAMPS)/%.sum: FORCE
 # Wider top straps
 # ------------------------------------------------------------------
 
-$(ECO_STAMPS)/ir_eco.sum: STAMP_INPUTS = eco/ir_eco.tcl eco/ir_straps.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/final.odb
+$(ECO_STAMPS)/ir_eco.sum: STAMP_INPUTS = eco/ir_eco.tcl eco/ir_straps.tcl eco/spots_$(GRADE).tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/final.odb
 $(ECO_STAMPS)/ir_eco.sum: $(BUILD)/final.odb
 
 $(ECO_BUILD)/final.odb: $(ECO_STAMPS)/ir_eco.sum
