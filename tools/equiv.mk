@@ -57,3 +57,14 @@ equiv: $(EQUIV_DIR)/in/ref.v $(EQUIV_NETLIST) tools/equiv_job.tmpl
 	        echo "equivalence: eqcheck exited with $$status"; exit 1; fi
 
 .PHONY: equiv
+
+# ------------------------------------------------------------------
+# Synthesis netlist
+# ------------------------------------------------------------------
+
+# The same proof on the netlist that sign-off's own RTL check compares
+# register by register, where a few of its points rest on simulation.
+equiv-synth: $(NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(NETLIST) EQUIV_DIR=$(BUILD)/equiv_synth
+
+.PHONY: equiv-synth
