@@ -337,7 +337,7 @@ grade-check-bad:
 
 .PHONY: grade-files grade-check grade-check-bad
 
-ci: grade-check grade-check-bad check-sources check-placed check-placed-bad equiv early check-floorplan check-floorplan-bad \
+ci: grade-check grade-check-bad check-sources check-placed check-placed-bad equiv equiv-synth early check-floorplan check-floorplan-bad \
     check-scan check-scan-bad check-reset check-reset-bad pads-bad fill-bad antenna-strict-bad
 
 .PHONY: check-sources check-placed check-placed-bad check-scan check-scan-bad check-reset check-reset-bad

@@ -550,7 +550,36 @@ check, which passes the ticks run on both netlists.
 These netlists have LANES = 8 and were run with the bench before this
 revision. The present bench has not yet been run on netlists with LANES = 4.
 
-5.3 Not covered
+5.3 Equivalence
+---------------
+
+Two proofs compare netlists with the RTL. The sign-off command's RTL
+check pairs registers one by one on the synthesis netlist. It is not a
+full proof there, because 24 of its 28,755 compare points (23 on the
+133 MHz chip) rest on 20,000 random cycles instead of a proof. On the
+150 MHz netlist they are bits 7 to 18 of c_base in the nozzle mapper and
+bits 2 to 5 of the bucket sorter's placed_count, discarded_count and
+late_count. c_base holds the 16-bit head tilt times the 6-bit word
+address of the nozzle group, the first term of a drop's offset
+(Interface Datasheet, section 4.1), as a 22-bit product. The three
+counts are sums over the eight banks' counts. Synthesis builds the
+multiplier and the sums as adder trees of its own, and the middle bits
+of a product or a wide sum have cones that the check's SAT search for
+each register does not finish within its time.
+
+The project's equivalence run (make equiv on the placed netlist, make
+equiv-synth on the synthesis netlist, both in CI) proves each netlist
+equal to the RTL at the 25 outputs and the 3,338 macro pins, with the
+registers free and not paired, and the certificate of the proof is
+checked. c_base reaches the outputs only through the bank macros' pins
+and the output link, and the counts through the APB read data, so their
+cones are covered by that proof.
+Both gave EQUIVALENT on 3,375 compare points with no difference, for
+both grades, on the layouts route_12 and grade150_route_3. The
+register-by-register comparison of the 24 points is still by simulation
+only, and the sign-off check keeps its note.
+
+5.4 Not covered
 ---------------
 
 The slot wrap at 65,536 (L8) needs about 1.4 million core cycles, which is
