@@ -233,8 +233,12 @@ KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 
 include tools/equiv.mk
 
+# The proof of the synthesis netlist (equiv-synth) names that netlist
+# here, which keeps its own rule.
+ifneq ($(EQUIV_NETLIST),$(NETLIST))
 $(EQUIV_NETLIST): $(PLACED_DB) flow/netlist.tcl
 	STAGE=$(PLACED_STAGE) $(PNR) flow/netlist.tcl > $(LOGS)/netlist.log 2>&1 || { tail -20 $(LOGS)/netlist.log; exit 1; }
+endif
 
 # Sign-off groups that need only the sources
 check-sources:
