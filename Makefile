@@ -200,7 +200,7 @@ fill-bad:
 early: $(BUILD)/6_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.def --out $(BUILD)/early -j $(THREADS)
 
-FLOORPLAN_CHECK = python3 checks/floorplan_check.py --settings flow/settings.tcl
+FLOORPLAN_CHECK = python3 checks/floorplan_check.py --settings flow/settings.tcl $(wildcard flow/settings_$(GRADE).tcl)
 
 check-floorplan: $(BUILD)/6_detail_place.odb
 	$(FLOORPLAN_CHECK) --def $(BUILD)/6_detail_place.def --chains $(BUILD)/scan_chains.txt

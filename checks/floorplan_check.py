@@ -3,7 +3,7 @@
 # floorplan_check.py
 # Placed layout against floorplan and scan targets
 # ------------------------------------------------------------------
-"""Usage: floorplan_check.py --def FILE --settings FILE [--chains FILE] [--only NAMES]"""
+"""Usage: floorplan_check.py --def FILE --settings FILE.. [--chains FILE] [--only NAMES]"""
 
 import argparse
 import os
@@ -413,13 +413,16 @@ def check_layers(design, settings):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    # A grade's own settings follow the common ones and replace them
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--chains", help="the stitching's own list, compared with the traced chains")
     parser.add_argument("--only", default="utilization,notch,pads,macros,scan,layers")
     arguments = parser.parse_args()
     only = set(arguments.only.split(","))
 
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     masters = read_lef(lef_paths())
     design = read_def(arguments.def_file)
     core, notch = geometry(design, settings)

@@ -86,7 +86,6 @@ set filler_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fil
 
 # A grade other than 133 MHz changes some of the values above in a
 # file of its own.
-set grade_settings flow/settings_$::env(GRADE).tcl
-if {[file exists $grade_settings]} {
-    source $grade_settings
+if {[file exists flow/settings_$::env(GRADE).tcl]} {
+    source flow/settings_$::env(GRADE).tcl
 }
