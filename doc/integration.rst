@@ -353,3 +353,47 @@ The LEF abstract is 4.9 MB, the netlists 10.8 and 14.8 MB, each SPEF 22 MB
 and each SDC 23 to 24 kB. In the abstract, the signal pins are the pads'
 outer Metal5 pins, and IOVDD and IOVSS have no shapes, because their pads
 are joined by abutment in the pad ring and carry no routed wire.
+
+11 Speed Grade of 150 MHz
+=========================
+
+The 150 MHz grade has the same die, pads, pad order, notch, supplies,
+board budgets and register map. Its pad list equals the Chicory-DPR Pad
+List. Only its clocks, its supply current and its views differ, as the
+following table gives.
+
+==========================  ==================  ==================
+Item                        133 MHz             150 MHz
+==========================  ==================  ==================
+clk                         133 MHz, 7.518 ns   150 MHz, 6.666 ns
+out_clk                     66.5 MHz            75 MHz
+in_clk, pclk                100 MHz, 25 MHz     100 MHz, 25 MHz
+Scan shift on clk           25 MHz              25 MHz
+Core power at virus load    131.0 mW            146.5 mW
+Constraints and models      views/              views_150/
+Layout and large views      build/eco/,         build/eco_150/,
+                            build/views/        build/views_150/
+==========================  ==================  ==================
+
+The output link keeps its 5.7 ns budget against out_clk and its 8 pF
+load, so the head driver samples a clock 12.8% faster with the same
+window. A slot takes 853 ns instead of 962 ns, so the encoder may tick
+that much faster before the sequencer reports an overrun, and a host that
+paces its records by the slot time must allow for the shorter one. The
+MBIST procedure of section 7 is unchanged and ends 12.8% sooner. The board
+must still give each supply pad the voltages of section 2, at the higher
+current. The grade's views are made with ``make views GRADE=150`` and
+``make views-update GRADE=150`` from build/eco_150/final.odb, and
+``make eco-gds GRADE=150`` makes its GDS.
+
+The worst slacks of the grade's views, from the timing sessions of
+``make views GRADE=150`` on the ECO's database of the grade, are given in
+the following table (func mode, with the board's drivers).
+
+=========  ============  ===========  ==============
+Corner     Setup (ns)    Hold (ns)    Liberty (kB)
+=========  ============  ===========  ==============
+slow       +0.53         +0.07        194
+typ        +2.97         +0.12        190
+fast       +4.03         +0.04        191
+=========  ============  ===========  ==============

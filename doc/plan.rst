@@ -339,3 +339,37 @@ with the early SRAM clock, so that path carries no logic. Every other core
 path has the whole 7.518 ns period less 0.21 ns and derate. The crossbar and
 the sequencer's read buses cross up to 2.4 mm of routing, so each has a
 register at both ends.
+
+6 Speed Grade of 150 MHz
+========================
+
+The 150 MHz grade is the same chip, RTL, die, pads, grid and macro field
+with a core clock of 6.666 ns at the slow corner. It is built with
+``GRADE=150``, which takes the period from constraints/grade_150.sdc into
+the constraints, the flow, the bench and the grade's sign-off files. The
+grade differs from the 133 MHz chip as the following table gives.
+
+==============================  =================  =================
+Figure                          133 MHz            150 MHz
+==============================  =================  =================
+core_clk period                 7.518 ns           6.666 ns
+link_out_clk period (out_clk)   15.036 ns          13.332 ns
+Peak drawing rate (4 lanes)     532 Mdrops/s       600 Mdrops/s
+Slot time (128 cycles)          962.3 ns           853.2 ns
+Tick pad to first bit, 9 max    67.7 ns            60.0 ns
+Crossing bound (core, link,     7.0 ns             6.1 ns
+APB)
+Virus power                     131.0 mW           146.5 mW
+==============================  =================  =================
+
+Every other clock, budget, load, corner and limit is that of the 133 MHz
+chip. The crossing bound is the core period less 0.5 ns, rounded down to
+0.1 ns. The macros' read (5.45 ns from clock to output at the slow corner)
+leaves about 0.5 ns once the read registers sit at the macro outputs, and
+the flow places them there by weighting nets by timing in global
+placement. The SRAM clock lead, the hold margin and the repair settings
+are those of the 133 MHz chip.
+
+The grid and the ECO's method are unchanged. Its drop at the grade's
+virus power peaks in the same places and over a wider area, so the grade
+has its own ECO spots and a goal 40% below its own frozen drop.
