@@ -20,6 +20,27 @@ chicory,setup_slack_ns,0.640757
 chicory,synth_cells,34464
 chicory,timed_endpoints,73114
 chicory,wire_length_um,3.29404e+06
+chicory_150,bench_drops_per_cycle,4
+chicory_150,bench_lanes,4
+chicory_150,bench_slot_cycles,128
+chicory_150,bench_tick_cycles,7
+chicory_150,bench_tol_drops_per_cycle,1.175
+chicory_150,bench_virus_from_ns,361784
+chicory_150,bench_virus_to_ns,466784
+chicory_150,cell_area_um2,888515
+chicory_150,core_area_um2,3.60415e+06
+chicory_150,die_area_um2,7.29e+06
+chicory_150,excepted_endpoints,984
+chicory_150,exceptions,22
+chicory_150,hold_slack_ns,0.04161
+chicory_150,max_delays_ns,41.1
+chicory_150,peak_drops_per_lane,1
+chicory_150,period_ns,6.666
+chicory_150,power_mw,146.497
+chicory_150,setup_slack_ns,0.537576
+chicory_150,synth_cells,34467
+chicory_150,timed_endpoints,73112
+chicory_150,wire_length_um,3.40786e+06
 chicory_150_eco,bench_drops_per_cycle,4
 chicory_150_eco,bench_lanes,4
 chicory_150_eco,bench_slot_cycles,128
