@@ -446,9 +446,14 @@ signoff: gds
 # Layout picture
 # ------------------------------------------------------------------
 
-# doc/layout.png is generated here from the merged GDS and committed.
-picture: $(BUILD)/final.gds
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd gds=$< \
+# doc/layout.png is generated here from the hand-off GDS and committed.
+# It reads the GDS as it stands and starts no stage, since a stage
+# rule with another BUILD would run the whole flow into that folder.
+PICTURE_GDS ?= build/eco$(GRADE_SUFFIX)/final.gds
+
+picture:
+	@test -f $(PICTURE_GDS) || { echo "picture: $(PICTURE_GDS) not found"; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_picture.py -rd gds=$(PICTURE_GDS) \
 	    -rd lyp=$(PLATFORM)/sg13g2.lyp -rd out=doc/layout$(GRADE_SUFFIX).png
 
 .PHONY: picture
