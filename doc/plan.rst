@@ -368,7 +368,10 @@ chip. The crossing bound is the core period less 0.5 ns, rounded down to
 leaves about 0.5 ns once the read registers sit at the macro outputs, and
 the flow places them there by weighting nets by timing in global
 placement. The SRAM clock lead, the hold margin and the repair settings
-are those of the 133 MHz chip.
+are those of the 133 MHz chip. After the ECO the grade keeps +0.52 ns of
+setup at the slow corner, on the sequencer's slot registers into the
+mapper's window and on the macros' read, and +0.041 ns of hold at the
+fast corner in shift mode.
 
 The grid and the ECO's method are unchanged. Its drop at the grade's
 virus power peaks in the same places and over a wider area, so the grade

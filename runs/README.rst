@@ -104,6 +104,37 @@ metal fill (density_1); signoff_eco_4 ran with ``--release``
 from a clean clone, with the own fill spaced from other fill;
 signoff_eco_5 ran with ``--release`` (release_2.rst).
 
+signoff_full_8 and signoff_eco_6 are release 1.2's runs of the 133 MHz
+chip, both from one ``make signoff ECO_SIGNOFF_FLAGS=--release`` on a
+clean clone (release_3.rst).
+
+The runs of the 150 MHz grade are given in the following table, with the
+same columns. Its layouts are grade150_route_1 to grade150_route_3
+(grade150_route.rst), each with a sign-off timing run of the slack,
+electrical, clocks and sdc checks.
+
+===================  ==============  =======  =====  =======  ========  =====  ===============
+Run                  Stage reached   WNS      TNS    Hold     Overflow  DRC    Area
+===================  ==============  =======  =====  =======  ========  =====  ===============
+grade150_route_1     routed          -0.09    -0.42  +0.03    n/a       0      1.853 mm2, 51%
+signoff_150_timing_1 sign-off        -0.12    -0.51  +0.04    n/a       n/a    n/a
+grade150_route_2     routed          -0.26    -1.32  +0.06    n/a       0      n/a
+signoff_150_timing_2 sign-off        -0.25    -1.04  -0.06    n/a       n/a    n/a
+grade150_route_3     routed          +0.53    0.00   +0.04    0         0      1.853 mm2, 51%
+signoff_150_timing_3 sign-off        +0.54    0.00   +0.04    n/a       n/a    n/a
+signoff_150_eco_1    sign-off (part) +0.52    0.00   +0.04    n/a       n/a    0.889 mm2, 51%
+signoff_150_full_1   sign-off        +0.54    0.00   +0.04    n/a       0      0.889 mm2, 51%
+@ECOROW@
+===================  ==============  =======  =====  =======  ========  =====  ===============
+
+signoff_150_timing_2's hold miss is in shift mode at the slow corner.
+grade150_route_3's global router reported no gcell edge over the adjusted
+capacity after its last pass (route_12 had 25); the other two layouts'
+logs were not kept.
+signoff_150_eco_1 ran every check of the ECO's configuration but coverage,
+mutants, gatesim, drc and lvs, with ``--record``, on the ECO of
+grade150_route_3.
+
 The records are:
 
 - place_1.rst: the first placement on the designed floorplan
@@ -130,3 +161,6 @@ The records are:
 - bench_1.rst: the bench run time
 - signoff_full_7.rst: the chip signed off with the spaced own fill
 - release_2.rst: release 1.1, its commit, runs and results
+- grade150_route.rst: closure of the 150 MHz grade, worst paths by class
+- grade150_power.rst: virus power, static drop and IR ECO of the 150 MHz grade
+- release_3.rst: release 1.2 of the 133 MHz chip and the 150 MHz grade
