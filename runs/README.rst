@@ -124,7 +124,7 @@ grade150_route_3     routed          +0.53    0.00   +0.04    0         0      1
 signoff_150_timing_3 sign-off        +0.54    0.00   +0.04    n/a       n/a    n/a
 signoff_150_eco_1    sign-off (part) +0.52    0.00   +0.04    n/a       n/a    0.889 mm2, 51%
 signoff_150_full_1   sign-off        +0.54    0.00   +0.04    n/a       0      0.889 mm2, 51%
-@ECOROW@
+signoff_150_eco_2    sign-off        +0.52    0.00   +0.04    n/a       0      0.889 mm2, 51%
 ===================  ==============  =======  =====  =======  ========  =====  ===============
 
 signoff_150_timing_2's hold miss is in shift mode at the slow corner.
