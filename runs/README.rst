@@ -16,49 +16,49 @@ adjusted capacity after its last pass, and the DRC count is the router's
 own check. Area is the cell area that the stage reports, with the
 utilization over the core.
 
-=================  ==============  =======  =====  =======  ========  =====  ===============
-Run                Stage reached   WNS      TNS    Hold     Overflow  DRC    Area
-=================  ==============  =======  =====  =======  ========  =====  ===============
-place_1            placement       +0.45    0.00   -0.55    n/a       n/a    1.880 mm2, 50%
-cts_1              clock tree      +0.48    0.00   +0.10    n/a       n/a    1.915 mm2, 50%
-cts_2              clock tree      +0.47    0.00   +0.10    n/a       n/a    1.914 mm2, 50%
-global_route_1     global route    +0.63    0.00   +0.10    3147      n/a    1.949 mm2, 51%
-global_route_2     global route    +0.60    0.00   +0.10    2         n/a    1.951 mm2, 51%
-route_1            detailed route  n/a      n/a    n/a      1         n/a    n/a
-route_2            GDS             +0.66    0.00   +0.07    1         0      1.949 mm2, 51%
-route_3            GDS             +0.40    0.00   +0.06    2         0      1.951 mm2, 51%
-route_4            routed          +0.71    0.00   +0.07    6         0      1.946 mm2, 51%
-route_5            GDS             +0.67    0.00   +0.07    6         0      1.946 mm2, 51%
-signoff_timing_1   sign-off        +0.45    0.00   +0.06    n/a       n/a    n/a
-signoff_timing_2   sign-off        +0.24    0.00   +0.04    n/a       n/a    n/a
-signoff_timing_3   sign-off        +0.31    0.00   +0.08    n/a       n/a    n/a
-signoff_timing_4   sign-off        +0.34    0.00   +0.08    n/a       n/a    n/a
-route_6            GDS             +0.49    0.00   +0.08    3         0      1.955 mm2, 52%
-signoff_full_1     sign-off        n/a      n/a    n/a      n/a       21     n/a
-signoff_full_2     sign-off        +0.09    0.00   n/a      n/a       21     0.991 mm2, 52%
-signoff_full_3     sign-off        +0.09    0.00   +0.07    n/a       21     0.991 mm2, 52%
-signoff_full_4     sign-off        +0.09    0.00   +0.07    n/a       21     0.991 mm2, 52%
-route_7            routed          +0.27    0.00   +0.07    16        0      1.848 mm2, 51%
-signoff_timing_5   sign-off        +0.04    0.00   +0.06    n/a       n/a    n/a
-route_8            routed          +0.03    0.00   +0.07    n/a       0      1.857 mm2, 52%
-signoff_timing_6   sign-off        +0.04    0.00   +0.08    n/a       n/a    n/a
-route_9            routed          +0.07    0.00   +0.06    31        0      1.853 mm2, 51%
-signoff_timing_7   sign-off        +0.08    0.00   +0.07    n/a       n/a    n/a
-route_10           routed          -0.08    -0.08  +0.04    n/a       0      1.850 mm2, 51%
-route_11           routed          +0.43    0.00   +0.06    n/a       0      1.846 mm2, 51%
-signoff_timing_8   sign-off        +0.36    0.00   +0.06    n/a       n/a    n/a
-route_12           routed          +0.65    0.00   +0.04    25        0      1.848 mm2, 51%
-signoff_timing_9   sign-off        +0.64    0.00   +0.06    n/a       n/a    n/a
-signoff_full_5     sign-off        +0.64    0.00   +0.06    n/a       18     0.883 mm2, 51%
-ir_eco_1           ECO             n/a      n/a    n/a      n/a       n/a    0.883 mm2, 51%
-signoff_eco_1      sign-off (part) +0.62    0.00   +0.06    n/a       n/a    n/a
-signoff_eco_3      sign-off        +0.62    0.00   +0.06    n/a       1      0.883 mm2, 51%
-ir_eco_2           ECO             n/a      n/a    n/a      n/a       n/a    0.883 mm2, 51%
-signoff_full_6     sign-off        +0.64    0.00   +0.06    n/a       0      0.883 mm2, 51%
-signoff_eco_4      sign-off        +0.62    0.00   +0.06    n/a       0      0.883 mm2, 51%
-signoff_full_7     sign-off        +0.64    0.00   +0.06    n/a       0      0.883 mm2, 51%
-signoff_eco_5      sign-off        +0.62    0.00   +0.06    n/a       0      0.883 mm2, 51%
-=================  ==============  =======  =====  =======  ========  =====  ===============
+=================  ===============  =======  =====  =======  ========  =====  ===============
+Run                Stage reached    WNS      TNS    Hold     Overflow  DRC    Area
+=================  ===============  =======  =====  =======  ========  =====  ===============
+place_1            placement        +0.45    0.00   -0.55    n/a       n/a    1.880 mm2, 50%
+cts_1              clock tree       +0.48    0.00   +0.10    n/a       n/a    1.915 mm2, 50%
+cts_2              clock tree       +0.47    0.00   +0.10    n/a       n/a    1.914 mm2, 50%
+global_route_1     global route     +0.63    0.00   +0.10    3147      n/a    1.949 mm2, 51%
+global_route_2     global route     +0.60    0.00   +0.10    2         n/a    1.951 mm2, 51%
+route_1            detailed route   n/a      n/a    n/a      1         n/a    n/a
+route_2            GDS              +0.66    0.00   +0.07    1         0      1.949 mm2, 51%
+route_3            GDS              +0.40    0.00   +0.06    2         0      1.951 mm2, 51%
+route_4            routed           +0.71    0.00   +0.07    6         0      1.946 mm2, 51%
+route_5            GDS              +0.67    0.00   +0.07    6         0      1.946 mm2, 51%
+signoff_timing_1   sign-off         +0.45    0.00   +0.06    n/a       n/a    n/a
+signoff_timing_2   sign-off         +0.24    0.00   +0.04    n/a       n/a    n/a
+signoff_timing_3   sign-off         +0.31    0.00   +0.08    n/a       n/a    n/a
+signoff_timing_4   sign-off         +0.34    0.00   +0.08    n/a       n/a    n/a
+route_6            GDS              +0.49    0.00   +0.08    3         0      1.955 mm2, 52%
+signoff_full_1     sign-off         n/a      n/a    n/a      n/a       21     n/a
+signoff_full_2     sign-off         +0.09    0.00   n/a      n/a       21     0.991 mm2, 52%
+signoff_full_3     sign-off         +0.09    0.00   +0.07    n/a       21     0.991 mm2, 52%
+signoff_full_4     sign-off         +0.09    0.00   +0.07    n/a       21     0.991 mm2, 52%
+route_7            routed           +0.27    0.00   +0.07    16        0      1.848 mm2, 51%
+signoff_timing_5   sign-off         +0.04    0.00   +0.06    n/a       n/a    n/a
+route_8            routed           +0.03    0.00   +0.07    n/a       0      1.857 mm2, 52%
+signoff_timing_6   sign-off         +0.04    0.00   +0.08    n/a       n/a    n/a
+route_9            routed           +0.07    0.00   +0.06    31        0      1.853 mm2, 51%
+signoff_timing_7   sign-off         +0.08    0.00   +0.07    n/a       n/a    n/a
+route_10           routed           -0.08    -0.08  +0.04    n/a       0      1.850 mm2, 51%
+route_11           routed           +0.43    0.00   +0.06    n/a       0      1.846 mm2, 51%
+signoff_timing_8   sign-off         +0.36    0.00   +0.06    n/a       n/a    n/a
+route_12           routed           +0.65    0.00   +0.04    25        0      1.848 mm2, 51%
+signoff_timing_9   sign-off         +0.64    0.00   +0.06    n/a       n/a    n/a
+signoff_full_5     sign-off         +0.64    0.00   +0.06    n/a       18     0.883 mm2, 51%
+ir_eco_1           ECO              n/a      n/a    n/a      n/a       n/a    0.883 mm2, 51%
+signoff_eco_1      sign-off (part)  +0.62    0.00   +0.06    n/a       n/a    n/a
+signoff_eco_3      sign-off         +0.62    0.00   +0.06    n/a       1      0.883 mm2, 51%
+ir_eco_2           ECO              n/a      n/a    n/a      n/a       n/a    0.883 mm2, 51%
+signoff_full_6     sign-off         +0.64    0.00   +0.06    n/a       0      0.883 mm2, 51%
+signoff_eco_4      sign-off         +0.62    0.00   +0.06    n/a       0      0.883 mm2, 51%
+signoff_full_7     sign-off         +0.64    0.00   +0.06    n/a       0      0.883 mm2, 51%
+signoff_eco_5      sign-off         +0.62    0.00   +0.06    n/a       0      0.883 mm2, 51%
+=================  ===============  =======  =====  =======  ========  =====  ===============
 
 route_2 and route_3 report the slacks of the finishing stage on extracted
 wires. The kit's own DRC deck, run on the GDS of route_3 outside sign-off,
@@ -113,19 +113,19 @@ same columns. Its layouts are grade150_route_1 to grade150_route_3
 (grade150_route.rst), each with a sign-off timing run of the slack,
 electrical, clocks and sdc checks.
 
-===================  ==============  =======  =====  =======  ========  =====  ===============
-Run                  Stage reached   WNS      TNS    Hold     Overflow  DRC    Area
-===================  ==============  =======  =====  =======  ========  =====  ===============
-grade150_route_1     routed          -0.09    -0.42  +0.03    n/a       0      1.853 mm2, 51%
-signoff_150_timing_1 sign-off        -0.12    -0.51  +0.04    n/a       n/a    n/a
-grade150_route_2     routed          -0.26    -1.32  +0.06    n/a       0      n/a
-signoff_150_timing_2 sign-off        -0.25    -1.04  -0.06    n/a       n/a    n/a
-grade150_route_3     routed          +0.53    0.00   +0.04    0         0      1.853 mm2, 51%
-signoff_150_timing_3 sign-off        +0.54    0.00   +0.04    n/a       n/a    n/a
-signoff_150_eco_1    sign-off (part) +0.52    0.00   +0.04    n/a       n/a    0.889 mm2, 51%
-signoff_150_full_1   sign-off        +0.54    0.00   +0.04    n/a       0      0.889 mm2, 51%
-signoff_150_eco_2    sign-off        +0.52    0.00   +0.04    n/a       0      0.889 mm2, 51%
-===================  ==============  =======  =====  =======  ========  =====  ===============
+====================  ===============  =======  =====  =======  ========  =====  ===============
+Run                   Stage reached    WNS      TNS    Hold     Overflow  DRC    Area
+====================  ===============  =======  =====  =======  ========  =====  ===============
+grade150_route_1      routed           -0.09    -0.42  +0.03    n/a       0      1.853 mm2, 51%
+signoff_150_timing_1  sign-off         -0.12    -0.51  +0.04    n/a       n/a    n/a
+grade150_route_2      routed           -0.26    -1.32  +0.06    n/a       0      n/a
+signoff_150_timing_2  sign-off         -0.25    -1.04  -0.06    n/a       n/a    n/a
+grade150_route_3      routed           +0.53    0.00   +0.04    0         0      1.853 mm2, 51%
+signoff_150_timing_3  sign-off         +0.54    0.00   +0.04    n/a       n/a    n/a
+signoff_150_eco_1     sign-off (part)  +0.52    0.00   +0.04    n/a       n/a    0.889 mm2, 51%
+signoff_150_full_1    sign-off         +0.54    0.00   +0.04    n/a       0      0.889 mm2, 51%
+signoff_150_eco_2     sign-off         +0.52    0.00   +0.04    n/a       0      0.889 mm2, 51%
+====================  ===============  =======  =====  =======  ========  =====  ===============
 
 signoff_150_timing_2's hold miss is in shift mode at the slow corner.
 grade150_route_3's global router reported no gcell edge over the adjusted

@@ -3,9 +3,9 @@
 .. Virus power, static drop and IR ECO of the 150 MHz grade
 .. ----------------------------------------------------------------
 
-==========================================================
+===========================================================
 grade150_power: Virus Power and IR ECO of the 150 MHz Grade
-==========================================================
+===========================================================
 
 1 Virus at 6.666 ns
 ===================
