@@ -35,8 +35,13 @@ unchanged afterwards: the drop maps stay under build/ until
 ``make maps-update eco-maps-update`` copies them into doc/, which was done
 for this release.
 
-The commits after d36e4a9 change the 150 MHz grade, the documents and the
-records only. No input of the 133 MHz stages changed.
+The commits after d36e4a9 change the 150 MHz grade, the picture rule,
+the documents and the records only. No input of the 133 MHz stages
+changed. A clean clone of e427851 passed the test command (.ci/run, rc 0,
+4 min 14 s) and then ``make route``, ``make eco``, ``make views`` and
+``make pads`` gave the same final DEF (2faf6fc3), ECO DEF (caaf2160),
+constraints and timing models as views/, and a pad list equal to the
+committed one.
 
 1.2 Runs
 --------

@@ -85,7 +85,8 @@ sign-off command with coverage and mutants, the flow through placement
 with its own checks, the equivalence of the placed and the synthesis
 netlists against the RTL, the early sign-off on the placed layout, the
 floorplan, scan, reset, pad-list, fill and strict antenna checks, each with
-its bad-input test. It took 3.5 minutes on 15 cores at commit 7b0ed39.
+its bad-input test. It took 4 minutes on 15 cores on a clean clone of
+commit e427851.
 
 | Command | Builds or runs |
 |---|---|
