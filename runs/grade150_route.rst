@@ -113,4 +113,7 @@ slack, electrical, clocks and sdc checks (signoff_150_timing_3): setup
 +0.538 ns at the slow corner in func and mbist, hold +0.042 ns, with no
 overflow left after the router's passes and no routing or antenna fault.
 Its cell area is 1.853 mm2 (51%), against 1.848 mm2 at 133 MHz. The clock
-lead and repair settings are those of route_12.
+lead and repair settings are those of route_12. check-clock reads core
+clock insertion of 2.170 ns at most (1.979 ns mean) at the slow corner,
+and the 38 SRAM clock pins 0.428 to 0.569 ns ahead of the registers' mean
+(0.165 to 0.263 ns at the fast corner).
