@@ -125,6 +125,8 @@ signoff_150_timing_3  sign-off         +0.54    0.00   +0.04    n/a       n/a   
 signoff_150_eco_1     sign-off (part)  +0.52    0.00   +0.04    n/a       n/a    0.889 mm2, 51%
 signoff_150_full_1    sign-off         +0.54    0.00   +0.04    n/a       0      0.889 mm2, 51%
 signoff_150_eco_2     sign-off         +0.52    0.00   +0.04    n/a       0      0.889 mm2, 51%
+signoff_150_full_2    sign-off         +0.54    0.00   +0.04    n/a       0      0.889 mm2, 51%
+signoff_150_eco_3     sign-off         +0.52    0.00   +0.04    n/a       0      0.889 mm2, 51%
 ====================  ===============  =======  =====  =======  ========  =====  ===============
 
 signoff_150_timing_2's hold miss is in shift mode at the slow corner.
@@ -133,7 +135,8 @@ capacity after its last pass (route_12 had 25); the other two layouts'
 logs were not kept.
 signoff_150_eco_1 ran every check of the ECO's configuration but coverage,
 mutants, gatesim, drc and lvs, with ``--record``, on the ECO of
-grade150_route_3.
+grade150_route_3. signoff_150_full_2 and signoff_150_eco_3 come from one
+``make signoff GRADE=150`` on a clean clone (release_3.rst).
 
 The records are:
 

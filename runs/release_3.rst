@@ -88,9 +88,24 @@ The grade was built in the working tree with ``GRADE=150`` from the
 commits up to 4ad1b6b, whose inputs of the grade's stages equal those of
 the present commit: grade150_route_3 (final DEF beginning 03a5ef35), its
 GDS, the ECO ir_eco_150 (ECO DEF beginning 4e135fa8), its GDS and the
-views in views_150/. It was not rebuilt on a clean clone. The ECO's
-folder was rebuilt once after the picture rule had overwritten it
-(grade150_power, section 4).
+views in views_150/. The ECO's folder was rebuilt once after the picture
+rule had overwritten it (grade150_power, section 4).
+
+A clean clone of bdab941, with the same bare environment as the 133 MHz
+run, then ran one command:
+
+.. code-block:: text
+
+   make signoff GRADE=150 ECO_SIGNOFF_FLAGS=--release \
+       IR_RUN="signoff_150_full_2, grade150_route_3" \
+       ECO_IR_RUN="signoff_150_eco_3, ir_eco_150" ECO_IR_BEFORE="signoff_150_full_2, grade150_route_3"
+   rc 0, 108 minutes
+
+It rebuilt grade150_route_3 (03a5ef35) and the ECO (4e135fa8) and gave
+SIGNOFF PASS on the chip (signoff_150_full_2, 30 checks, its record now
+compared with the figures of signoff_150_full_1) and on the ECO's release
+run (signoff_150_eco_3, 32 checks), with every own check passing and the
+figures of the working tree's runs.
 
 2.2 Runs
 --------
@@ -108,6 +123,10 @@ signoff_150_eco_1   signoff run signoff/chicory_150_eco.toml     26 checks PASS 
                     --only ... --record
 signoff_150_eco_2   signoff run signoff/chicory_150_eco.toml     SIGNOFF PASS (release),
                     --release                                    32 checks
+signoff_150_full_2  make signoff GRADE=150 on a clean clone:     SIGNOFF PASS, 30 checks
+                    the chip
+signoff_150_eco_3   the same command: the ECO, --release         SIGNOFF PASS (release),
+                                                                 32 checks
 ECO maps            check-ir-eco GRADE=150                       VDD 0.47%, VSS 0.43% at
                                                                  1.25 times, PASS
 ECO scan flush      check-scan-eco GRADE=150                     8 chains, PASS
@@ -134,5 +153,5 @@ The message model leaves out overrun and abandon at budgets 2 and 3, and
 the ring model rings of more than three banks and a ring of three with
 two-entry buffers (model_3). 23 of the sign-off RTL check's compare points
 at 133 MHz and 24 at 150 MHz rest on random cycles (Chicory-DPR
-Verification Plan, section 5.3). The 150 MHz grade has not been rebuilt
-on a clean clone, and the kit's extra rules have not run on its GDS.
+Verification Plan, section 5.3). The kit's extra rules have not run on
+the 150 MHz grade's GDS.
