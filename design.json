@@ -2,6 +2,7 @@
   "top": "chicory",
   "files": [
     "rtl/sync_cell.sv",
+    "rtl/revision_id.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/sram_1p.sv",

@@ -95,7 +95,6 @@ module apb_regs (
   localparam logic [5:0] ADDR_QUEUE_LEVEL   = 6'h35;
 
   localparam logic [7:0] CHIP_ID            = 8'hC5;
-  localparam logic [7:0] CHIP_VERSION       = 8'h01;
 
   // ================================================================
   // APB clock domain
@@ -134,6 +133,18 @@ module apb_regs (
   );
 
   // ----------------------------------------------------------------
+  // Revision number
+  // ----------------------------------------------------------------
+
+  logic [7:0] chip_version;
+
+  revision_id #(
+    .VALUE (8'h01)
+  ) u_revision (
+    .revision (chip_version)
+  );
+
+  // ----------------------------------------------------------------
   // Address decode
   // ----------------------------------------------------------------
 
@@ -155,7 +166,7 @@ module apb_regs (
   always_comb begin
     case (paddr)
       ADDR_ID:          apb_rdata = CHIP_ID;
-      ADDR_VERSION:     apb_rdata = CHIP_VERSION;
+      ADDR_VERSION:     apb_rdata = chip_version;
       ADDR_GPIO_OUT_LO: apb_rdata = gpio_out[7:0];
       ADDR_GPIO_OUT_HI: apb_rdata = {4'h0, gpio_out[11:8]};
       ADDR_GPIO_OE_LO:  apb_rdata = gpio_oe[7:0];
