@@ -110,7 +110,8 @@ $(eval $(call stage,1_floorplan,floorplan,$(NETLIST)))
 $(eval $(call stage,2_scan_swap,scan_swap,$(BUILD)/1_floorplan.odb))
 $(eval $(call stage,3_pdn,pdn,$(BUILD)/2_scan_swap.odb))
 $(eval $(call stage,4_global_place,global_place,$(BUILD)/3_pdn.odb))
-$(eval $(call stage,5_scan_stitch,scan_stitch,$(BUILD)/4_global_place.odb))
+$(eval $(call stage,4_spares,spares,$(BUILD)/4_global_place.odb))
+$(eval $(call stage,5_scan_stitch,scan_stitch,$(BUILD)/4_spares.odb))
 $(eval $(call stage,6_detail_place,detail_place,$(BUILD)/5_scan_stitch.odb))
 
 $(eval $(call stage,7_cts,cts,$(BUILD)/6_detail_place.odb))
@@ -349,6 +350,17 @@ ci: grade-check grade-check-bad check-sources check-placed check-placed-bad equi
 # ------------------------------------------------------------------
 # Routed layout checks
 # ------------------------------------------------------------------
+
+# Worst paths by class, at a stage's database with the flow's estimate,
+# or with sign-off's parasitics from CLASS_SPEF_DIR
+CLASS_DB       ?= $(BUILD)/8_global_route.odb
+CLASS_SPEF_DIR ?=
+
+path-classes:
+	@test -f $(CLASS_DB) || { echo "path-classes: $(CLASS_DB) not found"; exit 1; }
+	CLASS_DB=$(CLASS_DB) CLASS_SPEF_DIR=$(CLASS_SPEF_DIR) $(PNR) checks/path_classes.tcl 2>&1 | grep '^path_classes:'
+
+.PHONY: path-classes
 
 # Clock insertion at each corner, on the routed layout
 CLOCK_CHECK = $(PNR) checks/clock_insertion.tcl

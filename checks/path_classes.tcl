@@ -11,14 +11,19 @@ set ::clock_tree_built 1
 load_stage $::env(CLASS_DB)
 set_propagated_clock [all_clocks]
 
-# Sign-off's parasitics where given, the flow's estimate otherwise
+# Sign-off's parasitics where given, the flow's estimate otherwise.
+# A placed database before the tree has ideal clocks.
 if {[info exists ::env(CLASS_SPEF_DIR)] && $::env(CLASS_SPEF_DIR) ne ""} {
     read_spef -corner slow $::env(CLASS_SPEF_DIR)/slow_1p08V_125C.spef
     read_spef -corner fast $::env(CLASS_SPEF_DIR)/fast_1p32V_m40C.spef
     set parasitics "sign-off parasitics"
-} else {
+} elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
     set parasitics "global-route estimate"
+} else {
+    unset_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set parasitics "placement estimate, ideal clocks"
 }
 
 # ------------------------------------------------------------------

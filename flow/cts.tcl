@@ -142,6 +142,49 @@ foreach {sram pins} $sram_clock_pins {
 }
 
 # ------------------------------------------------------------------
+# Read buffers
+# ------------------------------------------------------------------
+
+# An SRAM's read leaves well under a nanosecond for the wire into its
+# register. The repair put a buf_1 at the pin for the pin's small load
+# limit, and that buffer then drove 0.19 pF in 0.9 ns. Each output
+# gets a stronger buffer at its pin, kept from resizing.
+set read_buffer_master [[ord::get_db] findMaster $sram_read_buffer]
+set read_buffers 0
+foreach sram [instances_of RM_IHPSG13_*] {
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set loads {}
+        foreach load [$net getITerms] {
+            if {$load ne $iterm} {
+                lappend loads $load
+            }
+        }
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set name sram_read_$read_buffers
+        set buffer [odb::dbInst_create [block] $read_buffer_master $name]
+        set buffered [odb::dbNet_create [block] ${name}_net]
+        foreach load $loads {
+            $load disconnect
+            $load connect $buffered
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        lassign [$iterm getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        incr read_buffers
+    }
+}
+puts "cts: $read_buffers read buffers at SRAM outputs"
+
+# ------------------------------------------------------------------
 # Timing after the tree
 # ------------------------------------------------------------------
 
@@ -159,7 +202,7 @@ foreach {sram pins} $sram_clock_pins {
 report_clock_latency
 report_clock_skew
 
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

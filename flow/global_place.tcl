@@ -16,6 +16,59 @@ set timing_options [expr {$place_timing_driven ? "-timing_driven -keep_resize_be
 global_placement -density $place_density {*}$timing_options
 
 # ------------------------------------------------------------------
+# Read registers at the SRAM pins
+# ------------------------------------------------------------------
+
+# An SRAM's read leaves well under a nanosecond for the wire into its
+# register, and placement pulled some read registers 300 um away
+# towards the logic that they feed. Every flop that an SRAM output
+# drives moves to that pin, just outside the macro's halo, and the
+# detailed placement legalizes it there. Registers behind an inverter
+# stay where they are, since moving those as well filled the narrow
+# calibration channel.
+proc read_loads {net depth} {
+    set loads {}
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_*dfrbp* $master]} {
+            lappend loads $inst
+        } elseif {$depth > 0 && [regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+            set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+            set behind [read_loads [$output getNet] [expr {$depth - 1}]]
+            if {[llength $behind] > 0} {
+                lappend loads $inst {*}$behind
+            }
+        }
+    }
+    return $loads
+}
+
+set moved_registers 0
+foreach sram [instances_of RM_IHPSG13_*] {
+    set bounds [$sram getBBox]
+    foreach iterm [$sram getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set below [expr {abs($pin_y - [$bounds yMin]) < abs($pin_y - [$bounds yMax])}]
+        set offset [dbu [expr {$macro_halo + $row_height}]]
+        set target_y [expr {$below ? [$bounds yMin] - $offset : [$bounds yMax] + $offset}]
+        foreach inst [read_loads [$iterm getNet] 0] {
+            $inst setLocation $pin_x $target_y
+            if {[string match *dfrbp* [[$inst getMaster] getName]]} {
+                incr moved_registers
+            }
+        }
+    }
+}
+puts "global_place: $moved_registers read registers moved to their SRAM pins"
+
+# ------------------------------------------------------------------
 # Stage checks
 # ------------------------------------------------------------------
 

@@ -93,7 +93,7 @@ report_worst_slack -min
 # address pins' limit of 0.6 ns was missed by 6% without a margin.
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

@@ -6,7 +6,7 @@
 source flow/platform.tcl
 source flow/settings.tcl
 
-load_stage $::env(BUILD_DIR)/4_global_place.odb
+load_stage $::env(BUILD_DIR)/4_spares.odb
 
 proc pad_net {pad pin} {
     return [[[instance_named "^u_pad_${pad}\$"] findITerm $pin] getNet]
@@ -37,13 +37,26 @@ proc output_net {inst pin} {
 # the east edge. Inside a band the order snakes through columns from
 # west to east.
 set flops {}
+set spare_flops {}
 foreach inst [instances_of sg13g2_sdfrbp*] {
     lassign [center $inst] x y
-    lappend flops [list $inst $x $y]
+    if {[string match spare_flop_* [$inst getName]]} {
+        lappend spare_flops [list $inst $x $y]
+    } else {
+        lappend flops [list $inst $x $y]
+    }
 }
 set flops [lsort -integer -index 2 $flops]
 set total [llength $flops]
 set stripe [dbu $scan_stripe]
+
+# The spare flops are dealt out apart from the bands, lowest first, so
+# that every chain holds the same number of them.
+set spare_flops [lsort -integer -index 2 $spare_flops]
+set spares_per_chain [expr {[llength $spare_flops] / $scan_chains}]
+if {$spares_per_chain * $scan_chains != [llength $spare_flops]} {
+    error "scan_stitch: [llength $spare_flops] spare flops do not share out over $scan_chains chains"
+}
 
 # The divider's Q is a clock and, in its chain, scan data. A flop on
 # the divided clock right after it captures on an edge that the same Q
@@ -64,6 +77,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains ? 1 : 0)}]
     set band [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
+    set first_spare [expr {$chain * $spares_per_chain}]
+    lappend band {*}[lrange $spare_flops $first_spare [expr {$first_spare + $spares_per_chain - 1}]]
     set keyed {}
     foreach flop $band {
         lassign $flop inst x y
@@ -131,7 +146,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $mux setPlacementStatus PLACED
 
     puts $report "chain $chain length [llength $ordered] first [[lindex $ordered 0] getName] last [[lindex $ordered end] getName]"
-    puts "scan_stitch: chain $chain, [llength $ordered] flops"
+    set spares_in_chain [llength [lsearch -all -glob [lmap inst $ordered { $inst getName }] spare_flop_*]]
+    puts "scan_stitch: chain $chain, [llength $ordered] flops, $spares_in_chain of them spares"
 }
 close $report
 

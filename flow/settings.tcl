@@ -54,9 +54,24 @@ set scan_stripe           40.0
 # ------------------------------------------------------------------
 
 set place_density          0.60
-set place_timing_driven    0
+
+# The SRAMs' read registers lay 400 um from the pins behind a weak
+# buffer at 150 MHz, and timing weights keep them near. Both grades
+# place the same way.
+set place_timing_driven    1
 set signal_layers          {Metal1 Metal5}
 set supply_layers          {TopMetal1 TopMetal2}
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# A gate site holds one gate of each kind, two ties and a diode. Its
+# pitch puts a site within about 100 um of any register in open rows.
+set spare_pitch          140.0
+set spare_gates          {inv sg13g2_inv_2 nand2 sg13g2_nand2_2 nor2 sg13g2_nor2_2 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 mux2 sg13g2_mux2_1}
+set spare_flops_per_site   2
+set spare_flop_units     {sort u_core.u_sort.* regs u_core.u_regs.* seq u_core.u_seq.* map u_core.u_map.*}
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -68,7 +83,12 @@ set sram_clock_lead        0.5
 set sram_buffer_delay      0.25
 set sram_reach_cost        0.0002
 set sram_clock_buffer      {sg13g2_buf_8}
+set sram_read_buffer       sg13g2_buf_4
 set hold_margin            0.1
+
+# Repair brings every path to this setup margin, so that spare cells
+# and a new placement do not eat into the released margins.
+set setup_margin           0.7
 
 # ------------------------------------------------------------------
 # Routing
