@@ -343,7 +343,8 @@ grade-check-bad:
 .PHONY: grade-files grade-check grade-check-bad
 
 ci: grade-check grade-check-bad check-sources check-placed check-placed-bad equiv equiv-synth early check-floorplan check-floorplan-bad \
-    check-scan check-scan-bad check-reset check-reset-bad pads-bad fill-bad antenna-strict-bad
+    check-scan check-scan-bad check-reset check-reset-bad pads-bad fill-bad antenna-strict-bad \
+    check-spare-reach check-spare-reach-bad check-spare-area check-spare-area-bad check-gds-layers-bad
 
 .PHONY: check-sources check-placed check-placed-bad check-scan check-scan-bad check-reset check-reset-bad
 
@@ -543,6 +544,7 @@ views-update: views
 
 -include model/model.mk
 -include checks/antenna.mk
+-include checks/spares.mk
 -include tb/bench.mk
 
 versions:

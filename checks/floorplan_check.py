@@ -3,7 +3,7 @@
 # floorplan_check.py
 # Placed layout against floorplan and scan targets
 # ------------------------------------------------------------------
-"""Usage: floorplan_check.py --def FILE --settings FILE.. [--chains FILE] [--only NAMES]"""
+"""Usage: floorplan_check.py --def FILE --settings FILE.. [--chains FILE] [--only NAMES] [--spare-bound MM2]"""
 
 import argparse
 import os
@@ -25,6 +25,7 @@ SUPPLY_COUNTS = {"sg13g2_IOPadVdd": 5, "sg13g2_IOPadVss": 5, "sg13g2_IOPadIOVdd"
 SIGNAL_PADS = 75
 ORIENT_UP = {"FS"}
 ORIENT_DOWN = {"N"}
+SPARE_CELL = re.compile(r"^spare_|(^|\.)revision_spare_\d+$")
 
 failures = []
 
@@ -51,7 +52,10 @@ def read_settings(path):
                 numbers = re.findall(r"[\d.]+", value)
                 settings[match.group(1)] = float(numbers[0]) / float(numbers[1])
             else:
-                settings[match.group(1)] = float(value)
+                try:
+                    settings[match.group(1)] = float(value)
+                except ValueError:
+                    settings[match.group(1)] = value
     return settings
 
 
@@ -159,19 +163,32 @@ def geometry(design, settings):
     return core, notch
 
 
-def check_utilization(design, masters, settings, core, notch):
-    units = design["units"]
+def placed_areas(design, masters, names=None):
+    """Cell and macro area in um2, of the named components or of all."""
     cells = macros = 0.0
     for name, (master, *_rest) in design["components"].items():
+        if names is not None and name not in names:
+            continue
         kind = masters.get(master, {}).get("class", "")
         width, height = masters.get(master, {}).get("size", (0, 0))
         if kind.startswith("BLOCK"):
             macros += width * height
         elif kind.startswith("CORE") and "SPACER" not in kind:
             cells += width * height
+    return cells, macros
+
+
+def area_of_l(design, core, notch):
+    units = design["units"]
     bbox = (core[2] - core[0]) * (core[3] - core[1]) / units ** 2
     notch_area = (notch[2] - notch[0]) * (notch[3] - notch[1]) / units ** 2 if notch else 0.0
-    l_area = bbox - notch_area
+    return bbox - notch_area
+
+
+def check_utilization(design, masters, settings, core, notch):
+    units = design["units"]
+    cells, macros = placed_areas(design, masters)
+    l_area = area_of_l(design, core, notch)
     utilization = (cells + macros) / l_area
     ring = settings["seal_and_bond"] + settings["pad_depth"]
     pad_die = 2 * ring + settings["pad_slots"] * (settings["pad_width"] + settings["pad_gap"])
@@ -185,6 +202,23 @@ def check_utilization(design, masters, settings, core, notch):
     ring_bound = abs(die - pad_die) <= 1.0 and utilization < target
     check("utilization", near or ring_bound,
           f"{100 * utilization:.1f}% over the L is neither near {100 * target:.0f}% nor below it with the die at the pad-ring minimum")
+
+
+def check_spares(design, masters, core, notch, bound):
+    spares = {name for name in design["components"] if SPARE_CELL.search(name)}
+    unknown = sorted({design["components"][name][0] for name in spares} - set(masters))
+    check("spares", spares, "no spare cell (spare_*, revision_spare_*) in the DEF")
+    check("spares", not unknown, f"spare cells of masters the LEF does not hold: {unknown}")
+    cells, macros = placed_areas(design, masters)
+    spare_cells, _ = placed_areas(design, masters, spares)
+    l_area = area_of_l(design, core, notch)
+    groups = (("gate sites", r"^spare_\d+_"), ("flop sites", r"^spare_flop_"), ("revision", r"revision_spare_"))
+    parts = [f"{label} {placed_areas(design, masters, {name for name in spares if re.search(pattern, name)})[0]:,.0f} um2"
+             for label, pattern in groups]
+    print(f"spares: utilization over the L {100 * (cells + macros) / l_area:.2f}% with the spare cells, "
+          f"{100 * (cells - spare_cells + macros) / l_area:.2f}% without them")
+    print(f"spares: {len(spares)} spare cells of {spare_cells / 1e6:.4f} mm2 ({', '.join(parts)}), bound {bound:.3f} mm2")
+    check("spares", spare_cells / 1e6 <= bound, f"spare area {spare_cells / 1e6:.4f} mm2 exceeds {bound:.3f} mm2")
 
 
 def check_notch(design, masters, settings, core, notch):
@@ -416,7 +450,8 @@ def main():
     # A grade's own settings follow the common ones and replace them
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--chains", help="the stitching's own list, compared with the traced chains")
-    parser.add_argument("--only", default="utilization,notch,pads,macros,scan,layers")
+    parser.add_argument("--only", default="utilization,notch,pads,macros,scan,layers", help="also spares")
+    parser.add_argument("--spare-bound", type=float, default=0.015, help="mm2 of spare cells at most")
     arguments = parser.parse_args()
     only = set(arguments.only.split(","))
 
@@ -429,6 +464,8 @@ def main():
 
     if "utilization" in only:
         check_utilization(design, masters, settings, core, notch)
+    if "spares" in only:
+        check_spares(design, masters, core, notch, arguments.spare_bound)
     if "notch" in only:
         check_notch(design, masters, settings, core, notch)
     if "pads" in only:
