@@ -546,6 +546,8 @@ views-update: views
 -include checks/antenna.mk
 -include checks/spares.mk
 -include tb/bench.mk
+include eco/patch.mk
+include eco/saturate.mk
 
 versions:
 	@$(TOOL_VERSIONS)

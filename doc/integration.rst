@@ -397,3 +397,25 @@ slow       +0.53         +0.07        194
 typ        +2.97         +0.12        190
 fast       +4.03         +0.04        191
 =========  ============  ===========  ==============
+
+12 Release 2.1
+==============
+
+Release 2.1 is made from the release 2.0 layout by a change in the metal
+layers alone, so the die, pads, supplies, board, clocks and test of the
+sections above hold for both. It changes the OVERRUNS and PARITY_ERRORS
+counters and VERSION, as section 7.1 of the Interface Datasheet gives.
+
+12.1 Telling the releases apart
+-------------------------------
+
+Software reads VERSION at APB address 0x01, which answers without wait
+states whenever presetn is high. It reads 0x02 on release 2.1 and 0x01 on
+every earlier release, which all count alike.
+
+On release 2.1 OVERRUNS (0x24) and PARITY_ERRORS (0x28) saturate, so a
+driver must take 0xFFFFFF in either as at least that many faults and not
+as a count that has wrapped. The count stays there until the driver
+writes CNT_CLEAR (0x30) or rst_n is asserted. CNT_CLEAR clears all eight
+counters, so the driver reads the other six first when it needs them. On
+release 2.0 both counters wrap, as the other six do on either release.

@@ -416,11 +416,25 @@ first pclk cycle. Writes to read-only registers are ignored without an
 error, and write-only registers read 0. A CAL_CMD write holds pready low
 until the memory access is done.
 
-Counters are 24 bits and wrap. Reading a counter's byte 0 copies bytes 1 and
-2 into one holding register shared by all counters, which the next reads of
-bytes 1 and 2 return. Counters are cleared by rst_n and by a write to
-CNT_CLEAR, which also clears the holding register.
+Counters are 24 bits. Reading a counter's byte 0 copies bytes 1 and 2 into
+one holding register shared by all counters, which the next reads of bytes 1
+and 2 return. Counters are cleared by rst_n and by a write to CNT_CLEAR,
+which also clears the holding register.
 
+A CNT_CLEAR write that meets a counter's event in the same cycle clears the
+counter, and that event is not counted.
+
+From VERSION 0x02 on, OVERRUNS and PARITY_ERRORS saturate. Each stays at
+0xFFFFFF until rst_n or CNT_CLEAR clears it, and its events still set its
+IRQ_STATUS bit. The other six counters wrap. The releases differ in these
+counters as the following table gives.
+
+=======  ==========  ==========================================
+VERSION  Release     OVERRUNS and PARITY_ERRORS
+=======  ==========  ==========================================
+0x01     1.0 to 2.0  Wrap, as the other six counters
+0x02     2.1         Saturate at 0xFFFFFF
+=======  ==========  ==========================================
 
 7.2 Register map
 ----------------
@@ -431,7 +445,7 @@ The registers are listed below.
 Address  Name            Access  Side   Content
 =======  ==============  ======  =====  ==========================================
 0x00     ID              RO      APB    0xC5
-0x01     VERSION         RO      APB    0x01
+0x01     VERSION         RO      APB    0x02 (release 2.1), 0x01 (earlier)
 0x02     CTRL            RW      core   Bit 0 PRINT_EN
 0x03     STATUS          RO      core   Bit 0 printing active, 1 CLEARING, 2 MBIST
                                         running, 3 queue empty, 4 queue full,
@@ -460,8 +474,8 @@ Address  Name            Access  Side   Content
 0x18     DISCARDED       RO      core   Counter at 0x18 to 0x1A
 0x1C     DEAD            RO      core   Counter at 0x1C to 0x1E
 0x20     LATE            RO      core   Counter at 0x20 to 0x22
-0x24     OVERRUNS        RO      core   Counter at 0x24 to 0x26
-0x28     PARITY_ERRORS   RO      core   Counter at 0x28 to 0x2A
+0x24     OVERRUNS        RO      core   Counter at 0x24 to 0x26, saturating
+0x28     PARITY_ERRORS   RO      core   Counter at 0x28 to 0x2A, saturating
 0x2C     BAD_RECORDS     RO      core   Counter at 0x2C to 0x2E
 0x30     CNT_CLEAR       W       core   Any write clears every counter
 0x31     FIRE_SLOT_LO    RO      core   fire_slot bits 7:0
