@@ -444,13 +444,17 @@ check-ir-bad: $(BUILD)/final.odb | $(VENV_STAMP)
 OWN_CHECKS := check-floorplan check-clock check-ir-virus check-scan check-reset
 
 # The own checks run whatever the verdict, and either failing fails.
-# The ECO's sign-off follows the chip's, since its maps need both runs.
+# The IR ECO's sign-off follows the chip's, since its maps need both
+# runs, and release 2.1's follows the IR ECO's, from whose layout it is
+# made.
 signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) check-ir-eco || status=1; \
+	$(MAKE) -k check-ir-eco check-scan-eco || status=1; \
+	$(MAKE) functional-signoff || status=1; \
+	$(MAKE) -k $(FE_CHECKS) || status=1; \
 	exit $$status
 
 .PHONY: check-clock check-clock-bad check-ir check-ir-bad check-ir-virus maps-update signoff venv
@@ -557,3 +561,4 @@ clean:
 
 .PHONY: synth floorplan pdn place cts global_route scan_hold route gds fill-bad early check-floorplan check-floorplan-bad ci versions clean FORCE
 include eco/eco.mk
+include eco/functional.mk

@@ -3,9 +3,9 @@
 .. Review findings against the plan and their cover
 .. ----------------------------------------------------------------
 
-========================
+=========================
 Chicory-DPR Design Review
-========================
+=========================
 
 1 Scope
 =======
@@ -13,7 +13,9 @@ Chicory-DPR Design Review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was shown with a failing case,
 and the plan now carries its fix. A second set of cases, found later by
-reading the plan and the requirements, is in section 3. The last column
+reading the plan and the requirements, is in section 3. The spare cells of
+release 2.0 and the metal change of release 2.1 were reviewed in the same
+way, in sections 4 and 5. The last column
 names the testbench run (its plusargs) or the flow run that covers the case.
 The results of those runs are in the Chicory-DPR Verification Plan.
 
@@ -26,29 +28,32 @@ The findings of the first review are listed below, serious ones first.
 Id     Severity  Failing case                                    Fix                                             Covered by
 =====  ========  ==============================================  ==============================================  =========================
 O1     serious   A write on port B lands on the same edge as a   Forwarding at stage M covers the operation in   Image memory models;
-                 later read of the word on port A, which returns W and the last two written words, for the own  +test=forwarding
-                 the old word. With forwarding from M and W      word and both adjacent words.
-                 only, a pitch-1 span over nozzles 96 to 103
-                 fires eight neighbors in one slot.
-O2,    serious   Two records start at one slot with 64 lines at  The record extent is bounded (section 3.4 of   +test=records
-L1               pitch 8. The first record's last line waits     the Interface Datasheet), tilt and delay keep
-                 until 48 lines of the second are late. A tilt   the spread within 60 slots, and the edge
-                 of 0.5 spreads one line over 255 slots.         stepper counts a record past the bound.
+                 later read of the word on port A, which         W and the last two written words, for the own   +test=forwarding
+                 returns the old word. With forwarding from M    word and both adjacent words.
+                 and W only, a pitch-1 span over nozzles 96 to
+                 103 fires eight neighbors in one slot.
+O2,    serious   Two records start at one slot with 64 lines at  The record extent is bounded (section 3.4 of    +test=records
+L1               pitch 8. The first record's last line waits     the Interface Datasheet), tilt and delay
+                 until 48 lines of the second are late. A tilt   keep the spread within 60 slots, and the
+                 of 0.5 spreads one line over 255 slots.         edge stepper counts a record past the bound.
 O3     serious   In a pitch-1 full-width fill, moved odd drops   A drop whose own nozzle is set is refused like  Drop count check in every
                  hold slot s + 1 before the next line's odd      a neighbor conflict and is counted.             run; +test=workload,
-                 drops arrive, which merge and vanish uncounted.                                                 +test=virus
+                 drops arrive, which merge and vanish                                                            +test=virus
+                 uncounted.
 O4     serious   A refusal at stage A reaches the mapper two     Four-entry input FIFO per bank at the far end   +test=credits
                  cycles late, and groups in flight overwrite     of the crossbar, with credits; a group issues
                  the bank's single input register.               only with a credit for every bank it uses.
 L2     serious   After power-up the banks hold random bits       Image clear on all banks after every reset      +test=resets,
                  under a zeroed parity table; a reset in mid-    release and at MBIST exit; MBIST only while     +test=mbist
                  print or MBIST leaves a stale image.            printing is stopped; out_frame low in MBIST.
-L3     serious   A tick 100 cycles after the last leaves words   Window top at clear_slot + 128; a tick during a +test=ticks
-                 13 to 15 unread; a window top at F + 128 lets   stream is held one deep, a further tick is an
-                 a drop fire 128 slots early.                    overrun that abandons and clears the held slot.
-L4     serious   An APB write meets rst_n; the core half never   Both halves of the crossing are reset by either +test=resets
-                 answers and pready stays low; presetn alone     reset; a pending access ends with pslverr; no
-                 leaves a toggle that writes 0x00 later.         access starts until the handshake reads idle.
+L3     serious   A tick 100 cycles after the last leaves words   Window top at clear_slot + 128; a tick during   +test=ticks
+                 13 to 15 unread; a window top at F + 128 lets   a stream is held one deep, a further tick is
+                 a drop fire 128 slots early.                    an overrun that abandons and clears the held
+                                                                 slot.
+L4     serious   An APB write meets rst_n; the core half never   Both halves of the crossing are reset by        +test=resets
+                 answers and pready stays low; presetn alone     either reset; a pending access ends with
+                 leaves a toggle that writes 0x00 later.         pslverr; no access starts until the handshake
+                                                                 reads idle.
 B1     serious   The east edge below the notch has 15 pad slots  The east edge keeps the output link, enc_tick,  Floorplan check (pad
                  but was given 19 to 21 pads.                    chk_pair and one VDD/VSS pair; the rest moved.  list and edge slots)
 B2     serious   A 703 um column for a 702.83 um bank leaves no  Halo 10 um, bank channels 140 um, south band    Floorplan check (halos,
@@ -57,8 +62,8 @@ O5     minor     Ticks 128 cycles apart are seen 127 apart, and  A tick during a
                  the next slot starts inside the previous one.   next slot back to back.                         +test=ticks
 L5     minor     TOL raised while a drop at the window top is    Each drop carries its own move budget.          +test=tolerance
                  in flight moves it out of the window.
-L6     minor     The adjacent word of nozzle 0 wraps to word 15, Nozzles 0 and 511 have one neighbor each.       +test=edges
-                 so nozzle 0 is refused whenever 511 fires.
+L6     minor     The adjacent word of nozzle 0 wraps to word     Nozzles 0 and 511 have one neighbor each.       +test=edges
+                 15, so nozzle 0 is refused whenever 511 fires.
 L7     minor     enc_tick high at release gives a false tick.    The edge detector history loads from the        +test=resets
                                                                  synchronized level; ticks wait for the clear.
 L8     minor     The slot number wraps after 65,536 slots and    Slot compares use differences modulo 2^16.      +test=edges
@@ -99,3 +104,71 @@ Case  Failing case                                    Fix or outcome            
       link, APB and core trees, whose insertion       of its own after global routing.                scan_hold stage
       delays differ by up to 2 ns.
 ====  ==============================================  ==============================================  =========================
+
+4 Review of the Spare Cells
+===========================
+
+The plan for spare cells and a metal-only change was reviewed before
+release 2.0 by one reviewer with the requirements and the plan. The
+findings and the one RTL change of release 2.0 are listed below.
+
+=====  ========  ==============================================  ==============================================  =========================
+Id     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  =========================
+S1     serious   Spare scan flops stitched with scan enable      Spare flops take scan data and scan enable      check-scan, check-scan-eco
+                 tied low load their tied D on every shift,      from the chain like any register; only D and    and check-scan-21 on both
+                 cutting each chain into pieces.                 reset are tied. Four a chain.                   grades
+S2     serious   A cluster of 14 cells at 130 sites came to      Gate sites of about 85 um2, about 110 of them,  check-spare-area; the
+                 0.031 mm2 and pushed utilization over the L     and 32 flops at 16 sites: about 0.012 mm2.      floorplan check with and
+                 a point past 53%.                               Utilization is given with and without them.     without spares
+S3     serious   No run counts to 0xFFFFFF; PARITY_ERRORS        The test loads each counter to 0xFFFFFD, by     saturate-rtl; saturate-21
+                 rises once a slot, about 2 x 10^9 cycles.       deposit at the RTL and on the named flops of    on each grade's patched
+                                                                 the patched netlist, and drives events past     netlist; saturate-bad
+                                                                 the top.
+S4     serious   Sites left out of congested rows leave the      Every bank channel and the spine get sites      check-spare-reach (150 um
+                 bank channels without spares, so a fix in the   whatever their congestion; elsewhere a site     bound on the M stage in
+                 M stage pays a millimetre of wire.              moves to free rows.                             the channels)
+S5     serious   An RTL change in place would build the new      The release 2.0 RTL, bench and scripts stay;    make patched; clean-clone
+                 counters into a new base, and the frozen check  the 2.1 change is a patch in eco/ applied to a  rebuild of release 2.0's
+                 would start from the wrong database.            copy.                                           DEFs (release record)
+S6     minor     130 sites at 135 um cover more area than the    The count follows from the pitch over the rows  Spare stage report
+                 rows allowed.                                   allowed.                                        (spares.log)
+S7     minor     A long patch net into a small spare input       One diode a site; antennas are repaired by      Sign-off antenna and
+                 risks an antenna fault, and a new diode would   layer change or those diodes only.              frozen checks of release
+                 change the base layers.                                                                         2.1
+R1     minor     VERSION from a constant cannot change without   VERSION comes from eight tie cells behind a     Locked bench (resets run)
+                 new base layers.                                wrapper, each with the opposite tie beside it.  on the RTL and netlists
+=====  ========  ==============================================  ==============================================  =========================
+
+5 Review of Release 2.1
+=======================
+
+The metal change of release 2.1 was reviewed with the requirements and the
+plan only, before its netlist patch was written. The findings are listed
+below.
+
+=====  ========  ==============================================  ==============================================  =========================
+Id     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  =========================
+F1     serious   A comparison of the patched and the released    The patch is a rectification at a named cut     Functional ECO record
+                 synthesis changes every D cone of both          point: the branch of the event net into the     (spares taken, slack of
+                 counters, 48 cones of an incrementer, far more  counter. Each counter gets a flag in a spare    the patched paths);
+                 gates than the sites near the counters hold.    flop, set on the step to 0xFFFFFF, and the      sign-off equivalence
+                                                                 increment is gated by it.
+F2     serious   The frozen check compares release 2.1 with a    The released DEFs' digests are kept in the      check-masks-21 (GDS XOR
+                 rebuild of release 2.0. A rebuild that moved a  release record, and the two GDS files are       of every layer); frozen
+                 cell would pass and still not fit the 2.0       compared layer by layer: every layer below      base_layers and top layers
+                 masks.                                          Metal1 must match.
+F3     minor     From 0xFFFFFD two events reach the top; a       The expected value after each event is stated:  saturate-rtl, saturate-21
+                 check read after the second event that          0xFFFFFE, then 0xFFFFFF for the second to the
+                 expects 0xFFFFFE fails a correct design.        fifth.
+F4     minor     A bench that keeps its own count would          The saturation bench compares each read with    saturate-rtl, saturate-21
+                 disagree with a deposited counter.              the stated value and keeps no model of the
+                                                                 counters.
+F5     minor     The outcome of CNT_CLEAR and an event in one    The Interface Datasheet (section 7.1) states    Not run: no bench aligns
+                 cycle is not stated.                            that the clear wins and the event is lost, in   a CNT_CLEAR write with an
+                                                                 both releases.                                  event
+F6     minor     VERSION of the earlier releases was not         The Interface Datasheet gives 0x01 for          saturate-bad (version_01
+                 stated, nor shown to reach prdata.              releases 1.0 to 2.0 and 0x02 for 2.1.           mutant); resets run
+=====  ========  ==============================================  ==============================================  =========================
+

@@ -44,7 +44,7 @@ The main figures of the run are given in the following table.
 Figure                                 Value
 =====================================  ==========================
 Setup, slow corner (func, mbist)       +0.641 ns
-Hold, fast corner (func, mbist, shift) +0.056 ns
+Hold, fast corner (all three modes)    +0.056 ns
 Setup, shift mode, slow corner         +7.839 ns
 Clock latency, worst clock             3.388 ns (link_div_clk)
 Core clock arrival, slow corner        2.106 ns mean
