@@ -476,6 +476,18 @@ picture:
 
 .PHONY: picture
 
+# doc/spares.png: the spare sites over the floorplan and those that
+# release 2.1 takes, generated here from its layout and committed
+SPARE_PICTURE_TITLE ?= Spare sites of release 2.0, $(GRADE) MHz, and those taken by release 2.1 (red)
+
+spare-picture: | $(VENV_STAMP)
+	@test -f build/eco21$(GRADE_SUFFIX)/functional_record.txt || { echo "spare-picture: run make functional first"; exit 1; }
+	$(VENV)/bin/python flow/spare_picture.py build/eco21$(GRADE_SUFFIX)/final.def --lef $(FILL_LEFS) \
+	    --record build/eco21$(GRADE_SUFFIX)/functional_record.txt --title "$(SPARE_PICTURE_TITLE)" \
+	    --out doc/spares$(GRADE_SUFFIX).png
+
+.PHONY: spare-picture
+
 # ------------------------------------------------------------------
 # Pad list and integration views
 # ------------------------------------------------------------------
