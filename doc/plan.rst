@@ -376,3 +376,87 @@ fast corner in shift mode.
 The grid and the ECO's method are unchanged. Its drop at the grade's
 virus power peaks in the same places and over a wider area, so the grade
 has its own ECO spots and a goal 40% below its own frozen drop.
+
+7 Spare Cells and Release 2.1
+=============================
+
+Release 2.0 keeps spare cells in the base layers of both grades, so that a
+later change of function costs metal and via masks only. Release 2.1 is
+such a change. doc/spares.png and doc/spares_150.png show the sites over
+each grade's floorplan and those that release 2.1 takes.
+
+7.1 Spare sites
+---------------
+
+The spare stage runs after global placement. It finds the rows, macros,
+halos, the notch and the bank channels by query, and lays a grid through
+the centre of every bank channel and of the spine. The vertical pitch
+divides the 436 um between the channel centres into three, and the
+horizontal pitch is 140 um. A grid point on a macro, its halo, the notch
+or the calibration channel gets no site, and one off the rows moves to the
+nearest rows within a quarter pitch. Outside the bank channels and the
+spine a site that a trial global route finds crowded moves to free rows.
+The calibration channel is sized for the read registers of the two delay
+macros and holds no spares. The sites and their cells are fixed and
+dont_touch, so that repair and the router leave them. Their mix is given
+in the following table.
+
+=======================  ======  ======================================
+Kind                     Count   Cells
+=======================  ======  ======================================
+Gate site                106     sg13g2_inv_2, nand2_2, nor2_2,
+                                 a21oi_1, o21ai_1, mux2_1, tiehi,
+                                 tielo, antennanp (85.3 um2)
+Flop site                16      two sg13g2_sdfrbp_1, tiehi, tielo
+                                 (152 um2)
+Revision tie             8       the opposite tie beside each VERSION
+                                 bit's tie cell
+=======================  ======  ======================================
+
+The rows of the L cover 2.128 mm2, so the grid of 140 by 145.4 um holds
+106 gate sites. The inputs of the gates are tied to their site's tie cells,
+the AND-like ones high and the rest low, so that no tie drives more than
+eight pins, and their outputs are open. Four flop sites stand by each of
+the sorter control, the registers and counters, the sequencer and the
+mapper, at the centres of the quarters of that unit's flops. The spare
+flops hang on the core clock tree as sinks, D is tied low and RESET_B
+high, and their scan input and enable are stitched like any register,
+four in each chain. The spares come to 0.0115 mm2, and utilization over
+the L at the detailed placement is 54.19% with them and 53.84% without
+them at 133 MHz (54.24% and 53.89% at 150 MHz).
+
+Every register lies within 212 um of a gate site. The M-stage registers
+of the banks lie within 128 um in their own channel, so a fix there pays
+no more than about 130 um of wire. The largest gap is in the calibration
+channel, which has no sites of its own and reaches those above and below
+the delay macros. From its gates a site can build any two-input function
+in one or two levels (a21oi and o21ai serve as NAND or NOR with one input
+tied), an AND or OR from the mux, and a registered bit from a spare flop.
+A metal change can also flip any VERSION bit by moving its net to the
+opposite tie.
+
+7.2 Release 2.1
+---------------
+
+Release 2.1 makes OVERRUNS and PARITY_ERRORS saturate at 0xFFFFFF and
+reads VERSION 0x02 (Interface Datasheet, section 7.1). The RTL change is
+a patch in eco/ that make applies to a copy, so the release 2.0 RTL and
+bench stay as they are. Each of the two counters gets a flag that the
+event taking the count from 0xFFFFFE to 0xFFFFFF sets. While the flag and
+the count's top bit are both set, the count is held and the increment
+gated. A clear drops the top bit at once and the flag one cycle later, so
+the flag needs no clear of its own. The compare with 0xFFFFFE ends at the
+flag's D, and the counter's own path gains only two gates between the
+event register and its increment.
+
+The netlist patch (eco/functional.tcl) runs on each grade's release 2.0
+layout after its IR ECO. It cuts the event register's loads that build the
+counter's next value away from its other loads, and builds the flag logic
+from the nearest free spares: a 24-bit compare as three NAND and NOR trees
+paired by place, the held term, the flag's next value and the gated
+increment, with the plain gates of size 2 kept for the long wires. The
+flag is the nearest spare flop, with its D and reset taken off its ties.
+Each VERSION bit that changes moves to its opposite tie. Only the changed
+nets lose their wires, and the router continues from the rest. A changed
+net with an antenna fault takes the nearest site's diode. The stage logs
+each spare it takes and what for.

@@ -6,20 +6,20 @@ chicory,bench_tick_cycles,7
 chicory,bench_tol_drops_per_cycle,1.169
 chicory,bench_virus_from_ns,366264
 chicory,bench_virus_to_ns,483864
-chicory,cell_area_um2,883399
+chicory,cell_area_um2,905077
 chicory,core_area_um2,3.60415e+06
 chicory,die_area_um2,7.29e+06
-chicory,excepted_endpoints,922
+chicory,excepted_endpoints,914
 chicory,exceptions,22
-chicory,hold_slack_ns,0.056093
+chicory,hold_slack_ns,0.057968
 chicory,max_delays_ns,42
 chicory,peak_drops_per_lane,1
 chicory,period_ns,7.518
-chicory,power_mw,130.941
-chicory,setup_slack_ns,0.640757
-chicory,synth_cells,34464
-chicory,timed_endpoints,73114
-chicory,wire_length_um,3.29404e+06
+chicory,power_mw,131.65
+chicory,setup_slack_ns,1.2411
+chicory,synth_cells,34628
+chicory,timed_endpoints,73240
+chicory,wire_length_um,3.35431e+06
 chicory_150,bench_drops_per_cycle,4
 chicory_150,bench_lanes,4
 chicory_150,bench_slot_cycles,128
@@ -27,20 +27,20 @@ chicory_150,bench_tick_cycles,7
 chicory_150,bench_tol_drops_per_cycle,1.175
 chicory_150,bench_virus_from_ns,361784
 chicory_150,bench_virus_to_ns,466784
-chicory_150,cell_area_um2,888515
+chicory_150,cell_area_um2,908633
 chicory_150,core_area_um2,3.60415e+06
 chicory_150,die_area_um2,7.29e+06
-chicory_150,excepted_endpoints,984
+chicory_150,excepted_endpoints,900
 chicory_150,exceptions,22
-chicory_150,hold_slack_ns,0.04161
+chicory_150,hold_slack_ns,0.063063
 chicory_150,max_delays_ns,41.1
 chicory_150,peak_drops_per_lane,1
 chicory_150,period_ns,6.666
-chicory_150,power_mw,146.497
-chicory_150,setup_slack_ns,0.537576
-chicory_150,synth_cells,34467
-chicory_150,timed_endpoints,73112
-chicory_150,wire_length_um,3.40786e+06
+chicory_150,power_mw,148.161
+chicory_150,setup_slack_ns,0.327625
+chicory_150,synth_cells,34554
+chicory_150,timed_endpoints,73242
+chicory_150,wire_length_um,3.45494e+06
 chicory_150_eco,bench_drops_per_cycle,4
 chicory_150_eco,bench_lanes,4
 chicory_150_eco,bench_slot_cycles,128
@@ -69,17 +69,17 @@ chicory_eco,bench_tick_cycles,7
 chicory_eco,bench_tol_drops_per_cycle,1.169
 chicory_eco,bench_virus_from_ns,366264
 chicory_eco,bench_virus_to_ns,483864
-chicory_eco,cell_area_um2,883399
+chicory_eco,cell_area_um2,905077
 chicory_eco,core_area_um2,3.60415e+06
 chicory_eco,die_area_um2,7.29e+06
-chicory_eco,excepted_endpoints,922
+chicory_eco,excepted_endpoints,914
 chicory_eco,exceptions,22
-chicory_eco,hold_slack_ns,0.057094
+chicory_eco,hold_slack_ns,0.056355
 chicory_eco,max_delays_ns,42
 chicory_eco,peak_drops_per_lane,1
 chicory_eco,period_ns,7.518
-chicory_eco,power_mw,131.014
-chicory_eco,setup_slack_ns,0.624132
-chicory_eco,synth_cells,34464
-chicory_eco,timed_endpoints,73114
-chicory_eco,wire_length_um,3.29404e+06
+chicory_eco,power_mw,131.725
+chicory_eco,setup_slack_ns,1.24151
+chicory_eco,synth_cells,34628
+chicory_eco,timed_endpoints,73240
+chicory_eco,wire_length_um,3.35431e+06
