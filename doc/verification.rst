@@ -579,7 +579,41 @@ both grades, on the layouts route_12 and grade150_route_3. The
 register-by-register comparison of the 24 points is still by simulation
 only, and the sign-off check keeps its note.
 
-5.4 Not covered
+5.4 Release 2.1
+---------------
+
+Release 2.1 is checked on a patched copy of the RTL and bench (make
+patched). The ten runs of the bench pass on the patched RTL, whose only
+bench change is the VERSION read of 0x02. The saturation needs a count
+near the top, which no run reaches, so it has a bench of its own
+(eco/saturate_tb.sv) that loads the count by deposit, at the RTL into the
+counter variable and on a netlist by forcing the D pins of the named
+counter flops for one edge. For PARITY_ERRORS and then OVERRUNS it loads
+0xFFFFFD, drives five events and reads all three bytes through the
+holding register after each (0xFFFFFE, then 0xFFFFFF four times). It then
+writes CNT_CLEAR and reads 0, drives one event and reads 1, and clears
+again. Three wrapping counters go from 0xFFFFFD to 0x000001, rst_n clears
+both fault counters at 0xFFFFFF, and VERSION reads 0x02.
+
+==============================  ==========================================
+Run                             Result
+==============================  ==========================================
+saturate-rtl (in CI)            BENCH PASS on the patched RTL
+saturate-gates                  BENCH PASS on the patched synthesis netlist
+saturate-21, 133 and 150 MHz    BENCH PASS on each grade's release 2.1
+                                netlist (eco21_8)
+saturate-bad (in CI)            all six mutants fail: no saturation, a top
+                                of 0xFFFFFE, BAD_RECORDS saturating in
+                                place of OVERRUNS, CNT_CLEAR leaving the
+                                fault counters, a flag that CNT_CLEAR
+                                leaves set, VERSION 0x01
+==============================  ==========================================
+
+A CNT_CLEAR write that meets an event in the same cycle is not run in any
+bench, and rests on the equivalence of the patched netlist with the
+patched RTL.
+
+5.5 Not covered
 ---------------
 
 The slot wrap at 65,536 (L8) needs about 1.4 million core cycles, which is
