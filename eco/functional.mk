@@ -74,6 +74,14 @@ check-ir-21: | $(VENV_STAMP)
 	    --before-voltages $(ECO_SIGNOFF_OUT)/ir --before-run "$(ECO_IR_RUN)" --before-def $(ECO_BUILD)/final.def \
 	    --pair-names '{net}_2_0.png' '{net}_2_1.png' --out $(FE_BUILD)/ir_virus
 
+# Copied into doc/ only here, in a commit that names the runs
+functional-maps-update:
+	@for map in VDD_2_1 VSS_2_1; do \
+	    test -s $(FE_BUILD)/ir_virus/$$map.png || { echo "functional-maps-update: run check-ir-21 first"; exit 1; }; \
+	done
+	cp $(FE_BUILD)/ir_virus/VDD_2_1.png doc/ir$(GRADE_SUFFIX)_21_vdd.png
+	cp $(FE_BUILD)/ir_virus/VSS_2_1.png doc/ir$(GRADE_SUFFIX)_21_vss.png
+
 FE_NETLIST := $(FE_BUILD)/final.v
 
 ifneq ($(EQUIV_NETLIST),$(FE_NETLIST))
@@ -114,6 +122,6 @@ masks-update:
 FE_CHECKS := check-ir-21 check-scan-21 saturate-21 check-masks-21
 
 .PHONY: functional functional-gds functional-views functional-views-update functional-signoff \
-        check-ir-21 check-scan-21 saturate-21 check-masks-21 masks-update
+        check-ir-21 check-scan-21 saturate-21 check-masks-21 masks-update functional-maps-update
 
 endif

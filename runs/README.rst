@@ -138,6 +138,46 @@ mutants, gatesim, drc and lvs, with ``--record``, on the ECO of
 grade150_route_3. signoff_150_full_2 and signoff_150_eco_3 come from one
 ``make signoff GRADE=150`` on a clean clone (release_3.rst).
 
+The runs of releases 2.0 and 2.1 of both grades are given in the
+following table, with the same columns. The layouts spares_route_1 to
+spares_route_8 are judged at the finishing stage (spares_route.rst), and
+only spares_route_8 went on to GDS and sign-off. eco21_8 is the release
+2.1 patch of each grade (release21_eco.rst). The runs whose names end in
+_rec ran the bench, placement, exceptions, slack, power, size, constrained
+and routing checks with ``--record`` before each release run.
+
+======================  ===============  =======  =====  =======  ========  =====  ===============
+Run                     Stage reached    WNS      TNS    Hold     Overflow  DRC    Area
+======================  ===============  =======  =====  =======  ========  =====  ===============
+spares_route_1          routed           +0.55    0.00   +0.05    n/a       0      n/a
+spares_route_2          routed           +0.50    0.00   +0.06    n/a       0      n/a
+spares_route_3          routed           +0.89    0.00   +0.08    n/a       0      1.863 mm2, 52%
+spares_route_3 (150)    routed           +0.16    0.00   +0.04    n/a       0      1.868 mm2, 52%
+spares_route_4 (150)    routed           -0.95    -1.24  +0.07    n/a       0      n/a
+spares_route_5          routed           +0.86    0.00   +0.05    n/a       0      n/a
+spares_route_5 (150)    routed           +0.15    0.00   +0.04    n/a       0      n/a
+spares_route_6          routed           -1.44    -2.83  -0.08    n/a       0      n/a
+spares_route_6 (150)    routed           -2.14    -3.76  +0.01    n/a       0      n/a
+spares_route_7          routed           +0.76    0.00   +0.06    n/a       0      n/a
+spares_route_7 (150)    routed           -0.04    n/a    +0.07    n/a       0      n/a
+spares_route_8          routed           +1.30    0.00   +0.05    1         0      1.869 mm2, 52%
+spares_route_8 (150)    routed           +0.39    0.00   +0.06    1         0      1.873 mm2, 52%
+signoff_full_9          sign-off         +1.24    0.00   +0.06    n/a       0      0.905 mm2, 52%
+signoff_150_full_3      sign-off         +0.33    0.00   +0.06    n/a       0      0.909 mm2, 52%
+signoff_eco_7_rec       sign-off (part)  +1.24    0.00   +0.06    n/a       n/a    0.905 mm2
+signoff_eco_7           sign-off         +1.24    0.00   +0.06    n/a       0      0.905 mm2, 52%
+signoff_150_eco_4_rec   sign-off (part)  +0.31    0.00   +0.06    n/a       n/a    0.909 mm2
+signoff_150_eco_4       sign-off         +0.31    0.00   +0.06    n/a       0      0.909 mm2, 52%
+eco21_8                 ECO              +1.28    0.00   +0.05    n/a       0      n/a
+eco21_8 (150)           ECO              +0.38    0.00   +0.06    n/a       0      n/a
+signoff_21_1_rec        sign-off (part)  +1.23    0.00   +0.06    n/a       n/a    0.905 mm2
+======================  ===============  =======  =====  =======  ========  =====  ===============
+
+signoff_full_9 and signoff_150_full_3 ran with ``--record``,
+signoff_eco_7 and signoff_150_eco_4 with ``--release``. The overflow of
+spares_route_8 is the last global route's count of gcell edges over
+capacity.
+
 The records are:
 
 - place_1.rst: the first placement on the designed floorplan
@@ -167,3 +207,5 @@ The records are:
 - grade150_route.rst: closure of the 150 MHz grade, worst paths by class
 - grade150_power.rst: virus power, static drop and IR ECO of the 150 MHz grade
 - release_3.rst: release 1.2 of the 133 MHz chip and the 150 MHz grade
+- spares_route.rst: release 2.0, spare cells and closure of both grades, worst paths by class
+- release21_eco.rst: the release 2.1 patch on spares, its trials and record

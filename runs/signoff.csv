@@ -62,6 +62,26 @@ chicory_150_eco,setup_slack_ns,0.31019
 chicory_150_eco,synth_cells,34554
 chicory_150_eco,timed_endpoints,73242
 chicory_150_eco,wire_length_um,3.45494e+06
+chicory_21,bench_drops_per_cycle,4
+chicory_21,bench_lanes,4
+chicory_21,bench_slot_cycles,128
+chicory_21,bench_tick_cycles,7
+chicory_21,bench_tol_drops_per_cycle,1.169
+chicory_21,bench_virus_from_ns,366264
+chicory_21,bench_virus_to_ns,483864
+chicory_21,cell_area_um2,905077
+chicory_21,core_area_um2,3.60415e+06
+chicory_21,die_area_um2,7.29e+06
+chicory_21,excepted_endpoints,914
+chicory_21,exceptions,22
+chicory_21,hold_slack_ns,0.055404
+chicory_21,max_delays_ns,42
+chicory_21,period_ns,7.518
+chicory_21,power_mw,131.736
+chicory_21,setup_slack_ns,1.22949
+chicory_21,synth_cells,34568
+chicory_21,timed_endpoints,73250
+chicory_21,wire_length_um,3.37788e+06
 chicory_eco,bench_drops_per_cycle,4
 chicory_eco,bench_lanes,4
 chicory_eco,bench_slot_cycles,128
