@@ -13,71 +13,63 @@ from the same RTL, die, pads and testbench with `GRADE=150`.
 
 <img src="doc/layout.png" width="360" alt="Routed layout of Chicory-DPR">
 
-**Status: both grades signed off.** The 133 MHz chip is release 1.2
-(runs/release_3.rst): one `make signoff ECO_SIGNOFF_FLAGS=--release` on a
-clean clone of commit d36e4a9 rebuilt route_12 (final DEF sum beginning
-2faf6fc3) and its ECO ir_eco_2 (caaf2160) and gave SIGNOFF PASS on the chip
-(signoff_full_8, 30 checks) and on the ECO's release run (signoff_eco_6, 32
-checks), with every own check passing, in 84 minutes. Its figures equal
-release 1.1's. The 150 MHz grade signs off on grade150_route_3 (final DEF
-beginning 03a5ef35) and its ECO (4e135fa8): SIGNOFF PASS on the chip
-(signoff_150_full_1, 29 checks) and on the ECO's release run
-(signoff_150_eco_2, 32 checks), with every own check passing, setup +0.525
-ns at 6.666 ns after the ECO (runs/release_3.rst, section 2). One
-`make signoff GRADE=150 ECO_SIGNOFF_FLAGS=--release` on a clean clone of
-bdab941 gave the same (signoff_150_full_2, signoff_150_eco_3) in 108 minutes. The
-figures below come from those runs. Later commits change only the documents and
-records.
+**Status: release 2.0 signed off on both grades; release 2.1 built on
+both, signed off at 133 MHz apart from one recorded figure (see below).**
+Release 2.0 adds 106 spare gate sites and 32 spare scan flops to the base
+layers and reads VERSION from tie cells, with no change of function.
+Release 2.1 makes OVERRUNS and PARITY_ERRORS saturate and reads VERSION
+0x02, by a change of Metal1 to Metal5 and their vias only on each grade's
+release 2.0 layout. The figures below come from the layouts of commit
+5b8b9be (spares_route_8, final DEFs beginning cb8a0119 at 133 MHz and
+8f3dfb05 at 150 MHz; IR ECO d57acb89 and ec2dc726; release 2.1 03e4931b
+and eefb4cda) and the sign-off runs named, made on the commits up to this
+one. They come from make steps run one after another, not yet from one
+`make signoff` on a clean clone.
+
+Earlier releases stay buildable from their commits: release 1.2 of the
+133 MHz chip from d36e4a9 (final DEF 2faf6fc3, ECO caaf2160,
+runs/release_3.rst) and the 150 MHz release from bdab941 (03a5ef35,
+4e135fa8).
 
 ## Targets and results
 
-The tables give the customer's targets against the measured figures, for
-the 133 MHz chip first and then for the 150 MHz grade. The runs named are
-recorded in `runs/`.
+The tables give the customer's targets against the measured figures of
+release 2.0 and 2.1, for the 133 MHz chip first and then for the 150 MHz
+grade. The runs named are recorded in `runs/`.
 
 ### 133 MHz
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV | 7.518 ns, 0.21 ns uncertainty | +0.641 ns (func, mbist); +0.624 ns after the ECO | signoff_full_8, signoff_eco_6 |
-| Hold, fast corner | 0.05 ns uncertainty | +0.056 ns (func, mbist, shift); +0.057 ns after the ECO | signoff_full_8, signoff_eco_6 |
-| Core clock insertion from the pad, slow corner | 3.5 ns | 2.31 ns max, 2.13 ns mean | check-clock, signoff_full_8 |
-| Input link delay | 4.5 ns max, 1.0 ns min | met in every mode and corner | signoff_eco_6 |
-| Output link delay and load | 5.7 ns, 8 pF | met in every mode and corner | signoff_eco_6 |
-| APB delays and load | 16 ns in, 18 ns out, 2 ns input hold, 10 pF | met in every mode and corner | signoff_eco_6 |
-| Modes | func, mbist, shift at 25 MHz | all timed, all pass (shift setup +7.82 ns) | signoff_eco_6 |
-| Tick pad to first bit at the output register | 9 cycles | 7 cycles | signoff_eco_6, bench |
-| Slot time on the output link | 128 cycles | 128 cycles | signoff_eco_6, bench |
-| Peak drops per cycle | equal to the lanes (4) | 4.0 | signoff_eco_6, bench |
-| Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | before the ECO VDD 0.89%, VSS 0.80%; after it VDD 0.43%, VSS 0.40% (virus 131.0 mW) | signoff_full_8, signoff_eco_6, ir_eco_2 |
-| Utilization over the L | 53% | 52.6% at the floorplan, 53.8% placed | check-floorplan, signoff_full_8 |
-| Die | smallest holding the pad ring and the L at 53% | 2,700 x 2,700 um | signoff_eco_6 |
-| Pads | 93 (75 signal, 5 + 5 core, 4 + 4 I/O) | 93 | make pads, check-floorplan |
-| Cells | about 32,000 | 32,531 logic cells (34,464 with buffers), LANES = 4 | signoff_eco_6 |
-| Scan | eight chains | 8 chains of 1,059 to 1,060 flops, 8,474 in all, flushed on the ECO's netlist | check-scan-eco |
-| MBIST over APB on the final netlist | shown by simulation | pass (gatesim, +test=mbist, on the ECO's netlist) | signoff_eco_6 |
-| DRC, LVS | clean | clean, chip and ECO; the kit's extra rules clean on the ECO's GDS | signoff_full_8, signoff_eco_6, drc_extra_2 |
-| Antennas, with the diode credit per layer | no marker | 0 markers on the ECO's GDS | antenna_strict_3 |
+| Target | Limit | Release 2.0 | Release 2.1 | Runs |
+|---|---|---|---|---|
+| Core clock, setup, slow corner, 5% OCV | 7.518 ns, 0.21 ns uncertainty | +1.241 ns; +1.242 ns after the IR ECO | +1.229 ns | signoff_full_9, signoff_eco_7, signoff_21_1 |
+| Hold, fast corner, every mode | 0.05 ns uncertainty | +0.058 ns; +0.056 ns after the IR ECO | +0.055 ns | signoff_full_9, signoff_eco_7, signoff_21_1 |
+| Core clock insertion from the pad, slow corner | 3.5 ns | 2.35 ns max, 2.12 ns mean | tree unchanged | check-clock |
+| Port budgets and loads (input link, output link 5.7 ns and 8 pF, APB, 10 pF) | as specified | met in every mode and corner | met | signoff_eco_7, signoff_21_1 |
+| Modes | func, mbist, shift at 25 MHz | all pass (shift setup +7.54 ns) | all pass | signoff_eco_7, signoff_21_1 |
+| Tick to first bit, slot time, peak drops | 9 cycles, 128 cycles, 4 | 7, 128, 4.0 | 7, 128, 4.0 | bench |
+| Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | before the IR ECO VDD 0.91%, VSS 0.83%; after it 0.44%, 0.42% (virus 131.7 mW) | VDD 0.44%, VSS 0.42% (131.7 mW) | check-ir-virus, check-ir-eco, check-ir-21 |
+| Utilization over the L | 53% | 54.19% placed with the spares, 53.84% without | same cells | check-spare-area |
+| Die, pads | smallest die, 93 pads | 2,700 x 2,700 um, 93 | same | signoff_eco_7, pad list |
+| Cells | about 32,000 | 32,546 logic cells | 32,587 (patched synthesis) | signoff_eco_7, signoff_21_1 |
+| Scan | eight chains | 8 chains of 1,063 or 1,064 flops, four spares each, flushed | flushed on the patched netlist | check-scan-eco, check-scan-21 |
+| MBIST over APB on the final netlist | shown by simulation | pass (gatesim) | pass | signoff_eco_7, signoff_21_1 |
+| DRC, LVS | clean | clean | clean | signoff_eco_7, signoff_21_1 |
+| Metal-only change | base layers of 2.0 | | no cell added or moved; Metal1 to Metal5, Via1 to Via4 change, nothing below Metal1 | signoff_21_1 (frozen), check-masks-21 |
 
 ### 150 MHz
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV | 6.666 ns, 0.21 ns uncertainty | +0.538 ns (func, mbist); +0.525 ns after the ECO | signoff_150_full_1, signoff_150_eco_2 |
-| Hold, fast corner | 0.05 ns uncertainty | +0.042 ns (func, mbist, shift); +0.041 ns after the ECO | signoff_150_full_1, signoff_150_eco_2 |
-| Output link clock | 13.332 ns | timed, link budgets met in every mode and corner | signoff_150_eco_2 |
-| Core clock insertion from the pad, slow corner | 3.5 ns | 2.17 ns max, 1.98 mean | check-clock GRADE=150 |
-| Port budgets and loads | as at 133 MHz | met in every mode and corner | signoff_150_eco_2 |
-| Modes | func, mbist, shift at 25 MHz | all timed, all pass (shift setup +8.05 ns) | signoff_150_eco_2 |
-| Tick pad to first bit, slot time, peak drops | 9 cycles, 128 cycles, 4 | 7 cycles, 128 cycles, 4.0 | signoff_150_eco_2, bench |
-| Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | before the ECO VDD 0.98%, VSS 0.89%; after it VDD 0.47%, VSS 0.43% (virus 146.5 mW) | signoff_150_full_1, signoff_150_eco_2, grade150_power |
-| Utilization over the L | 53% | 53.9% placed | check-floorplan GRADE=150 |
-| Die and pads | 2,700 x 2,700 um, 93 pads | the same die and pad list | signoff_150_eco_2, pad list |
-| Cells | about 32,000 | 32,701 logic cells (34,467 with buffers) | signoff_150_eco_2 |
-| Scan | eight chains | 8 chains, 8,474 flops, flushed on the ECO's netlist | check-scan-eco GRADE=150 |
-| MBIST over APB on the final netlist | at 6.666 ns | pass (gatesim, +test=mbist) | signoff_150_eco_2 |
-| DRC, LVS | clean | clean, chip and ECO | signoff_150_full_1, signoff_150_eco_2 |
-| Antennas, with the diode credit per layer | no marker | 0 markers on the ECO's GDS | antenna_strict_2 |
+| Target | Limit | Release 2.0 | Release 2.1 | Runs |
+|---|---|---|---|---|
+| Core clock, setup, slow corner, 5% OCV | 6.666 ns, 0.21 ns uncertainty | +0.328 ns; +0.310 ns after the IR ECO | see below | signoff_150_full_3, signoff_150_eco_4 |
+| Hold, fast corner, every mode | 0.05 ns uncertainty | +0.063 ns; +0.063 ns after the IR ECO | see below | signoff_150_full_3, signoff_150_eco_4 |
+| Core clock insertion from the pad, slow corner | 3.5 ns | 2.41 ns max, 2.26 ns mean | tree unchanged | check-clock GRADE=150 |
+| Port budgets, loads and modes | as at 133 MHz, output link clock 13.332 ns | met in every mode and corner | see below | signoff_150_eco_4 |
+| Static IR drop at 1.25 x virus power | 2% per rail | before the IR ECO VDD 0.99%, VSS 0.90%; after it 0.45%, 0.45% (virus 148.2 mW) | see below | check-ir-virus, check-ir-eco |
+| Utilization over the L | 53% | 54.24% placed with the spares, 53.89% without | same cells | check-spare-area GRADE=150 |
+| Cells | about 32,000 | 32,762 logic cells | 32,675 (patched synthesis) | signoff_150_eco_4 |
+| Scan, MBIST | eight chains, MBIST at 6.666 ns | flushed; gatesim passes | flushed on the patched netlist | check-scan-eco, check-scan-21, signoff_150_eco_4 |
+| DRC, LVS | clean | clean | see below | signoff_150_eco_4 |
+| Metal-only change | base layers of 2.0 | | no cell added or moved; nothing below Metal1 changes | check-masks-21 GRADE=150 |
 
 ## Building and testing
 
@@ -86,27 +78,33 @@ comparison, the grade files' check, the design and testbench checks of the
 sign-off command with coverage and mutants, the flow through placement
 with its own checks, the equivalence of the placed and the synthesis
 netlists against the RTL, the early sign-off on the placed layout, the
-floorplan, scan, reset, pad-list, fill and strict antenna checks, each with
-its bad-input test. It took 4 minutes on 15 cores on a clean clone of
-commit e427851.
+floorplan, spare reach and spare area, scan, reset, pad-list, fill and
+strict antenna checks, the GDS layer comparison's bad cases, and the
+release 2.1 saturation bench on the patched RTL with its mutants, each own
+check with its bad-input test.
 
 | Command | Builds or runs |
 |---|---|
-| `make route` | RTL to the routed database, build/chicory/final.odb and final.def (about 6 minutes) |
+| `make route` | RTL to the routed database with the spare cells, build/chicory/final.odb and final.def |
 | `make gds` | The merged GDS with seal ring and fill, build/chicory/final.gds |
-| `make eco`, `make eco-gds` | The IR ECO on the routed database, build/eco/, and its GDS |
-| `make views` | Hand-off views of the ECO's database in build/views/ |
-| `make views-update` | The same, and copies the constraints and timing models into views/ |
-| `make pads` | The pad list doc/pads.rst and doc/pads.csv from the ECO's DEF |
-| `make signoff` | Everything from a clean checkout: the chip's sign-off and own checks, then the ECO's GDS, views, sign-off and drop maps (84 minutes in release_3) |
-| `make signoff ECO_SIGNOFF_FLAGS=--release` | The same, with the ECO's sign-off run as the release run |
-| `make picture` | doc/layout.png from the ECO's GDS as it stands (doc/layout_150.png with GRADE=150) |
-| `make model` | The Murphi models of the image memory (not in CI) |
-| `make model-budgets` | The message and ring models at move budgets 0 to 3 (not in CI) |
-| `make maps-update`, `make eco-maps-update` | Copy the drop maps of the last sign-off runs into doc/ |
-| `make antenna-strict` | The kit's antenna deck with the diode credit per layer, on the ECO's GDS (about 25 minutes) |
+| `make eco`, `make eco-gds` | The IR ECO on the routed database (release 2.0), build/eco/, and its GDS |
+| `make patched`, `make patched-synth` | The release 2.1 copy of the RTL and bench, build/patched/, and its synthesis |
+| `make functional`, `make functional-gds` | The release 2.1 netlist patch on the IR ECO's layout, build/eco21/, and its GDS |
+| `make views`, `make functional-views` | Hand-off views of release 2.0 (build/views/) and 2.1 (build/views_21/) |
+| `make views-update`, `make functional-views-update` | The same, and copy the constraints and timing models into views/ and views_21/ |
+| `make pads` | The pad list doc/pads.rst and doc/pads.csv from the IR ECO's DEF |
+| `make signoff` | Everything from a clean checkout: the chip's sign-off and own checks, the IR ECO's GDS, views, sign-off and maps, then release 2.1's GDS, views, sign-off and own checks |
+| `make signoff ECO_SIGNOFF_FLAGS=--release` | The same, with both ECOs' runs as release runs |
+| `make path-classes CLASS_DB=...` | Worst setup and hold paths by class at a stage's database |
+| `make check-spare-reach`, `make check-spare-area` | Distance from every register to a spare site by region; utilization with and without spares |
+| `make saturate-rtl`, `make saturate-21`, `make saturate-bad` | The saturation bench on the patched RTL, on the release 2.1 netlist, and on six mutants |
+| `make check-masks-21`, `make masks-update` | The GDS layers that differ between release 2.0 and 2.1, and the note doc/masks_21.rst |
+| `make picture`, `make spare-picture` | doc/layout.png from the IR ECO's GDS, doc/spares.png from release 2.1's layout |
+| `make model`, `make model-budgets` | The Murphi models of the image memory (not in CI) |
+| `make maps-update`, `make eco-maps-update`, `make functional-maps-update` | Copy the drop maps of the last sign-off runs into doc/ |
+| `make antenna-strict` | The kit's antenna deck with the diode credit per layer, on the ECO's GDS |
 | `make equiv`, `make equiv-synth` | Equivalence of the placed and the synthesis netlists with the RTL |
-| any of these with `GRADE=150` | The same for the 150 MHz grade, in build/chicory_150/, build/eco_150/ and build/views_150/ |
+| any of these with `GRADE=150` | The same for the 150 MHz grade, in build/chicory_150/, build/eco_150/, build/eco21_150/ and build/views_150*/ |
 
 Required tools: the `signoff` command (the project's sign-off, read
 `signoff help`), OpenROAD, KLayout with the IHP SG13G2 kit in `$PDK_ROOT`,
@@ -116,79 +114,68 @@ packages, is needed for `make model` only.
 
 ## Hand-off views
 
-The views come from the ECO's routed database. The pad list, the drop maps,
-the constraints of each mode (views/sdc/) and the Liberty timing models at
-the slow, typical and fast corners (views/lib/) are committed with a line
-naming their generator. The large views are built by the commands below and
-never committed.
+The views of release 2.0 come from the IR ECO's routed database and those
+of release 2.1 from the patched database. The pad list, the drop maps, the
+mask-change notes, the constraints of each mode (sdc/) and the Liberty
+timing models at the slow, typical and fast corners (lib/) are committed
+with a line naming their generator. The large views are built by the
+commands below and never committed.
 
-| View | File | Command |
-|---|---|---|
-| GDS with seal ring and fill | build/eco/final.gds | `make eco-gds` |
-| LEF abstract | build/views/lef/chicory.lef | `make views` |
-| Gate netlist, plain and with supply pins | build/views/verilog/chicory.v, chicory_pwr.v | `make views` |
-| SPEF at each corner | build/views/spef/chicory_{slow,typ,fast}.spef | `make views` |
-| Liberty at each corner | build/views/lib/, committed in views/lib/ | `make views` |
-| SDC of each mode | build/views/sdc/, committed in views/sdc/ | `make views` |
-| Pad list | doc/pads.rst, doc/pads.csv | `make pads` |
-| IR maps before and after the ECO | doc/ir_eco_*.png | `make check-ir-eco`, `make eco-maps-update` |
+| View | Release 2.0 | Release 2.1 | Command |
+|---|---|---|---|
+| GDS with seal ring and fill | build/eco/final.gds | build/eco21/final.gds | `make eco-gds`, `make functional-gds` |
+| LEF abstract, netlists, SPEF at each corner | build/views/ | build/views_21/ | `make views`, `make functional-views` |
+| Liberty at each corner, SDC of each mode | views/lib/, views/sdc/ | views_21/lib/, views_21/sdc/ | the same, with `-update` |
+| Pad list | doc/pads.rst, doc/pads.csv | the same pads | `make pads` |
+| IR maps at 1.25 x virus power | doc/ir_vdd.png, doc/ir_eco_*.png | doc/ir_21_*.png | `make check-ir-eco`, `make check-ir-21` |
+| Mask change | | doc/masks_21.rst | `make check-masks-21 masks-update` |
 
 The 150 MHz grade's views are made by the same commands with `GRADE=150`
-from build/eco_150/final.odb, and its constraints and timing models are
-committed in views_150/. Its pad list equals the 133 MHz one, its maps
-are doc/ir_150_*.png and its layout picture doc/layout_150.png.
-
-The Chicory-DPR Integration Guide gives the supplies, pads, board, clocks,
-resets, test and MBIST procedure, and the notch.
+and committed in views_150/ and views_150_21/, with maps doc/ir_150_*.png
+and notes doc/masks_150_21.rst. Software tells the releases apart by
+VERSION (0x01 up to 2.0, 0x02 for 2.1), as the Integration Guide, section
+12, gives.
 
 ## Closed and open
 
-Closed: the specification and interface datasheet, the review table, the
-Murphi models (the message model searched to its end with the deadlock
-check, model_2, and move budgets 0 to 3 in the message and ring models,
-model_3), the RTL frozen at commit ab8e0f4 with four lanes
-(runs/rtl_freeze.rst), the testbench with ten runs taking 11 to 13 s in
-all (bench_1; coverage 99.4% of lines and 98.9% of branches, 28 of 30 and
-20 of 20 mutants caught), constraints for the three modes, the flow from
-synthesis to a sealed and filled GDS with the own metal fill (density_1),
-the IR ECO (ir_eco_1, ir_eco_2), the pad list, the hand-off views, the
-Integration Guide, releases 1.0 and 1.1 (runs/release_1.rst,
-runs/release_2.rst), release 1.2 of the 133 MHz chip from one
-`make signoff` (runs/release_3.rst), and the 150 MHz grade: its closure
-(runs/grade150_route.rst), its virus power and IR ECO
-(runs/grade150_power.rst), views and sign-off. The strict antenna deck is
-made by a committed generator (checks/antenna_strict.py) and tested on a
-bad case in CI. `signoff/pending` is empty, and no bench or gate-level
-item of either grade is pending (there is no tb/pending).
+Closed: the specification and interface datasheet, the review table (with
+the reviews of the spare cells and of release 2.1, sections 4 and 5), the
+Murphi models, the RTL and testbench (ten runs, coverage 99.4% of lines
+and 98.9% of branches), constraints for the three modes, the flow from
+synthesis to a sealed and filled GDS, the IR ECO, the pad list, the views,
+the Integration Guide, releases 1.0 to 1.2 and the 150 MHz release
+(runs/release_1.rst to release_3.rst), and for both grades: the spare
+stage and release 2.0 (runs/spares_route.rst), signed off on the chip
+with `--record` and on the IR ECO with `--release`, every own check
+passing; and the release 2.1 patch (runs/release21_eco.rst) with its own
+checks passing. `signoff/pending` is empty, and there is no tb/pending.
 
-Open for both grades, with no check failing on them:
+Open:
 
+- Release 2.1 at 133 MHz: signoff_21_1 passed every check but record,
+  because peak_drops_per_lane had not been recorded; the release run
+  follows a recording of it.
+- Release 2.1 at 150 MHz: its sign-off runs follow the 133 MHz ones.
+- Neither grade's release 2.0 or 2.1 has yet come from one `make signoff`
+  on a clean clone; the figures come from the make steps run one after
+  another.
+- The kit's extra DRC rules on both grades' release 2.0 GDS (drc_extra_3,
+  drc_extra_150_1) were still running.
+- At 150 MHz release 2.0 keeps setup +0.31 ns after the IR ECO, against
+  +0.525 ns in the 150 MHz release: the SRAM read, bank M stage and other
+  bank paths lost 0.2 to 0.3 ns, where the M-stage logic and the write-data
+  registers spread across channels that also hold the SRAM read buffers and
+  five gate sites (runs/spares_route.rst, section 3). Every target is met.
+- A CNT_CLEAR write in the same cycle as a fault event is not run in any
+  bench; it rests on the equivalence proof.
 - The message model checks overrun and abandon at budgets 0 and 1 only,
-  and the ring model leaves out rings of more than three banks and a ring
-  of three with two-entry buffers (model_3, Image Memory Ordering Models,
-  sections 2.4 and 2.5).
-- Sign-off's RTL check is not a full proof on the synthesis netlist: 23
-  compare points at 133 MHz and 24 at 150 MHz (bits of c_base, the tilt
-  times the word address, and of the bucket sorter's three counts) rest on
-  20,000 random cycles. The project's equivalence proof covers their cones
-  at the outputs and macro pins on both netlists, but not register by
-  register (Chicory-DPR Verification Plan, section 5.3).
-
-Open for the 133 MHz chip: margin left is setup +0.62 ns at the slow
-corner on the bank pipelines' hit-to-write path, and hold +0.056 ns at the
-fast corner on the bank write data into the SRAMs, where the flow's hold
-margin sets it.
-
-Open for the 150 MHz grade: margin left is setup +0.52 ns at the slow corner on
-the sequencer's slot registers into the mapper's window and on the macros'
-read, and hold +0.041 ns at the fast corner in shift mode. The kit's extra DRC
-rules have not run on its GDS.
+  and the ring model leaves out rings of more than three banks
+  (model_3).
+- Sign-off's RTL check is not a full proof: 23 compare points at 133 MHz,
+  24 at 150 MHz and 25 on release 2.1 rest on 20,000 random cycles
+  (Chicory-DPR Verification Plan, section 5.3).
 
 Flat timing across a hierarchy does not apply: the chip is one flat level.
-The layout pictures of the ECO's GDS are generated by
-`make picture` (flow/layout_picture.py), the IR maps by
-`make check-ir-virus` and `make check-ir-eco` (checks/ir_maps.py), and the
-density picture by checks/density_windows.py.
 
 ## Repository
 
@@ -198,12 +185,12 @@ density picture by checks/density_windows.py.
 | tb/ | Testbench, reference model, test runs |
 | constraints/ | SDC by mode (func, mbist, shift) |
 | flow/ | Layout scripts, one per stage, the GDS merge and fill, views and pad list |
-| eco/ | The IR ECO on the routed database |
+| eco/ | The IR ECO, the release 2.1 patches, netlist patch and saturation bench |
 | tools/ | Tool commands, synthesis script, versions |
 | checks/ | The project's own checks |
 | model/ | Murphi models of the image memory |
-| signoff/ | Sign-off configurations of the chip and its ECO, locked limits, pending items |
+| signoff/ | Sign-off configurations of the chip, its IR ECO and release 2.1 per grade, locked limits, pending items |
 | doc/ | Specification, interface datasheet, floorplan, integration guide, pad list, review, verification, models |
-| views/ | Generated constraints and timing models of the hand-off |
+| views*/ | Generated constraints and timing models of the hand-off, per grade and release |
 | runs/ | Run table and records |
 | tests/cases/ | Test inputs the project writes, bad inputs of the checks |
