@@ -419,3 +419,13 @@ as a count that has wrapped. The count stays there until the driver
 writes CNT_CLEAR (0x30) or rst_n is asserted. CNT_CLEAR clears all eight
 counters, so the driver reads the other six first when it needs them. On
 release 2.0 both counters wrap, as the other six do on either release.
+
+12.2 Mask change
+----------------
+
+Release 2.1 uses the base layers of release 2.0 unchanged, so wafers of
+release 2.0 held before Metal1 can be finished as release 2.1. The layers
+that change are Metal1 to Metal5, Via1 to Via4 and their fill, as the
+mask-change notes of each grade list them with the area of each change
+(Mask Change of Release 2.1, 133 MHz and 150 MHz). TopVia1, TopMetal1,
+TopVia2, TopMetal2 and every layer below Metal1 are those of release 2.0.
