@@ -41,6 +41,27 @@ chicory_150,setup_slack_ns,0.327625
 chicory_150,synth_cells,34554
 chicory_150,timed_endpoints,73242
 chicory_150,wire_length_um,3.45494e+06
+chicory_150_21,bench_drops_per_cycle,4
+chicory_150_21,bench_lanes,4
+chicory_150_21,bench_slot_cycles,128
+chicory_150_21,bench_tick_cycles,7
+chicory_150_21,bench_tol_drops_per_cycle,1.175
+chicory_150_21,bench_virus_from_ns,361784
+chicory_150_21,bench_virus_to_ns,466784
+chicory_150_21,cell_area_um2,908633
+chicory_150_21,core_area_um2,3.60415e+06
+chicory_150_21,die_area_um2,7.29e+06
+chicory_150_21,excepted_endpoints,900
+chicory_150_21,exceptions,22
+chicory_150_21,hold_slack_ns,0.063122
+chicory_150_21,max_delays_ns,41.1
+chicory_150_21,peak_drops_per_lane,1
+chicory_150_21,period_ns,6.666
+chicory_150_21,power_mw,148.253
+chicory_150_21,setup_slack_ns,0.310199
+chicory_150_21,synth_cells,34630
+chicory_150_21,timed_endpoints,73252
+chicory_150_21,wire_length_um,3.47791e+06
 chicory_150_eco,bench_drops_per_cycle,4
 chicory_150_eco,bench_lanes,4
 chicory_150_eco,bench_slot_cycles,128
@@ -76,6 +97,7 @@ chicory_21,excepted_endpoints,914
 chicory_21,exceptions,22
 chicory_21,hold_slack_ns,0.055404
 chicory_21,max_delays_ns,42
+chicory_21,peak_drops_per_lane,1
 chicory_21,period_ns,7.518
 chicory_21,power_mw,131.736
 chicory_21,setup_slack_ns,1.22949

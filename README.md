@@ -13,8 +13,9 @@ from the same RTL, die, pads and testbench with `GRADE=150`.
 
 <img src="doc/layout.png" width="360" alt="Routed layout of Chicory-DPR">
 
-**Status: release 2.0 signed off on both grades; release 2.1 built on
-both, signed off at 133 MHz apart from one recorded figure (see below).**
+**Status: release 2.0 signed off on both grades; release 2.1 signed off
+at 133 MHz (signoff_21_2, `--release`, SIGNOFF PASS with 32 checks); its
+150 MHz run was still running at this commit.**
 Release 2.0 adds 106 spare gate sites and 32 spare scan flops to the base
 layers and reads VERSION from tie cells, with no change of function.
 Release 2.1 makes OVERRUNS and PARITY_ERRORS saturate and reads VERSION
@@ -41,20 +42,20 @@ grade. The runs named are recorded in `runs/`.
 
 | Target | Limit | Release 2.0 | Release 2.1 | Runs |
 |---|---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV | 7.518 ns, 0.21 ns uncertainty | +1.241 ns; +1.242 ns after the IR ECO | +1.229 ns | signoff_full_9, signoff_eco_7, signoff_21_1 |
-| Hold, fast corner, every mode | 0.05 ns uncertainty | +0.058 ns; +0.056 ns after the IR ECO | +0.055 ns | signoff_full_9, signoff_eco_7, signoff_21_1 |
+| Core clock, setup, slow corner, 5% OCV | 7.518 ns, 0.21 ns uncertainty | +1.241 ns; +1.242 ns after the IR ECO | +1.229 ns | signoff_full_9, signoff_eco_7, signoff_21_2 |
+| Hold, fast corner, every mode | 0.05 ns uncertainty | +0.058 ns; +0.056 ns after the IR ECO | +0.055 ns | signoff_full_9, signoff_eco_7, signoff_21_2 |
 | Core clock insertion from the pad, slow corner | 3.5 ns | 2.35 ns max, 2.12 ns mean | tree unchanged | check-clock |
-| Port budgets and loads (input link, output link 5.7 ns and 8 pF, APB, 10 pF) | as specified | met in every mode and corner | met | signoff_eco_7, signoff_21_1 |
-| Modes | func, mbist, shift at 25 MHz | all pass (shift setup +7.54 ns) | all pass | signoff_eco_7, signoff_21_1 |
+| Port budgets and loads (input link, output link 5.7 ns and 8 pF, APB, 10 pF) | as specified | met in every mode and corner | met | signoff_eco_7, signoff_21_2 |
+| Modes | func, mbist, shift at 25 MHz | all pass (shift setup +7.54 ns) | all pass | signoff_eco_7, signoff_21_2 |
 | Tick to first bit, slot time, peak drops | 9 cycles, 128 cycles, 4 | 7, 128, 4.0 | 7, 128, 4.0 | bench |
 | Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | before the IR ECO VDD 0.91%, VSS 0.83%; after it 0.44%, 0.42% (virus 131.7 mW) | VDD 0.44%, VSS 0.42% (131.7 mW) | check-ir-virus, check-ir-eco, check-ir-21 |
 | Utilization over the L | 53% | 54.19% placed with the spares, 53.84% without | same cells | check-spare-area |
 | Die, pads | smallest die, 93 pads | 2,700 x 2,700 um, 93 | same | signoff_eco_7, pad list |
-| Cells | about 32,000 | 32,546 logic cells | 32,587 (patched synthesis) | signoff_eco_7, signoff_21_1 |
+| Cells | about 32,000 | 32,546 logic cells | 32,587 (patched synthesis) | signoff_eco_7, signoff_21_2 |
 | Scan | eight chains | 8 chains of 1,063 or 1,064 flops, four spares each, flushed | flushed on the patched netlist | check-scan-eco, check-scan-21 |
-| MBIST over APB on the final netlist | shown by simulation | pass (gatesim) | pass | signoff_eco_7, signoff_21_1 |
-| DRC, LVS | clean | clean | clean | signoff_eco_7, signoff_21_1 |
-| Metal-only change | base layers of 2.0 | | no cell added or moved; Metal1 to Metal5, Via1 to Via4 change, nothing below Metal1 | signoff_21_1 (frozen), check-masks-21 |
+| MBIST over APB on the final netlist | shown by simulation | pass (gatesim) | pass | signoff_eco_7, signoff_21_2 |
+| DRC, LVS | clean | clean | clean | signoff_eco_7, signoff_21_2 |
+| Metal-only change | base layers of 2.0 | | no cell added or moved; Metal1 to Metal5, Via1 to Via4 change, nothing below Metal1 | signoff_21_2 (frozen), check-masks-21 |
 
 ### 150 MHz
 
@@ -152,9 +153,9 @@ checks passing. `signoff/pending` is empty, and there is no tb/pending.
 
 Open:
 
-- Release 2.1 at 133 MHz: signoff_21_1 passed every check but record,
-  because peak_drops_per_lane had not been recorded; the release run
-  follows a recording of it.
+- Release 2.1 at 133 MHz is signed off: signoff_21_1 passed every check
+  but record (peak_drops_per_lane had not been recorded), and after its
+  recording the release run signoff_21_2 gave SIGNOFF PASS.
 - Release 2.1 at 150 MHz: its sign-off runs follow the 133 MHz ones.
 - Neither grade's release 2.0 or 2.1 has yet come from one `make signoff`
   on a clean clone; the figures come from the make steps run one after
