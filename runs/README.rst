@@ -173,15 +173,18 @@ eco21_8 (150)           ECO              +0.38    0.00   +0.06    n/a       0   
 signoff_21_1_rec        sign-off (part)  +1.23    0.00   +0.06    n/a       n/a    0.905 mm2
 signoff_21_1            sign-off         +1.23    0.00   +0.06    n/a       0      0.905 mm2, 52%
 signoff_21_2            sign-off         +1.23    0.00   +0.06    n/a       0      0.905 mm2, 52%
-signoff_150_21_1_rec    sign-off (part)  n/a      n/a    n/a      n/a       n/a    n/a
+signoff_150_21_1_rec    sign-off (part)  +0.31    0.00   +0.06    n/a       n/a    0.909 mm2
+signoff_150_21_2        sign-off         +0.31    0.00   +0.06    n/a       0      0.909 mm2, 52%
 ======================  ===============  =======  =====  =======  ========  =====  ===============
 
 signoff_full_9 and signoff_150_full_3 ran with ``--record``,
-signoff_eco_7, signoff_150_eco_4 and signoff_21_2 with ``--release``.
+signoff_eco_7, signoff_150_eco_4, signoff_21_2 and signoff_150_21_2 with
+``--release``.
 signoff_21_1 failed only its record check, on peak_drops_per_lane, which
 the partial recording had left out; a run of the bench and goals checks
 with ``--record`` wrote it (its goals check had no layout figures and
-failed), and signoff_21_2 passed. The overflow of
+failed), and signoff_21_2 passed. signoff_150_21_1_rec is the same two
+partial recordings at 150 MHz, before its release run. The overflow of
 spares_route_8 is the last global route's count of gcell edges over
 capacity.
 

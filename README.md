@@ -13,9 +13,10 @@ from the same RTL, die, pads and testbench with `GRADE=150`.
 
 <img src="doc/layout.png" width="360" alt="Routed layout of Chicory-DPR">
 
-**Status: release 2.0 signed off on both grades; release 2.1 signed off
-at 133 MHz (signoff_21_2, `--release`, SIGNOFF PASS with 32 checks); its
-150 MHz run was still running at this commit.**
+**Status: releases 2.0 and 2.1 signed off on both grades.** Each chip
+run gave SIGNOFF PASS with `--record`, and each IR ECO and release 2.1 run
+SIGNOFF PASS with `--release` and 32 checks, with every own check
+passing and empty pending lists.
 Release 2.0 adds 106 spare gate sites and 32 spare scan flops to the base
 layers and reads VERSION from tie cells, with no change of function.
 Release 2.1 makes OVERRUNS and PARITY_ERRORS saturate and reads VERSION
@@ -51,7 +52,7 @@ grade. The runs named are recorded in `runs/`.
 | Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | before the IR ECO VDD 0.91%, VSS 0.83%; after it 0.44%, 0.42% (virus 131.7 mW) | VDD 0.44%, VSS 0.42% (131.7 mW) | check-ir-virus, check-ir-eco, check-ir-21 |
 | Utilization over the L | 53% | 54.19% placed with the spares, 53.84% without | same cells | check-spare-area |
 | Die, pads | smallest die, 93 pads | 2,700 x 2,700 um, 93 | same | signoff_eco_7, pad list |
-| Cells | about 32,000 | 32,546 logic cells | 32,587 (patched synthesis) | signoff_eco_7, signoff_21_2 |
+| Cells | about 32,000 | 32,546 logic cells | 32,587 | signoff_eco_7, signoff_21_2 |
 | Scan | eight chains | 8 chains of 1,063 or 1,064 flops, four spares each, flushed | flushed on the patched netlist | check-scan-eco, check-scan-21 |
 | MBIST over APB on the final netlist | shown by simulation | pass (gatesim) | pass | signoff_eco_7, signoff_21_2 |
 | DRC, LVS | clean | clean | clean | signoff_eco_7, signoff_21_2 |
@@ -61,16 +62,16 @@ grade. The runs named are recorded in `runs/`.
 
 | Target | Limit | Release 2.0 | Release 2.1 | Runs |
 |---|---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV | 6.666 ns, 0.21 ns uncertainty | +0.328 ns; +0.310 ns after the IR ECO | see below | signoff_150_full_3, signoff_150_eco_4 |
-| Hold, fast corner, every mode | 0.05 ns uncertainty | +0.063 ns; +0.063 ns after the IR ECO | see below | signoff_150_full_3, signoff_150_eco_4 |
+| Core clock, setup, slow corner, 5% OCV | 6.666 ns, 0.21 ns uncertainty | +0.328 ns; +0.310 ns after the IR ECO | +0.310 ns | signoff_150_full_3, signoff_150_eco_4, signoff_150_21_2 |
+| Hold, fast corner, every mode | 0.05 ns uncertainty | +0.063 ns; +0.063 ns after the IR ECO | +0.063 ns | signoff_150_full_3, signoff_150_eco_4, signoff_150_21_2 |
 | Core clock insertion from the pad, slow corner | 3.5 ns | 2.41 ns max, 2.26 ns mean | tree unchanged | check-clock GRADE=150 |
-| Port budgets, loads and modes | as at 133 MHz, output link clock 13.332 ns | met in every mode and corner | see below | signoff_150_eco_4 |
-| Static IR drop at 1.25 x virus power | 2% per rail | before the IR ECO VDD 0.99%, VSS 0.90%; after it 0.45%, 0.45% (virus 148.2 mW) | see below | check-ir-virus, check-ir-eco |
+| Port budgets, loads and modes | as at 133 MHz, output link clock 13.332 ns | met in every mode and corner (shift setup +7.49 ns) | met | signoff_150_eco_4, signoff_150_21_2 |
+| Static IR drop at 1.25 x virus power | 2% per rail | before the IR ECO VDD 0.99%, VSS 0.90%; after it 0.45%, 0.45% (virus 148.2 mW) | VDD 0.45%, VSS 0.45% (148.3 mW) | check-ir-virus, check-ir-eco, check-ir-21 |
 | Utilization over the L | 53% | 54.24% placed with the spares, 53.89% without | same cells | check-spare-area GRADE=150 |
-| Cells | about 32,000 | 32,762 logic cells | 32,675 (patched synthesis) | signoff_150_eco_4 |
-| Scan, MBIST | eight chains, MBIST at 6.666 ns | flushed; gatesim passes | flushed on the patched netlist | check-scan-eco, check-scan-21, signoff_150_eco_4 |
-| DRC, LVS | clean | clean | see below | signoff_150_eco_4 |
-| Metal-only change | base layers of 2.0 | | no cell added or moved; nothing below Metal1 changes | check-masks-21 GRADE=150 |
+| Cells | about 32,000 | 32,762 logic cells | 32,687 | signoff_150_eco_4, signoff_150_21_2 |
+| Scan, MBIST | eight chains, MBIST at 6.666 ns | flushed; gatesim passes | flushed; gatesim passes | check-scan-eco, check-scan-21, signoff_150_eco_4, signoff_150_21_2 |
+| DRC, LVS | clean | clean | clean | signoff_150_eco_4, signoff_150_21_2 |
+| Metal-only change | base layers of 2.0 | | no cell added or moved; nothing below Metal1 changes | signoff_150_21_2 (frozen), check-masks-21 GRADE=150 |
 
 ## Building and testing
 
@@ -156,7 +157,6 @@ Open:
 - Release 2.1 at 133 MHz is signed off: signoff_21_1 passed every check
   but record (peak_drops_per_lane had not been recorded), and after its
   recording the release run signoff_21_2 gave SIGNOFF PASS.
-- Release 2.1 at 150 MHz: its sign-off runs follow the 133 MHz ones.
 - Neither grade's release 2.0 or 2.1 has yet come from one `make signoff`
   on a clean clone; the figures come from the make steps run one after
   another.
