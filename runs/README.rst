@@ -219,3 +219,4 @@ The records are:
 - release_3.rst: release 1.2 of the 133 MHz chip and the 150 MHz grade
 - spares_route.rst: release 2.0, spare cells and closure of both grades, worst paths by class
 - release21_eco.rst: the release 2.1 patch on spares, its trials and record
+- release_4.rst: releases 2.0 and 2.1 of both grades, their DEFs, runs and wall times

@@ -26,7 +26,7 @@ release 2.0 layout. The figures below come from the layouts of commit
 8f3dfb05 at 150 MHz; IR ECO d57acb89 and ec2dc726; release 2.1 03e4931b
 and eefb4cda) and the sign-off runs named, made on the commits up to this
 one. They come from make steps run one after another, not yet from one
-`make signoff` on a clean clone.
+`make signoff` on a clean clone (runs/release_4.rst).
 
 Earlier releases stay buildable from their commits: release 1.2 of the
 133 MHz chip from d36e4a9 (final DEF 2faf6fc3, ECO caaf2160,
