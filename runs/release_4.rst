@@ -58,4 +58,5 @@ checkout, not from one ``make signoff ECO_SIGNOFF_FLAGS=--release`` on a
 clean clone, for either grade. The kit's extra DRC rules on the release
 2.0 GDS of both grades (drc_extra_3, drc_extra_150_1) had not ended when
 this record was written, and none ran on the release 2.1 GDS. The strict
-antenna deck was not run on these GDS files.
+antenna deck found 0 markers on the release 2.0 GDS of both grades
+(antenna_strict_4, antenna_strict_150_1) and was not run on release 2.1's.

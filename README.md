@@ -161,7 +161,9 @@ Open:
   on a clean clone; the figures come from the make steps run one after
   another.
 - The kit's extra DRC rules on both grades' release 2.0 GDS (drc_extra_3,
-  drc_extra_150_1) were still running.
+  drc_extra_150_1) were still running. The strict antenna deck found 0
+  markers on both grades' release 2.0 GDS (antenna_strict_4,
+  antenna_strict_150_1).
 - At 150 MHz release 2.0 keeps setup +0.31 ns after the IR ECO, against
   +0.525 ns in the 150 MHz release: the SRAM read, bank M stage and other
   bank paths lost 0.2 to 0.3 ns, where the M-stage logic and the write-data
