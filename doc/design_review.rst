@@ -163,11 +163,13 @@ F3     minor     From 0xFFFFFD two events reach the top; a       The expected va
                  check read after the second event that          0xFFFFFE, then 0xFFFFFF for the second to the
                  expects 0xFFFFFE fails a correct design.        fifth.
 F4     minor     A bench that keeps its own count would          The saturation bench compares each read with    saturate-rtl, saturate-21
-                 disagree with a deposited counter.              the stated value and keeps no model of the
-                                                                 counters.
-F5     minor     The outcome of CNT_CLEAR and an event in one    The Interface Datasheet (section 7.1) states    Not run: no bench aligns
-                 cycle is not stated.                            that the clear wins and the event is lost, in   a CNT_CLEAR write with an
-                                                                 both releases.                                  event
+                 disagree with a deposited counter.              the stated value and keeps no model of a
+                                                                 deposited counter. Its CNT_CLEAR phase counts
+                                                                 events only from a clear.
+F5     minor     The outcome of CNT_CLEAR and an event in one    The Interface Datasheet (section 7.1) states    saturate-rtl (2.1) and
+                 cycle is not stated.                            that the clear wins and the event is lost, in   clear-event-rtl (2.0) at
+                                                                 both releases.                                  the RTL; saturate-bad
+                                                                                                                 (clear_event mutant)
 F6     minor     VERSION of the earlier releases was not         The Interface Datasheet gives 0x01 for          saturate-bad (version_01
                  stated, nor shown to reach prdata.              releases 1.0 to 2.0 and 0x02 for 2.1.           mutant); resets run
 =====  ========  ==============================================  ==============================================  =========================

@@ -602,16 +602,24 @@ saturate-rtl (in CI)            BENCH PASS on the patched RTL
 saturate-gates                  BENCH PASS on the patched synthesis netlist
 saturate-21, 133 and 150 MHz    BENCH PASS on each grade's release 2.1
                                 netlist (eco21_8)
-saturate-bad (in CI)            all six mutants fail: no saturation, a top
-                                of 0xFFFFFE, BAD_RECORDS saturating in
+clear-event-rtl (in CI)         BENCH PASS on the release 2.0 RTL, 16
+                                clears that met an event
+saturate-bad (in CI)            all seven mutants fail: no saturation, a
+                                top of 0xFFFFFE, BAD_RECORDS saturating in
                                 place of OVERRUNS, CNT_CLEAR leaving the
                                 fault counters, a flag that CNT_CLEAR
-                                leaves set, VERSION 0x01
+                                leaves set, VERSION 0x01, an event that
+                                wins over CNT_CLEAR
 ==============================  ==========================================
 
-A CNT_CLEAR write that meets an event in the same cycle is not run in any
-bench, and rests on the equivalence of the patched netlist with the
-patched RTL.
+A CNT_CLEAR write that meets an event in the same cycle is run at the RTL
+of both releases. The event inputs of the register block are held active
+around the write, so that every counter has an event in the cycle of the
+clear, and an assertion on the core clock requires each counter to read 0
+on the next edge. Counters 5 and 6 are also cleared while held at
+0xFFFFFF. The check reads the register block's own signals, so it does not
+run on a netlist, where the outcome rests on the equivalence of the
+patched netlist with the patched RTL.
 
 5.5 Not covered
 ---------------

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # saturate.mk
-# Release 2.1 counter saturation on RTL, netlist and mutants
+# Counter saturation and CNT_CLEAR runs on RTL, netlist, mutants
 # ------------------------------------------------------------------
 
 # Read after eco/patch.mk, whose patched copy and netlist are used here.
@@ -26,11 +26,25 @@ saturate_passed = [ $$status -eq 0 ] && tail -n 1 $(1) | grep -q '^BENCH PASS$$'
 saturate-rtl: $(PATCHED_JSON) $(SATURATE_TB)
 	@mkdir -p $(SATURATE_DIR)
 	@$(call saturate_run,$(PATCHED_RTL_FILES)) > $(SATURATE_DIR)/rtl.log 2>&1; status=$$?; \
-	grep -E '^ERROR|^NOTE finished' $(SATURATE_DIR)/rtl.log | head -20; \
+	grep -E '^ERROR|^NOTE .*CNT_CLEAR met|^NOTE finished' $(SATURATE_DIR)/rtl.log | head -20; \
 	if $(call saturate_passed,$(SATURATE_DIR)/rtl.log); then \
 	    echo "saturate-rtl: BENCH PASS on $(PATCHED_DIR)/rtl"; \
 	else \
 	    echo "saturate-rtl: failed (exit $$status), see $(SATURATE_DIR)/rtl.log"; exit 1; \
+	fi
+
+# Release 2.0 runs the CNT_CLEAR phases on the committed RTL, without
+# the saturation phases and with VERSION 0x01.
+CLEAR_EVENT_LOG ?= $(SATURATE_DIR)/clear_event_2_0.log
+
+clear-event-rtl: $(RTL_FILES) $(SATURATE_TB)
+	@mkdir -p $(dir $(CLEAR_EVENT_LOG))
+	@$(call saturate_run,$(RTL_FILES),+define+RELEASE_2_0) > $(CLEAR_EVENT_LOG) 2>&1; status=$$?; \
+	grep -E '^ERROR|^NOTE .*CNT_CLEAR met|^NOTE finished' $(CLEAR_EVENT_LOG) | head -20; \
+	if $(call saturate_passed,$(CLEAR_EVENT_LOG)); then \
+	    echo "clear-event-rtl: BENCH PASS on rtl, release 2.0"; \
+	else \
+	    echo "clear-event-rtl: failed (exit $$status), see $(CLEAR_EVENT_LOG)"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------
@@ -91,13 +105,13 @@ saturate-gates: $(SATURATE_NETLIST) $(SATURATE_TB)
 	fi
 
 # ------------------------------------------------------------------
-# Mutants of the saturation logic
+# Mutants of the saturation and clear logic
 # ------------------------------------------------------------------
 
 # Each mutant is applied to its own copy of the patched RTL and must
 # fail the run with the error given here. A mutant that does not apply,
 # or a run that never reaches the checks, fails the target.
-SATURATE_MUTANTS := none fffffe wrong_counter clear_kept flag_kept version_01
+SATURATE_MUTANTS := none fffffe wrong_counter clear_kept flag_kept version_01 clear_event
 
 SATURATE_SYMPTOM_none          := PARITY_ERRORS after event 3 reads 000000
 SATURATE_SYMPTOM_fffffe        := PARITY_ERRORS after event 2 reads fffffe, expected ffffff
@@ -105,6 +119,7 @@ SATURATE_SYMPTOM_wrong_counter := OVERRUNS after event 3 reads 000000
 SATURATE_SYMPTOM_clear_kept    := PARITY_ERRORS after CNT_CLEAR reads ffffff
 SATURATE_SYMPTOM_flag_kept     := after CNT_CLEAR and one event reads 000000
 SATURATE_SYMPTOM_version_01    := register 01 reads 01, expected 02
+SATURATE_SYMPTOM_clear_event   := OVERRUNS holds 000001 after a CNT_CLEAR that met an event count of 1
 
 SATURATE_BAD_DIR := $(SATURATE_DIR)/bad
 
@@ -124,4 +139,4 @@ saturate-bad: $(PATCHED_JSON) $(SATURATE_TB) $(SATURATE_MUTANTS:%=tests/cases/sa
 	    fi;)
 	@echo "saturate-bad: all $(words $(SATURATE_MUTANTS)) mutants fail"
 
-.PHONY: saturate-rtl saturate-gates saturate-bad
+.PHONY: saturate-rtl clear-event-rtl saturate-gates saturate-bad

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------
 // saturate_tb.sv
-// Release 2.1 fault counter saturation testbench
+// Fault counter saturation and CNT_CLEAR testbench
 // ----------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -31,7 +31,11 @@ module saturate_tb;
   localparam bit [7:0] FIRE_SLOT_HI  = 8'h32;
 
   localparam bit [7:0]  CHIP_ID       = 8'hC5;
+`ifdef RELEASE_2_0
+  localparam bit [7:0]  CHIP_VERSION  = 8'h01;
+`else
   localparam bit [7:0]  CHIP_VERSION  = 8'h02;
+`endif
   localparam bit [23:0] COUNT_NEAR    = 24'hFFFFFD;
   localparam bit [23:0] COUNT_FULL    = 24'hFFFFFF;
 
@@ -518,12 +522,147 @@ module saturate_tb;
     counter_expect(PARITY_ERRORS, "PARITY_ERRORS", 24'h000000);
   endtask
 
+`ifndef SATURATE_GATES
+  // ----------------------------------------------------------------
+  // CNT_CLEAR meeting events
+  // ----------------------------------------------------------------
+
+`define REGS dut.u_core.u_regs
+
+  localparam int COUNTERS = 8;
+
+  string counter_names [COUNTERS] = '{"REQUESTED", "PLACED", "DISCARDED", "DEAD",
+                                      "LATE", "OVERRUNS", "PARITY_ERRORS", "BAD_RECORDS"};
+
+  // The fault counters' increment is gated while they are held at the
+  // top, so their event is taken ahead of that gate.
+  wire [COUNTERS-1:0][9:0] event_count;
+
+  assign event_count[0] = `REGS.increment[0];
+  assign event_count[1] = `REGS.increment[1];
+  assign event_count[2] = `REGS.increment[2];
+  assign event_count[3] = `REGS.increment[3];
+  assign event_count[4] = `REGS.increment[4];
+  assign event_count[5] = {9'd0, `REGS.overrun_in};
+  assign event_count[6] = {9'd0, `REGS.parity_error_in};
+  assign event_count[7] = `REGS.increment[7];
+
+  int        coincidences [COUNTERS];
+  bit [23:0] since_clear  [COUNTERS];
+  bit [9:0]  events_last  [COUNTERS];
+  bit        clear_last  = 1'b0;
+  bit        resume_last = 1'b0;
+
+  // Each edge checks the result of the one before. The counters change
+  // by nonblocking assignment, so the values read here are those the
+  // edge sampled.
+  always @(posedge `REGS.core_clk) begin
+    if (`REGS.rst_core_n !== 1'b1) begin
+      clear_last  = 1'b0;
+      resume_last = 1'b0;
+      since_clear = '{default: 24'd0};
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (clear_last)
+          assert (`REGS.counter[i] === 24'd0)
+            else fail($sformatf("%s holds %h after a CNT_CLEAR that met an event count of %0d",
+                                counter_names[i], `REGS.counter[i], events_last[i]));
+        if (resume_last)
+          assert (`REGS.counter[i] === 24'(events_last[i]))
+            else fail($sformatf("%s holds %h one edge after CNT_CLEAR, expected %h",
+                                counter_names[i], `REGS.counter[i], 24'(events_last[i])));
+        if (`REGS.counter_clear === 1'b1 && event_count[i] != 10'd0)
+          coincidences[i]++;
+        since_clear[i] = (`REGS.counter_clear === 1'b1) ? 24'd0 : since_clear[i] + 24'(event_count[i]);
+        events_last[i] = event_count[i];
+      end
+      resume_last = clear_last && (`REGS.counter_clear !== 1'b1);
+      clear_last  = (`REGS.counter_clear === 1'b1);
+    end
+  end
+
+  // Every event input of the register block is held at a non-zero
+  // count around the write, so the clear meets an event of each
+  // counter whatever the latency of the crossing.
+  task automatic force_events();
+    force `REGS.requested_count = 4'd1;
+    force `REGS.placed_count    = 9'd3;
+    force `REGS.discarded_count = 9'd5;
+    force `REGS.dead_count      = 4'd2;
+    force `REGS.late_map_count  = 4'd1;
+    force `REGS.late_bank_count = 9'd2;
+    force `REGS.overrun         = 1'b1;
+    force `REGS.parity_error    = 1'b1;
+    force `REGS.bad_record      = 1'b1;
+  endtask
+
+  task automatic release_events();
+    release `REGS.requested_count;
+    release `REGS.placed_count;
+    release `REGS.discarded_count;
+    release `REGS.dead_count;
+    release `REGS.late_map_count;
+    release `REGS.late_bank_count;
+    release `REGS.overrun;
+    release `REGS.parity_error;
+    release `REGS.bad_record;
+  endtask
+
+  // With near_top every counter starts from 0xFFFFFD, so that on
+  // release 2.1 the clear meets OVERRUNS and PARITY_ERRORS held at
+  // 0xFFFFFF while their events go on.
+  task automatic clear_meets_events(input bit near_top);
+    int previous [COUNTERS];
+
+    previous = coincidences;
+    force_events();
+    wait_cycles(4);
+    if (near_top) begin
+      for (int i = 0; i < COUNTERS; i++)
+        deposit(i, COUNT_NEAR);
+`ifndef RELEASE_2_0
+      counter_expect(OVERRUNS, "OVERRUNS with events at the top", COUNT_FULL);
+      counter_expect(PARITY_ERRORS, "PARITY_ERRORS with events at the top", COUNT_FULL);
+`endif
+    end
+
+    reg_write(CNT_CLEAR, 8'h01);
+    wait_cycles(6);
+    release_events();
+    wait_cycles(4);
+
+    // Counts since the clear, read through APB
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (coincidences[i] == previous[i])
+        fail($sformatf("CNT_CLEAR met no event of %s", counter_names[i]));
+      counter_expect(REQUESTED + 8'(4 * i), $sformatf("%s counted on after CNT_CLEAR", counter_names[i]),
+                     since_clear[i]);
+    end
+  endtask
+
+  task automatic report_coincidences();
+    string counts;
+    int total;
+    total = 0;
+    counts = "";
+    for (int i = 0; i < COUNTERS; i++) begin
+      total += coincidences[i];
+      counts = {counts, $sformatf(" %s %0d", counter_names[i], coincidences[i])};
+      if (coincidences[i] == 0)
+        fail($sformatf("CNT_CLEAR never met an event of %s", counter_names[i]));
+    end
+    note($sformatf("CNT_CLEAR met an event %0d times:%s", total, counts));
+  endtask
+
+`undef REGS
+`endif
+
   // ----------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------
 
   initial begin : main
-    $display("NOTE saturate_tb, clk period %0.3f ns", clk_period);
+    $display("NOTE saturate_tb, VERSION %h, clk period %0.3f ns", CHIP_VERSION, clk_period);
 
     phase = "power-up";
     power_up();
@@ -532,6 +671,7 @@ module saturate_tb;
     load_calibration();
     start_printing();
 
+`ifndef RELEASE_2_0
     phase = "PARITY_ERRORS";
     counter_expect(PARITY_ERRORS, "PARITY_ERRORS", 24'h000000);
     saturate_counter(6, PARITY_ERRORS, "PARITY_ERRORS");
@@ -540,6 +680,7 @@ module saturate_tb;
     phase = "OVERRUNS";
     saturate_counter(5, OVERRUNS, "OVERRUNS");
     counter_expect(PARITY_ERRORS, "PARITY_ERRORS after the overruns", 24'h000000);
+`endif
 
     phase = "wrapping counters";
     wrap_counters();
@@ -554,6 +695,13 @@ module saturate_tb;
     counter_expect(OVERRUNS, "OVERRUNS after rst_n", 24'h000000);
     counter_expect(PARITY_ERRORS, "PARITY_ERRORS after rst_n", 24'h000000);
     reg_expect(VERSION, CHIP_VERSION);
+
+`ifndef SATURATE_GATES
+    phase = "CNT_CLEAR with events";
+    clear_meets_events(1'b0);
+    clear_meets_events(1'b1);
+    report_coincidences();
+`endif
 
     $display("NOTE finished at %0.0f ns with %0d errors, %0d ticks", $realtime, errors, ticks);
     if (errors == 0)

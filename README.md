@@ -169,8 +169,10 @@ Open:
   bank paths lost 0.2 to 0.3 ns, where the M-stage logic and the write-data
   registers spread across channels that also hold the SRAM read buffers and
   five gate sites (runs/spares_route.rst, section 3). Every target is met.
-- A CNT_CLEAR write in the same cycle as a fault event is not run in any
-  bench; it rests on the equivalence proof.
+- A CNT_CLEAR write in the same cycle as an event is run at the RTL of
+  both releases (saturate-rtl, clear-event-rtl, with a mutant in
+  saturate-bad). It reads the register block's own signals, so on the
+  netlists it rests on the equivalence proof.
 - The message model checks overrun and abandon at budgets 0 and 1 only,
   and the ring model leaves out rings of more than three banks
   (model_3).
