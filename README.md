@@ -160,10 +160,12 @@ Open:
 - Neither grade's release 2.0 or 2.1 has yet come from one `make signoff`
   on a clean clone; the figures come from the make steps run one after
   another.
-- The kit's extra DRC rules on both grades' release 2.0 GDS (drc_extra_3,
-  drc_extra_150_1) were still running. The strict antenna deck found 0
-  markers on both grades' release 2.0 GDS (antenna_strict_4,
-  antenna_strict_150_1).
+- The kit's extra DRC rules (863 rules) found 0 markers on the release
+  2.0 and 2.1 GDS of both grades (drc_extra_3, drc_extra_150_1,
+  drc_extra_21_1, drc_extra_150_21_1), and so did the strict antenna deck
+  (antenna_strict_4, antenna_strict_150_1, antenna_strict_21_1,
+  antenna_strict_150_21_1). These ran on the GDS of the make steps, not on
+  a clean clone's.
 - At 150 MHz release 2.0 keeps setup +0.31 ns after the IR ECO, against
   +0.525 ns in the 150 MHz release: the SRAM read, bank M stage and other
   bank paths lost 0.2 to 0.3 ns, where the M-stage logic and the write-data
