@@ -175,11 +175,16 @@ signoff_21_1            sign-off         +1.23    0.00   +0.06    n/a       0   
 signoff_21_2            sign-off         +1.23    0.00   +0.06    n/a       0      0.905 mm2, 52%
 signoff_150_21_1_rec    sign-off (part)  +0.31    0.00   +0.06    n/a       n/a    0.909 mm2
 signoff_150_21_2        sign-off         +0.31    0.00   +0.06    n/a       0      0.909 mm2, 52%
+signoff_full_10         sign-off         +1.24    0.00   +0.06    n/a       0      0.905 mm2, 52%
+signoff_eco_8           sign-off         +1.24    0.00   +0.06    n/a       0      0.905 mm2, 52%
+signoff_21_3            sign-off         +1.23    0.00   +0.06    n/a       0      0.905 mm2, 52%
 ======================  ===============  =======  =====  =======  ========  =====  ===============
 
 signoff_full_9 and signoff_150_full_3 ran with ``--record``,
 signoff_eco_7, signoff_150_eco_4, signoff_21_2 and signoff_150_21_2 with
-``--release``.
+``--release``. signoff_full_10, signoff_eco_8 and signoff_21_3 are the
+stages of one ``make signoff ECO_SIGNOFF_FLAGS=--release`` on a clean
+clone (release_5.rst), the last two with ``--release``.
 signoff_21_1 failed only its record check, on peak_drops_per_lane, which
 the partial recording had left out; a run of the bench and goals checks
 with ``--record`` wrote it (its goals check had no layout figures and
@@ -220,3 +225,4 @@ The records are:
 - spares_route.rst: release 2.0, spare cells and closure of both grades, worst paths by class
 - release21_eco.rst: the release 2.1 patch on spares, its trials and record
 - release_4.rst: releases 2.0 and 2.1 of both grades, their DEFs, runs and wall times
+- release_5.rst: releases 2.0 and 2.1 from one command on a clean clone, extra DRC rules

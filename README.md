@@ -25,8 +25,12 @@ release 2.0 layout. The figures below come from the layouts of commit
 5b8b9be (spares_route_8, final DEFs beginning cb8a0119 at 133 MHz and
 8f3dfb05 at 150 MHz; IR ECO d57acb89 and ec2dc726; release 2.1 03e4931b
 and eefb4cda) and the sign-off runs named, made on the commits up to this
-one. They come from make steps run one after another, not yet from one
-`make signoff` on a clean clone (runs/release_4.rst).
+one, from make steps run one after another (runs/release_4.rst). At
+133 MHz one `make signoff ECO_SIGNOFF_FLAGS=--release` on a clean clone
+of commit 03a0570 then rebuilt the same three DEFs and gave SIGNOFF PASS
+on the chip, the IR ECO and release 2.1 with the same figures and every
+own check passing, in 170 minutes (signoff_full_10, signoff_eco_8,
+signoff_21_3, runs/release_5.rst).
 
 Earlier releases stay buildable from their commits: release 1.2 of the
 133 MHz chip from d36e4a9 (final DEF 2faf6fc3, ECO caaf2160,
@@ -157,8 +161,8 @@ Open:
 - Release 2.1 at 133 MHz is signed off: signoff_21_1 passed every check
   but record (peak_drops_per_lane had not been recorded), and after its
   recording the release run signoff_21_2 gave SIGNOFF PASS.
-- Neither grade's release 2.0 or 2.1 has yet come from one `make signoff`
-  on a clean clone; the figures come from the make steps run one after
+- The 150 MHz grade has not yet come from one `make signoff GRADE=150`
+  on a clean clone; its figures come from the make steps run one after
   another.
 - The kit's extra DRC rules (863 rules) found 0 markers on the release
   2.0 and 2.1 GDS of both grades (drc_extra_3, drc_extra_150_1,
