@@ -178,13 +178,18 @@ signoff_150_21_2        sign-off         +0.31    0.00   +0.06    n/a       0   
 signoff_full_10         sign-off         +1.24    0.00   +0.06    n/a       0      0.905 mm2, 52%
 signoff_eco_8           sign-off         +1.24    0.00   +0.06    n/a       0      0.905 mm2, 52%
 signoff_21_3            sign-off         +1.23    0.00   +0.06    n/a       0      0.905 mm2, 52%
+signoff_150_full_4      sign-off         +0.33    0.00   +0.06    n/a       0      0.909 mm2, 52%
+signoff_150_eco_5       sign-off         +0.31    0.00   +0.06    n/a       0      0.909 mm2, 52%
+signoff_150_21_3        sign-off         +0.31    0.00   +0.06    n/a       0      0.909 mm2, 52%
 ======================  ===============  =======  =====  =======  ========  =====  ===============
 
 signoff_full_9 and signoff_150_full_3 ran with ``--record``,
 signoff_eco_7, signoff_150_eco_4, signoff_21_2 and signoff_150_21_2 with
 ``--release``. signoff_full_10, signoff_eco_8 and signoff_21_3 are the
 stages of one ``make signoff ECO_SIGNOFF_FLAGS=--release`` on a clean
-clone (release_5.rst), the last two with ``--release``.
+clone, and signoff_150_full_4, signoff_150_eco_5 and signoff_150_21_3
+those of the same command with ``GRADE=150`` (release_5.rst). In each,
+the IR ECO and release 2.1 stages ran with ``--release``.
 signoff_21_1 failed only its record check, on peak_drops_per_lane, which
 the partial recording had left out; a run of the bench and goals checks
 with ``--record`` wrote it (its goals check had no layout figures and

@@ -13,10 +13,10 @@ from the same RTL, die, pads and testbench with `GRADE=150`.
 
 <img src="doc/layout.png" width="360" alt="Routed layout of Chicory-DPR">
 
-**Status: releases 2.0 and 2.1 signed off on both grades.** Each chip
-run gave SIGNOFF PASS with `--record`, and each IR ECO and release 2.1 run
-SIGNOFF PASS with `--release` and 32 checks, with every own check
-passing and empty pending lists.
+**Status: releases 2.0 and 2.1 signed off on both grades, each from one
+command on a clean clone.** Each chip run gave SIGNOFF PASS, and each IR
+ECO and release 2.1 run SIGNOFF PASS with `--release` and 32 checks, with
+every own check passing and empty pending lists.
 Release 2.0 adds 106 spare gate sites and 32 spare scan flops to the base
 layers and reads VERSION from tie cells, with no change of function.
 Release 2.1 makes OVERRUNS and PARITY_ERRORS saturate and reads VERSION
@@ -25,12 +25,14 @@ release 2.0 layout. The figures below come from the layouts of commit
 5b8b9be (spares_route_8, final DEFs beginning cb8a0119 at 133 MHz and
 8f3dfb05 at 150 MHz; IR ECO d57acb89 and ec2dc726; release 2.1 03e4931b
 and eefb4cda) and the sign-off runs named, made on the commits up to this
-one, from make steps run one after another (runs/release_4.rst). At
-133 MHz one `make signoff ECO_SIGNOFF_FLAGS=--release` on a clean clone
-of commit 03a0570 then rebuilt the same three DEFs and gave SIGNOFF PASS
+one, from make steps run one after another (runs/release_4.rst). Then
+one `make signoff ECO_SIGNOFF_FLAGS=--release` on a clean clone of commit
+03a0570, and one `make signoff GRADE=150 ECO_SIGNOFF_FLAGS=--release` on
+a clean clone of 53ef62d, rebuilt the same six DEFs and gave SIGNOFF PASS
 on the chip, the IR ECO and release 2.1 with the same figures and every
-own check passing, in 170 minutes (signoff_full_10, signoff_eco_8,
-signoff_21_3, runs/release_5.rst).
+own check passing, in 170 and 160 minutes (signoff_full_10,
+signoff_eco_8, signoff_21_3, signoff_150_full_4, signoff_150_eco_5,
+signoff_150_21_3, runs/release_5.rst).
 
 Earlier releases stay buildable from their commits: release 1.2 of the
 133 MHz chip from d36e4a9 (final DEF 2faf6fc3, ECO caaf2160,
@@ -154,22 +156,20 @@ the Integration Guide, releases 1.0 to 1.2 and the 150 MHz release
 stage and release 2.0 (runs/spares_route.rst), signed off on the chip
 with `--record` and on the IR ECO with `--release`, every own check
 passing; and the release 2.1 patch (runs/release21_eco.rst) with its own
-checks passing. `signoff/pending` is empty, and there is no tb/pending.
+checks passing. Both releases of both grades then came from one `make
+signoff` on a clean clone (runs/release_5.rst), and the kit's extra DRC
+rules (863 rules) and the strict antenna deck found 0 markers on all four
+release GDS (drc_extra_3, drc_extra_150_1, drc_extra_21_1,
+drc_extra_150_21_1, antenna_strict_4, antenna_strict_150_1,
+antenna_strict_21_1, antenna_strict_150_21_1). `signoff/pending` is
+empty, and there is no tb/pending.
 
 Open:
 
-- Release 2.1 at 133 MHz is signed off: signoff_21_1 passed every check
-  but record (peak_drops_per_lane had not been recorded), and after its
-  recording the release run signoff_21_2 gave SIGNOFF PASS.
-- The 150 MHz grade has not yet come from one `make signoff GRADE=150`
-  on a clean clone; its figures come from the make steps run one after
-  another.
-- The kit's extra DRC rules (863 rules) found 0 markers on the release
-  2.0 and 2.1 GDS of both grades (drc_extra_3, drc_extra_150_1,
-  drc_extra_21_1, drc_extra_150_21_1), and so did the strict antenna deck
-  (antenna_strict_4, antenna_strict_150_1, antenna_strict_21_1,
-  antenna_strict_150_21_1). These ran on the GDS of the make steps, not on
-  a clean clone's.
+- The kit's extra DRC rules and the strict antenna deck ran on the GDS of
+  the make steps, not on the clean clones' GDS. The own layer comparison
+  found the clones' release 2.1 GDS equal to them on all 56 layers and
+  datatypes, on both grades.
 - At 150 MHz release 2.0 keeps setup +0.31 ns after the IR ECO, against
   +0.525 ns in the 150 MHz release: the SRAM read, bank M stage and other
   bank paths lost 0.2 to 0.3 ns, where the M-stage logic and the write-data
