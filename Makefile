@@ -344,8 +344,8 @@ grade-check-bad:
 
 ci: grade-check grade-check-bad check-sources check-placed check-placed-bad equiv equiv-synth early check-floorplan check-floorplan-bad \
     check-scan check-scan-bad check-reset check-reset-bad pads-bad fill-bad antenna-strict-bad \
-    check-spare-reach check-spare-reach-bad check-spare-area check-spare-area-bad check-gds-layers-bad \
-    saturate-rtl clear-event-rtl saturate-bad
+    check-spare-reach check-spare-reach-bad check-spare-area check-spare-area-bad \
+    saturate-rtl saturate-bad
 
 .PHONY: check-sources check-placed check-placed-bad check-scan check-scan-bad check-reset check-reset-bad
 
@@ -446,19 +446,28 @@ OWN_CHECKS := check-floorplan check-clock check-ir-virus check-scan check-reset
 
 # The own checks run whatever the verdict, and either failing fails.
 # The IR ECO's sign-off follows the chip's, since its maps need both
-# runs, and release 2.1's follows the IR ECO's, from whose layout it is
-# made.
+# runs. The saturation bench runs on both final netlists.
 signoff: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) saturate-chip || status=1; \
 	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) -k check-ir-eco check-scan-eco || status=1; \
-	$(MAKE) functional-signoff || status=1; \
-	$(MAKE) -k $(FE_CHECKS) || status=1; \
+	$(MAKE) -k check-ir-eco check-scan-eco saturate-eco || status=1; \
 	exit $$status
 
-.PHONY: check-clock check-clock-bad check-ir check-ir-bad check-ir-virus maps-update signoff venv
+# The saturation bench on a final netlist, with the counters loaded on
+# their flops
+FINAL_NETLIST := $(BUILD)/final.v
+
+ifneq ($(EQUIV_NETLIST),$(FINAL_NETLIST))
+$(FINAL_NETLIST): $(BUILD)/final.odb flow/netlist.tcl
+	STAGE=final $(PNR) flow/netlist.tcl > $(LOGS)/netlist_final.log 2>&1 || { tail -20 $(LOGS)/netlist_final.log; exit 1; }
+endif
+
+saturate-chip: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory -o $(FINAL_NETLIST) saturate-gates SATURATE_NETLIST=$(FINAL_NETLIST) SATURATE_DIR=$(BUILD)/saturate
+
+.PHONY: check-clock check-clock-bad check-ir check-ir-bad check-ir-virus maps-update signoff saturate-chip venv
 
 # ------------------------------------------------------------------
 # Layout picture
@@ -476,15 +485,14 @@ picture:
 
 .PHONY: picture
 
-# doc/spares.png: the spare sites over the floorplan and those that
-# release 2.1 takes, generated here from its layout and committed
-SPARE_PICTURE_TITLE ?= Spare sites of release 2.0, $(GRADE) MHz, and those taken by release 2.1 (red)
+# doc/spares.png: the spare sites over the floorplan, generated here
+# from the IR ECO's layout and committed
+SPARE_PICTURE_TITLE ?= Spare sites, $(GRADE) MHz
 
 spare-picture: | $(VENV_STAMP)
-	@test -f build/eco21$(GRADE_SUFFIX)/functional_record.txt || { echo "spare-picture: run make functional first"; exit 1; }
-	$(VENV)/bin/python flow/spare_picture.py build/eco21$(GRADE_SUFFIX)/final.def --lef $(FILL_LEFS) \
-	    --record build/eco21$(GRADE_SUFFIX)/functional_record.txt --title "$(SPARE_PICTURE_TITLE)" \
-	    --out doc/spares$(GRADE_SUFFIX).png
+	@test -f build/eco$(GRADE_SUFFIX)/final.def || { echo "spare-picture: run make eco first"; exit 1; }
+	$(VENV)/bin/python flow/spare_picture.py build/eco$(GRADE_SUFFIX)/final.def --lef $(FILL_LEFS) \
+	    --title "$(SPARE_PICTURE_TITLE)" --out doc/spares$(GRADE_SUFFIX).png
 
 .PHONY: spare-picture
 
@@ -563,8 +571,7 @@ views-update: views
 -include checks/antenna.mk
 -include checks/spares.mk
 -include tb/bench.mk
-include eco/patch.mk
-include eco/saturate.mk
+include tb/saturate.mk
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -574,4 +581,3 @@ clean:
 
 .PHONY: synth floorplan pdn place cts global_route scan_hold route gds fill-bad early check-floorplan check-floorplan-bad ci versions clean FORCE
 include eco/eco.mk
-include eco/functional.mk

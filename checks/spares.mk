@@ -69,38 +69,4 @@ check-spare-area-bad:
 	@echo "spare area: passed the full case, as it must"
 	@$(call refused,$(SPARE_AREA) --def $(SPARE_CASES)/spare_dense.def,$(SPARE_CASES)/spare_area_dense.log,^FAIL spares: spare area .* exceeds,spare area of gate sites at a 70 um pitch)
 
-# ------------------------------------------------------------------
-# GDS layers
-# ------------------------------------------------------------------
-
-GDS_BEFORE     ?= $(BUILD)/final.gds
-GDS_AFTER      ?= build/eco$(GRADE_SUFFIX)/final.gds
-GDS_THREADS    ?= 4
-GDS_LAYERS_DIR ?= $(BUILD)/gds_layers
-GDS_LAYERS      = python3 checks/gds_layers.py --threads $(GDS_THREADS)
-
-check-gds-layers:
-	@for file in $(GDS_BEFORE) $(GDS_AFTER); do test -f $$file || { echo "gds layers: $$file not found"; exit 1; }; done
-	@mkdir -p $(GDS_LAYERS_DIR)
-	$(GDS_LAYERS) $(GDS_BEFORE) $(GDS_AFTER) --rst $(GDS_LAYERS_DIR)/gds_layers.rst
-
-# A pair that differs on Metal2 and Via1 only must pass and list both,
-# one that differs on GatPoly and Cont must fail, and so must a file
-# that is not a GDS.
-check-gds-layers-bad:
-	@mkdir -p $(GDS_LAYERS_DIR)/cases
-	@python3 tests/cases/gds_layer_pairs.py $(GDS_LAYERS_DIR)/cases
-	@cases=$(GDS_LAYERS_DIR)/cases; \
-	$(GDS_LAYERS) $$cases/base.gds $$cases/metal.gds --rst $$cases/metal.rst > $$cases/metal.log 2>&1 \
-	    || { cat $$cases/metal.log; echo "gds layers: refused a change of Metal2 and Via1"; exit 1; }; \
-	listed=$$(awk '$$3 == "differs" {print $$4}' $$cases/metal.log | sort | tr '\n' ' '); \
-	if [ "$$listed" = "Metal2.drawing Metal2.text Via1.drawing " ] && grep -q '^Metal2.text ' $$cases/metal.rst \
-	    && grep -q '^Via1.drawing ' $$cases/metal.rst; then \
-	    echo "gds layers: passed the change of Metal2 and Via1 and listed the three layers, as it must"; \
-	else \
-	    echo "gds layers: listed '$$listed' for a change of Metal2 and Via1"; exit 1; \
-	fi
-	@$(call refused,$(GDS_LAYERS) $(GDS_LAYERS_DIR)/cases/base.gds $(GDS_LAYERS_DIR)/cases/front.gds,$(GDS_LAYERS_DIR)/cases/front.log,^FAIL .*GatPoly.drawing.*Cont.drawing,gds layers on a change of GatPoly and Cont)
-	@$(call refused,$(GDS_LAYERS) $(GDS_LAYERS_DIR)/cases/base.gds $(GDS_LAYERS_DIR)/cases/broken.gds,$(GDS_LAYERS_DIR)/cases/broken.log,^FAIL cannot read,gds layers on a file that is not a GDS)
-
-.PHONY: check-spare-reach check-spare-reach-bad check-spare-area check-spare-area-bad check-gds-layers check-gds-layers-bad
+.PHONY: check-spare-reach check-spare-reach-bad check-spare-area check-spare-area-bad

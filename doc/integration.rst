@@ -411,7 +411,9 @@ counters and VERSION, as section 7.1 of the Interface Datasheet gives.
 
 Software reads VERSION at APB address 0x01, which answers without wait
 states whenever presetn is high. It reads 0x02 on release 2.1 and 0x01 on
-every earlier release, which all count alike.
+every earlier release, which all count alike. Release 3.0 has the function
+of release 2.1 and also reads 0x02, because software sees no difference
+between them.
 
 On release 2.1 OVERRUNS (0x24) and PARITY_ERRORS (0x28) saturate, so a
 driver must take 0xFFFFFF in either as at least that many faults and not
@@ -427,5 +429,6 @@ Release 2.1 uses the base layers of release 2.0 unchanged, so wafers of
 release 2.0 held before Metal1 can be finished as release 2.1. The layers
 that change are Metal1 to Metal5, Via1 to Via4 and their fill, as the
 mask-change notes of each grade list them with the area of each change
-(Mask Change of Release 2.1, 133 MHz and 150 MHz). TopVia1, TopMetal1,
-TopVia2, TopMetal2 and every layer below Metal1 are those of release 2.0.
+(Mask Change of Release 2.1, 133 MHz and 150 MHz, built from commit
+18a85ac). TopVia1, TopMetal1, TopVia2, TopMetal2 and every layer below
+Metal1 are those of release 2.0.

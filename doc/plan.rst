@@ -439,9 +439,12 @@ opposite tie.
 ---------------
 
 Release 2.1 makes OVERRUNS and PARITY_ERRORS saturate at 0xFFFFFF and
-reads VERSION 0x02 (Interface Datasheet, section 7.1). The RTL change is
-a patch in eco/ that make applies to a copy, so the release 2.0 RTL and
-bench stay as they are. Each of the two counters gets a flag that the
+reads VERSION 0x02 (Interface Datasheet, section 7.1). For the metal
+change the RTL change was a patch that make applied to a copy, so the
+release 2.0 RTL and bench stayed as they were. Release 3.0 takes the
+change into the RTL itself, and the patch stage, the patched copy and the
+mask comparison remain at commit 18a85ac, which builds both releases of
+both grades. Each of the two counters gets a flag that the
 event taking the count from 0xFFFFFE to 0xFFFFFF sets. While the flag and
 the count's top bit are both set, the count is held and the increment
 gated. A clear drops the top bit at once and the flag one cycle later, so

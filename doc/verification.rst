@@ -579,31 +579,28 @@ both grades, on the layouts route_12 and grade150_route_3. The
 register-by-register comparison of the 24 points is still by simulation
 only, and the sign-off check keeps its note.
 
-5.4 Release 2.1
----------------
+5.4 Counter saturation
+----------------------
 
-Release 2.1 is checked on a patched copy of the RTL and bench (make
-patched). The ten runs of the bench pass on the patched RTL, whose only
-bench change is the VERSION read of 0x02. The saturation needs a count
-near the top, which no run reaches, so it has a bench of its own
-(eco/saturate_tb.sv) that loads the count by deposit, at the RTL into the
-counter variable and on a netlist by forcing the D pins of the named
-counter flops for one edge. For PARITY_ERRORS and then OVERRUNS it loads
-0xFFFFFD, drives five events and reads all three bytes through the
-holding register after each (0xFFFFFE, then 0xFFFFFF four times). It then
-writes CNT_CLEAR and reads 0, drives one event and reads 1, and clears
-again. Three wrapping counters go from 0xFFFFFD to 0x000001, rst_n clears
-both fault counters at 0xFFFFFF, and VERSION reads 0x02.
+The RTL holds the saturating OVERRUNS and PARITY_ERRORS counters and the
+VERSION 0x02 of release 2.1, and the ten runs of the bench pass on it. The
+saturation needs a count near the top, which no run reaches, so it has a
+bench of its own (tb/saturate_tb.sv) that loads the count by deposit, at
+the RTL into the counter variable and on a netlist by forcing the D pins
+of the named counter flops for one edge. For PARITY_ERRORS and then
+OVERRUNS it loads 0xFFFFFD, drives five events and reads all three bytes
+through the holding register after each (0xFFFFFE, then 0xFFFFFF four
+times). It then writes CNT_CLEAR and reads 0, drives one event and reads
+1, and clears again. Three wrapping counters go from 0xFFFFFD to 0x000001,
+rst_n clears both fault counters at 0xFFFFFF, and VERSION reads 0x02.
 
 ==============================  ==========================================
 Run                             Result
 ==============================  ==========================================
-saturate-rtl (in CI)            BENCH PASS on the patched RTL
-saturate-gates                  BENCH PASS on the patched synthesis netlist
-saturate-21, 133 and 150 MHz    BENCH PASS on each grade's release 2.1
-                                netlist (eco21_8)
-clear-event-rtl (in CI)         BENCH PASS on the release 2.0 RTL, 16
-                                clears that met an event
+saturate-rtl (in CI)            BENCH PASS on the RTL, 16 clears that met
+                                an event
+saturate-chip, saturate-eco     the bench on each grade's final netlist
+                                and the IR ECO's netlist, in make signoff
 saturate-bad (in CI)            all seven mutants fail: no saturation, a
                                 top of 0xFFFFFE, BAD_RECORDS saturating in
                                 place of OVERRUNS, CNT_CLEAR leaving the
@@ -612,14 +609,13 @@ saturate-bad (in CI)            all seven mutants fail: no saturation, a
                                 wins over CNT_CLEAR
 ==============================  ==========================================
 
-A CNT_CLEAR write that meets an event in the same cycle is run at the RTL
-of both releases. The event inputs of the register block are held active
-around the write, so that every counter has an event in the cycle of the
-clear, and an assertion on the core clock requires each counter to read 0
-on the next edge. Counters 5 and 6 are also cleared while held at
-0xFFFFFF. The check reads the register block's own signals, so it does not
-run on a netlist, where the outcome rests on the equivalence of the
-patched netlist with the patched RTL.
+A CNT_CLEAR write that meets an event in the same cycle is run at the RTL.
+The event inputs of the register block are held active around the write,
+so that every counter has an event in the cycle of the clear, and an
+assertion on the core clock requires each counter to read 0 on the next
+edge. Counters 5 and 6 are also cleared while held at 0xFFFFFF. The check
+reads the register block's own signals, so it does not run on a netlist,
+where the outcome rests on the equivalence of the netlist with the RTL.
 
 5.5 Not covered
 ---------------

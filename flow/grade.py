@@ -30,12 +30,10 @@ def design_text(grade, period):
     return json.dumps(design, indent=2) + "\n"
 
 
-def toml_text(grade, period, design_file, release=""):
+def toml_text(grade, period, design_file):
     link_period = f"{2 * float(period):.3f}"
-    name = f"grade_{grade}{release}.toml"
+    name = f"grade_{grade}.toml"
     title = f"Sign-off modes and clocks of the {grade} MHz grade"
-    if release:
-        title = f"Modes and clocks of the {grade} MHz grade, release 2.1"
     lines = [
         "# " + "-" * 66,
         f"# {name}",
@@ -75,11 +73,6 @@ def expected_files(grade):
         design_file = f"design_{grade}.json"
         files[design_file] = design_text(grade, period)
     files[f"signoff/grade_{grade}.toml"] = toml_text(grade, period, design_file)
-
-    # Release 2.1 is signed off against the patched copy that make
-    # patched writes (eco/patch.mk).
-    suffix = "" if grade == BASE_GRADE else f"_{grade}"
-    files[f"signoff/grade_{grade}_21.toml"] = toml_text(grade, period, f"build/patched{suffix}/design.json", "_21")
     return files
 
 

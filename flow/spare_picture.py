@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
 # spare_picture.py
-# Spare sites over the floorplan, and those release 2.1 takes
+# Spare sites over the floorplan, and those a metal change takes
 # ------------------------------------------------------------------
 
 import argparse
@@ -16,7 +16,7 @@ from matplotlib.patches import Rectangle
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--lef", nargs="+", required=True, help="the macros' LEF files")
-parser.add_argument("--record", help="the functional ECO's record of spares taken")
+parser.add_argument("--record", help="a metal change's record of spares taken")
 parser.add_argument("--title", default="")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()

@@ -34,3 +34,30 @@ The three surviving mutants change nothing that the specification states at
 the pins: a March element that takes two cycles an address, a queue byte
 mask bit on the byte that is written last, and a mapper register that is
 read only with its reset valid flag.
+
+Release 3.0
+===========
+
+Release 3.0 changes the RTL for two reasons. The first is the released
+specification of release 2.1 (Chicory-DPR Specification, section 7.2, and
+Interface Datasheet, section 7.1): OVERRUNS and PARITY_ERRORS saturate
+and VERSION reads 0x02 from the revision-ID wrapper. That change was a
+patch on a copy up to commit 18a85ac and is now in rtl/apb_regs.sv, with
+the saturation bench in tb/ and the locked bench expecting VERSION 0x02.
+
+The second is the power of release 2.1 at the virus workload, as the
+sign-off runs measured it on the final netlists. No register has a clock
+gate, so every register takes every edge of the core clock and a load
+enable is a feedback mux.
+
+=========  ==========  ===============  ==============  ==============
+Grade      Total       Sequential       Clock network   Run
+=========  ==========  ===============  ==============  ==============
+133 MHz    131.7 mW    51.2 mW          17.6 mW         signoff_21_3
+150 MHz    148.3 mW    57.5 mW          20.3 mW         signoff_150_21_3
+=========  ==========  ===============  ==============  ==============
+
+Clock gating by register group is the change that this report calls for
+(Chicory-DPR Specification, section 8). With the saturation folded in,
+the ten runs of the bench pass unchanged at the RTL, and so do the
+saturation bench and its seven mutants.

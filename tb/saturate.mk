@@ -3,14 +3,14 @@
 # Counter saturation and CNT_CLEAR runs on RTL, netlist, mutants
 # ------------------------------------------------------------------
 
-# Read after eco/patch.mk, whose patched copy and netlist are used here.
-ifndef PATCHED_JSON
-$(error eco/saturate.mk needs the patched copy of eco/patch.mk, read it after that file)
+# Read after tb/bench.mk, whose period is used here.
+ifndef BENCH_PERIOD
+$(error tb/saturate.mk needs BENCH_PERIOD from tb/bench.mk, read it after that file)
 endif
 
-SATURATE_DIR     ?= $(PATCHED_DIR)/saturate
-SATURATE_TB      := eco/saturate_tb.sv
-SATURATE_NETLIST ?= $(PATCHED_NETLIST)
+SATURATE_DIR     ?= build/saturate$(GRADE_SUFFIX)
+SATURATE_TB      := tb/saturate_tb.sv
+SATURATE_NETLIST ?= build/eco$(GRADE_SUFFIX)/final.v
 SATURATE_PERIOD  := $(BENCH_PERIOD)
 
 # $(call saturate_run,SOURCES,DEFINES)
@@ -23,28 +23,14 @@ saturate_passed = [ $$status -eq 0 ] && tail -n 1 $(1) | grep -q '^BENCH PASS$$'
 # RTL
 # ------------------------------------------------------------------
 
-saturate-rtl: $(PATCHED_JSON) $(SATURATE_TB)
+saturate-rtl: $(RTL_FILES) $(SATURATE_TB)
 	@mkdir -p $(SATURATE_DIR)
-	@$(call saturate_run,$(PATCHED_RTL_FILES)) > $(SATURATE_DIR)/rtl.log 2>&1; status=$$?; \
+	@$(call saturate_run,$(RTL_FILES)) > $(SATURATE_DIR)/rtl.log 2>&1; status=$$?; \
 	grep -E '^ERROR|^NOTE .*CNT_CLEAR met|^NOTE finished' $(SATURATE_DIR)/rtl.log | head -20; \
 	if $(call saturate_passed,$(SATURATE_DIR)/rtl.log); then \
-	    echo "saturate-rtl: BENCH PASS on $(PATCHED_DIR)/rtl"; \
+	    echo "saturate-rtl: BENCH PASS on rtl"; \
 	else \
 	    echo "saturate-rtl: failed (exit $$status), see $(SATURATE_DIR)/rtl.log"; exit 1; \
-	fi
-
-# Release 2.0 runs the CNT_CLEAR phases on the committed RTL, without
-# the saturation phases and with VERSION 0x01.
-CLEAR_EVENT_LOG ?= $(SATURATE_DIR)/clear_event_2_0.log
-
-clear-event-rtl: $(RTL_FILES) $(SATURATE_TB)
-	@mkdir -p $(dir $(CLEAR_EVENT_LOG))
-	@$(call saturate_run,$(RTL_FILES),+define+RELEASE_2_0) > $(CLEAR_EVENT_LOG) 2>&1; status=$$?; \
-	grep -E '^ERROR|^NOTE .*CNT_CLEAR met|^NOTE finished' $(CLEAR_EVENT_LOG) | head -20; \
-	if $(call saturate_passed,$(CLEAR_EVENT_LOG)); then \
-	    echo "clear-event-rtl: BENCH PASS on rtl, release 2.0"; \
-	else \
-	    echo "clear-event-rtl: failed (exit $$status), see $(CLEAR_EVENT_LOG)"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------
@@ -108,7 +94,7 @@ saturate-gates: $(SATURATE_NETLIST) $(SATURATE_TB)
 # Mutants of the saturation and clear logic
 # ------------------------------------------------------------------
 
-# Each mutant is applied to its own copy of the patched RTL and must
+# Each mutant is applied to its own copy of the RTL and must
 # fail the run with the error given here. A mutant that does not apply,
 # or a run that never reaches the checks, fails the target.
 SATURATE_MUTANTS := none fffffe wrong_counter clear_kept flag_kept version_01 clear_event
@@ -123,14 +109,14 @@ SATURATE_SYMPTOM_clear_event   := OVERRUNS holds 000001 after a CNT_CLEAR that m
 
 SATURATE_BAD_DIR := $(SATURATE_DIR)/bad
 
-saturate-bad: $(PATCHED_JSON) $(SATURATE_TB) $(SATURATE_MUTANTS:%=tests/cases/saturate_%.patch)
+saturate-bad: $(RTL_FILES) $(SATURATE_TB) $(SATURATE_MUTANTS:%=tests/cases/saturate_%.patch)
 	@mkdir -p $(SATURATE_BAD_DIR)
 	@$(foreach mutant,$(SATURATE_MUTANTS), \
-	    copy=$(SATURATE_BAD_DIR)/$(mutant); rm -rf $$copy; mkdir -p $$copy; cp -r $(PATCHED_DIR)/rtl $$copy/; \
+	    copy=$(SATURATE_BAD_DIR)/$(mutant); rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
 	    patch --batch --forward --fuzz=0 --no-backup-if-mismatch -d $$copy -p0 \
 	        < tests/cases/saturate_$(mutant).patch > $$copy/patch.log 2>&1 \
 	        || { echo "saturate-bad: $(mutant) does not apply, see $$copy/patch.log"; exit 1; }; \
-	    $(call saturate_run,$(patsubst $(PATCHED_DIR)/%,$$copy/%,$(PATCHED_RTL_FILES))) > $$copy/run.log 2>&1; \
+	    $(call saturate_run,$(addprefix $$copy/,$(RTL_FILES))) > $$copy/run.log 2>&1; \
 	    if grep -q '^NOTE saturate_tb' $$copy/run.log && tail -n 1 $$copy/run.log | grep -q '^BENCH FAIL$$' \
 	        && grep -q '^ERROR .*$(SATURATE_SYMPTOM_$(mutant))' $$copy/run.log; then \
 	        echo "saturate-bad: $(mutant) fails, as it must: $$(grep -m 1 '^ERROR .*$(SATURATE_SYMPTOM_$(mutant))' $$copy/run.log)"; \
@@ -139,4 +125,4 @@ saturate-bad: $(PATCHED_JSON) $(SATURATE_TB) $(SATURATE_MUTANTS:%=tests/cases/sa
 	    fi;)
 	@echo "saturate-bad: all $(words $(SATURATE_MUTANTS)) mutants fail"
 
-.PHONY: saturate-rtl clear-event-rtl saturate-gates saturate-bad
+.PHONY: saturate-rtl saturate-gates saturate-bad

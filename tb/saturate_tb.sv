@@ -31,11 +31,7 @@ module saturate_tb;
   localparam bit [7:0] FIRE_SLOT_HI  = 8'h32;
 
   localparam bit [7:0]  CHIP_ID       = 8'hC5;
-`ifdef RELEASE_2_0
-  localparam bit [7:0]  CHIP_VERSION  = 8'h01;
-`else
   localparam bit [7:0]  CHIP_VERSION  = 8'h02;
-`endif
   localparam bit [23:0] COUNT_NEAR    = 24'hFFFFFD;
   localparam bit [23:0] COUNT_FULL    = 24'hFFFFFF;
 
@@ -608,9 +604,9 @@ module saturate_tb;
     release `REGS.bad_record;
   endtask
 
-  // With near_top every counter starts from 0xFFFFFD, so that on
-  // release 2.1 the clear meets OVERRUNS and PARITY_ERRORS held at
-  // 0xFFFFFF while their events go on.
+  // With near_top every counter starts from 0xFFFFFD, so that the
+  // clear meets OVERRUNS and PARITY_ERRORS held at 0xFFFFFF while
+  // their events go on.
   task automatic clear_meets_events(input bit near_top);
     int previous [COUNTERS];
 
@@ -620,10 +616,8 @@ module saturate_tb;
     if (near_top) begin
       for (int i = 0; i < COUNTERS; i++)
         deposit(i, COUNT_NEAR);
-`ifndef RELEASE_2_0
       counter_expect(OVERRUNS, "OVERRUNS with events at the top", COUNT_FULL);
       counter_expect(PARITY_ERRORS, "PARITY_ERRORS with events at the top", COUNT_FULL);
-`endif
     end
 
     reg_write(CNT_CLEAR, 8'h01);
@@ -671,7 +665,6 @@ module saturate_tb;
     load_calibration();
     start_printing();
 
-`ifndef RELEASE_2_0
     phase = "PARITY_ERRORS";
     counter_expect(PARITY_ERRORS, "PARITY_ERRORS", 24'h000000);
     saturate_counter(6, PARITY_ERRORS, "PARITY_ERRORS");
@@ -680,7 +673,6 @@ module saturate_tb;
     phase = "OVERRUNS";
     saturate_counter(5, OVERRUNS, "OVERRUNS");
     counter_expect(PARITY_ERRORS, "PARITY_ERRORS after the overruns", 24'h000000);
-`endif
 
     phase = "wrapping counters";
     wrap_counters();

@@ -13,37 +13,45 @@ from the same RTL, die, pads and testbench with `GRADE=150`.
 
 <img src="doc/layout.png" width="360" alt="Routed layout of Chicory-DPR">
 
-**Status: releases 2.0 and 2.1 signed off on both grades, each from one
-command on a clean clone.** Each chip run gave SIGNOFF PASS, and each IR
-ECO and release 2.1 run SIGNOFF PASS with `--release` and 32 checks, with
-every own check passing and empty pending lists.
-Release 2.0 adds 106 spare gate sites and 32 spare scan flops to the base
-layers and reads VERSION from tie cells, with no change of function.
-Release 2.1 makes OVERRUNS and PARITY_ERRORS saturate and reads VERSION
-0x02, by a change of Metal1 to Metal5 and their vias only on each grade's
-release 2.0 layout. The figures below come from the layouts of commit
-5b8b9be (spares_route_8, final DEFs beginning cb8a0119 at 133 MHz and
-8f3dfb05 at 150 MHz; IR ECO d57acb89 and ec2dc726; release 2.1 03e4931b
-and eefb4cda) and the sign-off runs named, made on the commits up to this
-one, from make steps run one after another (runs/release_4.rst). Then
-one `make signoff ECO_SIGNOFF_FLAGS=--release` on a clean clone of commit
-03a0570, and one `make signoff GRADE=150 ECO_SIGNOFF_FLAGS=--release` on
-a clean clone of 53ef62d, rebuilt the same six DEFs and gave SIGNOFF PASS
-on the chip, the IR ECO and release 2.1 with the same figures and every
-own check passing, in 170 and 160 minutes (signoff_full_10,
-signoff_eco_8, signoff_21_3, signoff_150_full_4, signoff_150_eco_5,
-signoff_150_21_3, runs/release_5.rst).
+**Status: release 3.0 (clock gating and power recovery) in progress; the
+RTL now holds the function of release 2.1.** Releases 2.0 and 2.1 are
+signed off on both grades, each from one command on a clean clone, and
+the tables below give their figures. Release 2.0 adds 106 spare gate
+sites and 32 spare scan flops to the base layers and reads VERSION from
+tie cells, with no change of function. Release 2.1 makes OVERRUNS and
+PARITY_ERRORS saturate and reads VERSION 0x02, by a change of Metal1 to
+Metal5 and their vias only on each grade's release 2.0 layout. Release
+3.0 folds that change into the RTL, which the saturation bench and the
+ten runs of the bench pass, and retires the metal-only patch stage.
 
-Earlier releases stay buildable from their commits: release 1.2 of the
-133 MHz chip from d36e4a9 (final DEF 2faf6fc3, ECO caaf2160,
-runs/release_3.rst) and the 150 MHz release from bdab941 (03a5ef35,
-4e135fa8).
+Earlier releases stay buildable from their commits, each by `make
+signoff ECO_SIGNOFF_FLAGS=--release` (with `GRADE=150` for the 150 MHz
+grade):
+
+| Release | Commit | Final DEF, IR ECO DEF (and release 2.1 DEF), first 8 hex digits of SHA-256 | Record |
+|---|---|---|---|
+| 1.2, 133 MHz | d36e4a9 | 2faf6fc3, caaf2160 | runs/release_3.rst |
+| 150 MHz release | bdab941 | 03a5ef35, 4e135fa8 | runs/release_3.rst |
+| 2.0 and 2.1, 133 MHz | 18a85ac | cb8a0119, d57acb89, 03e4931b | runs/release_5.rst |
+| 2.0 and 2.1, 150 MHz | 18a85ac | 8f3dfb05, ec2dc726, eefb4cda | runs/release_5.rst |
+
+The figures of releases 2.0 and 2.1 come from the layouts of commit
+5b8b9be (spares_route_8) and the sign-off runs named, made on the commits
+up to 18a85ac (runs/release_4.rst). One `make signoff
+ECO_SIGNOFF_FLAGS=--release` on a clean clone of commit 03a0570, and one
+`make signoff GRADE=150 ECO_SIGNOFF_FLAGS=--release` on a clean clone of
+53ef62d, rebuilt the same six DEFs and gave SIGNOFF PASS on the chip, the
+IR ECO and release 2.1 with the same figures and every own check passing,
+in 170 and 160 minutes (signoff_full_10, signoff_eco_8, signoff_21_3,
+signoff_150_full_4, signoff_150_eco_5, signoff_150_21_3,
+runs/release_5.rst).
 
 ## Targets and results
 
 The tables give the customer's targets against the measured figures of
-release 2.0 and 2.1, for the 133 MHz chip first and then for the 150 MHz
-grade. The runs named are recorded in `runs/`.
+release 2.0 and 2.1 (built from commit 18a85ac), for the 133 MHz chip
+first and then for the 150 MHz grade. The runs named are recorded in
+`runs/`.
 
 ### 133 MHz
 
@@ -87,32 +95,28 @@ sign-off command with coverage and mutants, the flow through placement
 with its own checks, the equivalence of the placed and the synthesis
 netlists against the RTL, the early sign-off on the placed layout, the
 floorplan, spare reach and spare area, scan, reset, pad-list, fill and
-strict antenna checks, the GDS layer comparison's bad cases, and the
-release 2.1 saturation bench on the patched RTL with its mutants, each own
-check with its bad-input test.
+strict antenna checks, and the saturation bench on the RTL with its
+mutants, each own check with its bad-input test.
 
 | Command | Builds or runs |
 |---|---|
 | `make route` | RTL to the routed database with the spare cells, build/chicory/final.odb and final.def |
 | `make gds` | The merged GDS with seal ring and fill, build/chicory/final.gds |
 | `make eco`, `make eco-gds` | The IR ECO on the routed database (release 2.0), build/eco/, and its GDS |
-| `make patched`, `make patched-synth` | The release 2.1 copy of the RTL and bench, build/patched/, and its synthesis |
-| `make functional`, `make functional-gds` | The release 2.1 netlist patch on the IR ECO's layout, build/eco21/, and its GDS |
-| `make views`, `make functional-views` | Hand-off views of release 2.0 (build/views/) and 2.1 (build/views_21/) |
-| `make views-update`, `make functional-views-update` | The same, and copy the constraints and timing models into views/ and views_21/ |
+| `make views` | Hand-off views from the IR ECO's database (build/views/) |
+| `make views-update` | The same, and copy the constraints and timing models into views/ |
 | `make pads` | The pad list doc/pads.rst and doc/pads.csv from the IR ECO's DEF |
-| `make signoff` | Everything from a clean checkout: the chip's sign-off and own checks, the IR ECO's GDS, views, sign-off and maps, then release 2.1's GDS, views, sign-off and own checks |
-| `make signoff ECO_SIGNOFF_FLAGS=--release` | The same, with both ECOs' runs as release runs |
+| `make signoff` | Everything from a clean checkout: the chip's sign-off and own checks, then the IR ECO's GDS, views, sign-off, maps and own checks, with the saturation bench on both final netlists |
+| `make signoff ECO_SIGNOFF_FLAGS=--release` | The same, with the IR ECO's run as the release run |
 | `make path-classes CLASS_DB=...` | Worst setup and hold paths by class at a stage's database |
 | `make check-spare-reach`, `make check-spare-area` | Distance from every register to a spare site by region; utilization with and without spares |
-| `make saturate-rtl`, `make saturate-21`, `make saturate-bad` | The saturation bench on the patched RTL, on the release 2.1 netlist, and on six mutants |
-| `make check-masks-21`, `make masks-update` | The GDS layers that differ between release 2.0 and 2.1, and the note doc/masks_21.rst |
-| `make picture`, `make spare-picture` | doc/layout.png from the IR ECO's GDS, doc/spares.png from release 2.1's layout |
+| `make saturate-rtl`, `make saturate-chip`, `make saturate-eco`, `make saturate-bad` | The saturation bench on the RTL, on the chip's and the IR ECO's final netlists, and on seven mutants |
+| `make picture`, `make spare-picture` | doc/layout.png from the IR ECO's GDS, doc/spares.png from its layout |
 | `make model`, `make model-budgets` | The Murphi models of the image memory (not in CI) |
-| `make maps-update`, `make eco-maps-update`, `make functional-maps-update` | Copy the drop maps of the last sign-off runs into doc/ |
+| `make maps-update`, `make eco-maps-update` | Copy the drop maps of the last sign-off runs into doc/ |
 | `make antenna-strict` | The kit's antenna deck with the diode credit per layer, on the ECO's GDS |
 | `make equiv`, `make equiv-synth` | Equivalence of the placed and the synthesis netlists with the RTL |
-| any of these with `GRADE=150` | The same for the 150 MHz grade, in build/chicory_150/, build/eco_150/, build/eco21_150/ and build/views_150*/ |
+| any of these with `GRADE=150` | The same for the 150 MHz grade, in build/chicory_150/, build/eco_150/ and build/views_150/ |
 
 Required tools: the `signoff` command (the project's sign-off, read
 `signoff help`), OpenROAD, KLayout with the IHP SG13G2 kit in `$PDK_ROOT`,
@@ -122,27 +126,26 @@ packages, is needed for `make model` only.
 
 ## Hand-off views
 
-The views of release 2.0 come from the IR ECO's routed database and those
-of release 2.1 from the patched database. The pad list, the drop maps, the
-mask-change notes, the constraints of each mode (sdc/) and the Liberty
-timing models at the slow, typical and fast corners (lib/) are committed
-with a line naming their generator. The large views are built by the
-commands below and never committed.
+The views come from the IR ECO's routed database. The pad list, the drop
+maps, the constraints of each mode (sdc/) and the Liberty timing models at
+the slow, typical and fast corners (lib/) are committed with a line naming
+their generator. The large views are built by the commands below and
+never committed. The committed views and maps are still those of release
+2.0 (routed database of commit 5b8b9be). Those of release 2.1, with the
+mask-change notes, are built from commit 18a85ac.
 
-| View | Release 2.0 | Release 2.1 | Command |
-|---|---|---|---|
-| GDS with seal ring and fill | build/eco/final.gds | build/eco21/final.gds | `make eco-gds`, `make functional-gds` |
-| LEF abstract, netlists, SPEF at each corner | build/views/ | build/views_21/ | `make views`, `make functional-views` |
-| Liberty at each corner, SDC of each mode | views/lib/, views/sdc/ | views_21/lib/, views_21/sdc/ | the same, with `-update` |
-| Pad list | doc/pads.rst, doc/pads.csv | the same pads | `make pads` |
-| IR maps at 1.25 x virus power | doc/ir_vdd.png, doc/ir_eco_*.png | doc/ir_21_*.png | `make check-ir-eco`, `make check-ir-21` |
-| Mask change | | doc/masks_21.rst | `make check-masks-21 masks-update` |
+| View | Build | Command |
+|---|---|---|
+| GDS with seal ring and fill | build/eco/final.gds | `make eco-gds` |
+| LEF abstract, netlists, SPEF at each corner | build/views/ | `make views` |
+| Liberty at each corner, SDC of each mode | views/lib/, views/sdc/ | `make views-update` |
+| Pad list | doc/pads.rst, doc/pads.csv | `make pads` |
+| IR maps at 1.25 x virus power | doc/ir_vdd.png, doc/ir_eco_*.png | `make check-ir-eco` |
 
 The 150 MHz grade's views are made by the same commands with `GRADE=150`
-and committed in views_150/ and views_150_21/, with maps doc/ir_150_*.png
-and notes doc/masks_150_21.rst. Software tells the releases apart by
-VERSION (0x01 up to 2.0, 0x02 for 2.1), as the Integration Guide, section
-12, gives.
+and committed in views_150/, with maps doc/ir_150_*.png. Software tells
+the releases apart by VERSION (0x01 up to 2.0, 0x02 for 2.1 and 3.0), as
+the Integration Guide, section 12, gives.
 
 ## Closed and open
 
@@ -166,19 +169,25 @@ empty, and there is no tb/pending.
 
 Open:
 
+- Release 3.0 is under way: the power baseline of release 2.1, the
+  register groups and the clock-gating plan, the gated RTL, the new
+  floorplan and layouts of both grades, their IR ECO and sign-off. The
+  chip that `make signoff` builds at this commit has the function of
+  release 2.1 without clock gates, on release 2.0's floorplan, and has
+  not been signed off.
 - The kit's extra DRC rules and the strict antenna deck ran on the GDS of
-  the make steps, not on the clean clones' GDS. The own layer comparison
-  found the clones' release 2.1 GDS equal to them on all 56 layers and
+  the make steps, not on the clean clones' GDS, which the own layer
+  comparison of commit 18a85ac found equal to them on all 56 layers and
   datatypes, on both grades.
 - At 150 MHz release 2.0 keeps setup +0.31 ns after the IR ECO, against
   +0.525 ns in the 150 MHz release: the SRAM read, bank M stage and other
   bank paths lost 0.2 to 0.3 ns, where the M-stage logic and the write-data
   registers spread across channels that also hold the SRAM read buffers and
   five gate sites (runs/spares_route.rst, section 3). Every target is met.
-- A CNT_CLEAR write in the same cycle as an event is run at the RTL of
-  both releases (saturate-rtl, clear-event-rtl, with a mutant in
-  saturate-bad). It reads the register block's own signals, so on the
-  netlists it rests on the equivalence proof.
+- A CNT_CLEAR write in the same cycle as an event is run at the RTL
+  (saturate-rtl, with a mutant in saturate-bad). It reads the register
+  block's own signals, so on the netlists it rests on the equivalence
+  proof.
 - The message model checks overrun and abandon at budgets 0 and 1 only,
   and the ring model leaves out rings of more than three banks
   (model_3).
@@ -193,15 +202,15 @@ Flat timing across a hierarchy does not apply: the chip is one flat level.
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
-| tb/ | Testbench, reference model, test runs |
+| tb/ | Testbench, reference model, test runs, saturation bench |
 | constraints/ | SDC by mode (func, mbist, shift) |
 | flow/ | Layout scripts, one per stage, the GDS merge and fill, views and pad list |
-| eco/ | The IR ECO, the release 2.1 patches, netlist patch and saturation bench |
+| eco/ | The IR ECO on the routed database |
 | tools/ | Tool commands, synthesis script, versions |
 | checks/ | The project's own checks |
 | model/ | Murphi models of the image memory |
-| signoff/ | Sign-off configurations of the chip, its IR ECO and release 2.1 per grade, locked limits, pending items |
+| signoff/ | Sign-off configurations of the chip and its IR ECO per grade, locked limits, pending items |
 | doc/ | Specification, interface datasheet, floorplan, integration guide, pad list, review, verification, models |
-| views*/ | Generated constraints and timing models of the hand-off, per grade and release |
+| views*/ | Generated constraints and timing models of the hand-off, per grade |
 | runs/ | Run table and records |
 | tests/cases/ | Test inputs the project writes, bad inputs of the checks |
