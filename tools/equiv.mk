@@ -68,3 +68,38 @@ equiv-synth: $(NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(NETLIST) EQUIV_DIR=$(BUILD)/equiv_synth
 
 .PHONY: equiv-synth
+
+# ------------------------------------------------------------------
+# Clock gating against the ungated RTL
+# ------------------------------------------------------------------
+
+# The golden is the RTL of the commit that folded release 2.1 in, before
+# any clock gate. Each register of the gated synthesis must match its
+# twin there, so no gate's enable is narrower than the loads it covers.
+GATING_GOLDEN_COMMIT ?= 6369776
+GATING_DIR           := $(BUILD)/equiv_gating
+GATING_GOLDEN_RTL    := $(GATING_DIR)/golden
+
+$(GATING_DIR)/in/ref.v: $(DESIGN_JSON) tools/equiv_pads.v tools/equiv_boxes.v tools/equiv.mk
+	@mkdir -p $(@D) $(GATING_GOLDEN_RTL)
+	rm -rf $(GATING_GOLDEN_RTL)/rtl
+	git archive $(GATING_GOLDEN_COMMIT) rtl | tar -x -C $(GATING_GOLDEN_RTL)
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES)) --all-boxes \
+	    -o $@ --findings $(GATING_DIR)/in/findings.txt tools/equiv_pads.v tools/equiv_boxes.v \
+	    $(addprefix $(GATING_GOLDEN_RTL)/,$(RTL_FILES)) > $(GATING_DIR)/ref.log 2>&1 || { grep -E 'ERROR' $(GATING_DIR)/ref.log; exit 1; }
+
+equiv-gating: $(GATING_DIR)/in/ref.v $(NETLIST) tools/equiv_gating.tmpl
+	cp $(NETLIST) $(GATING_DIR)/in/net.v
+	cp tools/equiv_pads.v $(GATING_DIR)/in/equiv_pads.v
+	sed -e "s|@TOP@|$(TOP)|" \
+	    -e "s|@LIBERTY@|$(call quoted_list,$(abspath $(EQUIV_LIBS)))|" \
+	    -e "s|@CLOCKS@|$(call quoted_list,$(EQUIV_CLOCKS))|" \
+	    -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	    -e "s|@WALL@|$(EQUIV_WALL_S)|" \
+	    tools/equiv_gating.tmpl > $(GATING_DIR)/job.yaml
+	cd "$$(realpath $(GATING_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$?; grep -E 'Verdict' eqcheck.out | sed 's/^.*\[eqcheck\] //'; \
+	    if [ $$status -ne 0 ]; then grep -E 'difference|suspect|REJECTED|UNCHECKABLE' eqcheck.out | head -8; \
+	        echo "equiv-gating: eqcheck exited with $$status"; exit 1; fi
+
+.PHONY: equiv-gating
