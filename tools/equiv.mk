@@ -86,7 +86,7 @@ $(GATING_DIR)/in/ref.v: $(DESIGN_JSON) tools/equiv_pads.v tools/equiv_boxes.v to
 	git archive $(GATING_GOLDEN_COMMIT) rtl | tar -x -C $(GATING_GOLDEN_RTL)
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES)) --all-boxes \
 	    -o $@ --findings $(GATING_DIR)/in/findings.txt tools/equiv_pads.v tools/equiv_boxes.v \
-	    $(addprefix $(GATING_GOLDEN_RTL)/,$(RTL_FILES)) > $(GATING_DIR)/ref.log 2>&1 || { grep -E 'ERROR' $(GATING_DIR)/ref.log; exit 1; }
+	    $(addprefix $(GATING_GOLDEN_RTL)/rtl/,$(notdir $(RTL_FILES))) > $(GATING_DIR)/ref.log 2>&1 || { grep -E 'ERROR' $(GATING_DIR)/ref.log; exit 1; }
 
 equiv-gating: $(GATING_DIR)/in/ref.v $(NETLIST) tools/equiv_gating.tmpl
 	cp $(NETLIST) $(GATING_DIR)/in/net.v
