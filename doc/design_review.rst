@@ -174,3 +174,68 @@ F6     minor     VERSION of the earlier releases was not         The Interface D
                  stated, nor shown to reach prdata.              releases 1.0 to 2.0 and 0x02 for 2.1.           mutant); resets run
 =====  ========  ==============================================  ==============================================  =========================
 
+
+6 Review of Release 3.0
+=======================
+
+The plan of release 3.0 (clock gating and power recovery) was reviewed
+twice with the requirements and the plan only, reading the released RTL
+for facts, once before the register groups were listed and once on the
+power section of the specification (section 8). Each finding was checked
+against the RTL of release 2.1, and the plan carries the fix.
+
+=====  ========  ==============================================  ==============================================  =========================
+Id     Severity  Failing case                                    Fix                                             Covered by
+=====  ========  ==============================================  ==============================================  =========================
+G1     serious   The MBIST controller gated by its run flag      A group's enable is the OR of every condition   mbist run of the bench at
+                 never starts: the one-cycle start pulse comes   that changes any of its registers: start, run   the RTL and on both final
+                 while run is 0. The finish flag is set on the   and finish, and the image clear that follows.   netlists; equiv-gating;
+                 edge that clears run, so the gate closes with                                                   enable-check-bad (MBIST
+                 finish at 1, the bank clear restarts every                                                      by run alone)
+                 cycle and in_ready stays low.
+G2     serious   The sequencer's slot registers gated by slot    Enable of that group is start, abandon and      ticks, records and resets
+                 load alone: a tick that finds the previous      hold.                                           runs; mbist run followed
+                 slot still held abandons it without a start,                                                    by printing;
+                 fire_slot keeps its value and the wipe runs                                                     equiv-gating;
+                 on for 65,535 slots. After MBIST fire_slot                                                      enable-check-bad (slot
+                 is not returned to 0.                                                                           registers by start alone)
+G3     minor     The calibration bytes gated by the write        Calibration bytes: write or read return.        mbist run (calibration
+                 strobe miss the read return of CAL_CMD 0x02.    Holding register: read or clear.                read-back); saturate-rtl
+                 The counters' high bytes gated by the low-                                                      (counter clear);
+                 byte read miss CNT_CLEAR.                                                                       equiv-gating;
+                                                                                                                 enable-check-bad
+G4     serious   Gating removes over a thousand feedback muxes,  The floorplan of release 3.0 follows its own    Floorplan stage log (die
+                 and the floorplan rule then gives a smaller     synthesis by the rule of the Floorplan,         for pads and for the
+                 die than 2,700 um. Keeping the old die breaks   section 2, and the 150 MHz grade keeps that     core); check-floorplan;
+                 the smallest-die rule, and copying release      die. Pads, macro field, grid, spare grid,       sign-off die and IR of
+                 2.0's coordinates breaks the IR ECO's spots     supply points and the ECO's spots are derived   both grades
+                 and sign-off's supply points.                   again.
+H1     serious   The bank stages' busy flag is narrower than     The flag is the bank's own terms with           enable-check (probe on the
+                 their loads: a read-and-clear on an idle bank   settle_count != 3, OR three registered copies   bank-stage gates, all ten
+                 changes h1_data at the sixth edge, after        of itself, so that it covers the edges after    runs and idle);
+                 h0_valid fell; the end of an overrun's wipe     the last valid and the whole settling of        equiv-gating
+                 drops r_clear_only to m_clear_only on three     fire_slot, and is still 0 at idle.
+                 edges; a tick moves w_late and the history on
+                 stale M registers for five edges.
+H2     serious   The idle target was not shown to be met, and    Release 2.1's idle power is measured by the     power-idle on release
+                 the estimate left a margin of 0.15 mW against   own power script on both grades' final          2.1's and 3.0's final
+                 it.                                             netlists, and release 3.0's idle power on its   netlists, both grades
+                                                                 own, with the tree split above and below the
+                                                                 gates.
+H3     serious   The plan kept the 2,700 um die, where the       The floorplan derives the die from the          Floorplan stage log;
+                 release 3.0 synthesis gives a smaller one by    synthesis (section 8.6), and the 150 MHz        check-floorplan; sign-off
+                 the floorplan rule.                             grade keeps it.                                 die area of both grades
+H4     serious   The setup margins were not defined, and the     The margins of release 3.0 are +0.64 ns at      Sign-off slack of both
+                 gates add enable endpoints whose capture comes  133 MHz and +0.525 ns at 150 MHz after the IR   grades; path-classes with
+                 a gate delay early.                             ECO, gate enables included; the buf_4 at the    a class for gate enables
+                                                                 calibration SRAMs' outputs stays at 150 MHz.
+H5     minor     The equivalence run compares outputs and SRAM   The specification says what each run proves:    equiv-gating;
+                 pins with registers free, so it passes an       the equivalence the outputs, the enable probe   enable-check;
+                 enable that misses a change no output sees.     each register's changes against its enable.     enable-check-bad
+H6     minor     The sorter's group and crossbar registers       Both are gated, by group_valid or spare_valid   enable-check; power-idle
+                 were left ungated for an enable that needs the  or drop_valid, and for the crossbar also any
+                 credits, where registers alone cover their      xbar_valid.
+                 loads and are 0 at idle.
+H7     minor     The rows for N identical gates give totals,     The text says total.                            Section 8.5 recomputed
+                 not means.                                                                                      from the tables
+=====  ========  ==============================================  ==============================================  =========================

@@ -463,3 +463,285 @@ Each VERSION bit that changes moves to its opposite tie. Only the changed
 nets lose their wires, and the router continues from the rest. A changed
 net with an antenna fault takes the nearest site's diode. The stage logs
 each spare it takes and what for.
+
+8 Clock Gating and Power (Release 3.0)
+======================================
+
+Release 3.0 is a full-mask revision of both grades with the function of
+release 2.1. Release 2.1 has no clock gate, so every register takes every
+edge of the core clock and a register with a load enable holds its value
+through a feedback mux. Release 3.0 gates register groups in the RTL and
+recovers power and area in the layout. VERSION stays 0x02, because
+software sees the same function.
+
+8.1 Power of release 2.1
+------------------------
+
+The sign-off runs of release 2.1 measured the power of the final netlists
+at the virus workload, with extracted parasitics, as given in the
+following table.
+
+=========================  ================  ================
+Part (mW)                  133 MHz           150 MHz
+=========================  ================  ================
+Total                      131.7             148.3
+Registers (sequential)     51.2              57.5
+Clock network              17.6              20.3
+Combinational logic        7.8               8.8
+SRAM macros                29.1              32.4
+Pads                       26.1              29.2
+Run                        signoff_21_3      signoff_150_21_3
+=========================  ================  ================
+
+The project's own power script (make power-idle, power-typical,
+power-virus) measured release 2.1's final netlists with their typical
+SPEF and the activity of a gate-level run of each workload
+(power_2_1). Idle means clocks running, registers and calibration
+loaded, and no record and no tick. The typical workload is the bench's
+sustained workload run. The script's registers read about 13% below
+sign-off's at the virus, so idle and typical are compared with the same
+script on both releases, and the virus with sign-off.
+
+=========================  ================  ================
+Workload (mW)              133 MHz           150 MHz
+=========================  ================  ================
+Idle                       48.5              55.1
+Typical                    52.9              60.0
+Virus, own script          113.9             128.8
+=========================  ================  ================
+
+At idle, 23.7 mW is in the registers, 17.8 mW in the clock tree and
+6.9 mW in the out_clk pad at 133 MHz. The idle target of release 3.0 is
+at most 24.2 mW at 133 MHz and 27.5 mW at 150 MHz.
+
+
+8.2 Gating rules
+----------------
+
+Registers are gated by group through the ``clock_gate`` wrapper
+(sg13g2_slgcp_1), with one gate for each group of at least eight
+registers that share one enable. A group's enable is the OR of every
+condition under which any register of the group takes a new value: loads,
+start pulses, synchronous clears, holds, abandons and read returns. No
+register then misses an edge that release 2.1 gave it. Where the enable
+equals a register's own load, that register loads on every edge of its
+gated clock and its feedback mux goes. Where a register's load is
+narrower than its group's enable, its mux stays.
+
+An enable is formed from registers of the same clock through a few gate
+levels. It never comes from an SRAM output, the crossbar credits or a
+bank's stage-M hit, because the gate takes its clock from the tree ahead
+of its registers and so its enable has less of the period than a
+register's D. Where an exact enable would need such a signal, the enable
+is widened with the registered flag that precedes it. Every enable comes
+from registers with a reset, or from the write pointer of a FIFO whose
+push has one, so no gated clock is unknown while its domain is in reset.
+
+The test enable of every gate is ``scan_en``, so every register takes the
+clock in shift and the eight chains shift as before. In capture the gates
+follow their functional enables. Gated clocks belong to their master
+clock in the constraints, and the gates' enable checks come from their
+Liberty at every corner and mode.
+
+These registers stay ungated: the synchronizers and reset synchronizers,
+the ``out_clk`` divider, the two-rail checker and its error pair, the
+spare flops, and the SRAM clock pins, whose macros save their own power
+and whose early clock keeps its lead. So do the groups whose exact enable
+is open whenever the chip is idle, where a gate would cost more than it
+saves.
+
+8.3 Register groups
+-------------------
+
+The tables below list every register group with its unit, registers,
+flops, enable and the fraction of core cycles in which the enable is 1.
+The fractions come from the RTL runs of the bench with the enable probe
+bound in (make enable-fractions). The windows are the virus window of
++test=virus (15,643 core cycles), the idle bench checks/idle_tb.sv
+(registers and calibration loaded, printing enabled, no record and no
+tick, 3,325 core cycles) and the whole of +test=workload as the typical
+job (78,598 core cycles). The same probe counts every edge on which a
+register changes and fails a run where one changes with its group's
+enable at 0.
+
+The saving of a group at 133 MHz is estimated at the typical corner from
+the Liberty of sg13g2_sdfrbp_1 (21.1 fJ on the clock pin a cycle),
+sg13g2_slgcp_1 (14.6 fJ a cycle, 14.7 fJ in each enabled cycle, 48.3 fJ a
+pulse of its enable, 30.8 um2) and sg13g2_mux2_1 (9.3 fJ a toggled bit,
+18.1 um2). It leaves out the tree above the gates and the clock-pin load
+below a closed gate, which adds about a fifth to each saving. A group that
+saves less than its gate costs stays ungated. Where a unit has N
+identical groups (FIFO entries, banks), the row gives the mean over its N
+gates. Flop counts are those of the release 2.1 synthesis, with the RTL
+width in parentheses where synthesis dropped bits that nothing reads. An
+enable marked "=" equals the load of each of its registers.
+
+.. csv-table:: Link receiver, queue, stepper and span generator
+   :header: "Id", "Unit", "Registers", "Flops", "Enable", "Gated", "Enabled, virus / idle / typical", "Saving in uW, virus / idle / typical"
+   :widths: 4, 12, 18, 6, 30, 10, 10, 10
+
+   "R1", "u_rx (x16, entry i)", "storage[i]", "16 x 8 = 128", "``push && write_bin[3:0] == i`` (push = pad_valid && !full) = (on link_in_clk)", "yes", "0 / 0 / 0.0001", "247 / 247 / 247"
+   "R2", "u_rx", "write_bin, write_gray", "10", "``push`` = (on link_in_clk)", "yes", "0 / 0 / 0.0011", "20 / 20 / 20"
+   "R3", "u_rx", "read_bin, read_gray", "10", "``byte_pop && byte_valid`` (= u_queue.byte_pop) =", "yes", "0 / 0 / 0.0008", "26 / 26 / 26"
+   "Q1", "u_queue", "write_byte, write_record", "12", "``flush || byte_pop`` (flush = u_bist.running \|\| u_bist.finished) = for write_byte, wider for write_record", "yes", "0 / 0 / 0.0008", "32 / 32 / 32"
+   "Q2", "u_queue", "read_word", "64", "``issued_valid || u_bist.read_1 || reset_clear`` (widened: the macro output changes only after a read)", "yes", "0.0004 / 0 / 0.0001", "178 / 178 / 178"
+   "Q3", "u_queue", "fetch_word", "9", "``flush || blocked || read_issue`` =", "yes", "0.0004 / 0 / 0.0001", "23 / 23 / 23"
+   "Q4", "u_queue", "head_record", "8", "``flush || (rec_valid && rec_ready)`` =", "yes", "0.0002 / 0 / 0.0001", "21 / 21 / 21"
+   "Q5", "u_queue", "low_word", "59 (64)", "``arrived_valid && !arrived_high`` =", "yes", "0.0002 / 0 / 0.0001", "164 / 164 / 164"
+   "Q6", "u_queue", "rec_data", "123 (128)", "``land`` (= arrived_valid && arrived_high && (!rec_valid \|\| rec_ready)) =", "yes", "0.0001 / 0 / 0.0001", "343 / 343 / 343"
+   "S1", "u_stepper", "pitch, slope_left, slope_right", "52", "``take`` (= rec_valid && !active) =", "yes", "0.0002 / 0 / 0.0001", "144 / 144 / 144"
+   "S2", "u_stepper", "active, lines_left, slot, edge_left, edge_right", "81", "``take || step`` (step = active && (!line_valid \|\| line_ready)) =", "yes", "0.0078 / 0 / 0.0017", "224 / 225 / 225"
+   "S3", "u_stepper", "line_slot, span_first, span_end", "36", "``step`` =", "yes", "0.0076 / 0 / 0.0016", "99 / 99 / 99"
+   "P1", "u_span", "started, next_group, grp_slot, grp_index, grp_mask, live_count", "38", "``line_valid && advance && !empty`` (advance = !grp_valid \|\| grp_ready) =", "yes", "0.976 / 0 / 0.207", "4 / 105 / 83"
+
+.. csv-table:: Nozzle mapper
+   :header: "Id", "Unit", "Registers", "Flops", "Enable", "Gated", "Enabled, virus / idle / typical", "Saving in uW, virus / idle / typical"
+   :widths: 4, 12, 18, 6, 30, 10, 10, 10
+
+   "M1", "u_map", "skid_head", "27", "``pop || (push && skid_count == 0)`` =", "yes", "0.976 / 0 / 0.207", "1 / 74 / 58"
+   "M2", "u_map", "skid_tail", "27", "``push && skid_count == 1 && !pop`` =", "yes", "0.004 / 0 / 0", "74 / 74 / 74"
+   "M3", "u_map", "read_lo, read_hi", "128", "``b_valid || cal_read || u_bist.read_1 || reset_clear`` (widened: a read of the calibration macros at an edge leaves b_valid or cal_read set after it)", "yes", "0.992 / 0 / 0.213", "-1 / 357 / 280"
+   "M4", "u_map", "cal_rdata_lo, cal_rdata_hi", "16", "``cal_fetch`` =", "yes", "0 / 0 / 0.0065", "43 / 43 / 43"
+   "M5", "u_map", "copy_lo, copy_hi", "128", "``!move && !c_from_copy`` =", "yes", "0.004 / 0 / 0", "356 / 357 / 357"
+   "M6", "u_map", "window_low", "16", "``!u_seq.settle_count[1]`` (widened: fire_slot moves only on edges that clear settle_count)", "yes", "0.017 / 0 / 0.007", "42 / 43 / 43"
+   "M7", "u_map", "drop_index, drop_mask, drop_slot, drop_budget", "45 (77)", "``(!drop_valid || drop_ready) && (spare_valid || deliver)`` =", "yes", "0.976 / 0 / 0.207", "7 / 124 / 98"
+   "M8", "u_map", "spare_index, spare_mask, spare_slot, spare_budget", "45 (77)", "``deliver && drop_valid && !drop_ready`` =", "yes", "0.004 / 0 / 0", "124 / 124 / 124"
+   "M9", "u_map", "b_valid, b_group, b_tilt", "44", "``front_move`` =", "no: saves less than its gate at idle and typical", "0.984 / 1 / 0.994", "1 / -4 / -2"
+   "M10", "u_map", "c_valid, c_group, c_base, c_tilt", "66", "``move`` =", "no: as M9", "0.984 / 1 / 1", "8 / -4 / -3"
+   "M11", "u_map", "d_valid, d_group, d_dead, d_product, d_delay", "160", "``move`` =", "no: as M9", "0.984 / 1 / 1", "41 / -4 / -3"
+   "M12", "u_map", "e_valid, e_group, e_dead, e_offset", "72", "``move`` =", "no: as M9", "0.984 / 1 / 1", "12 / -4 / -3"
+   "M13", "u_map", "f_valid, f_index, f_live, f_dead, f_slot", "80", "``move`` =", "no: as M9", "0.984 / 1 / 1", "13 / -4 / -3"
+   "M14", "u_map", "g_valid, g_index, g_live, g_dead, g_slot", "80", "``move`` =", "no: as M9", "0.984 / 1 / 1", "13 / -4 / -3"
+
+.. csv-table:: Sorter and banks
+   :header: "Id", "Unit", "Registers", "Flops", "Enable", "Gated", "Enabled, virus / idle / typical", "Saving in uW, virus / idle / typical"
+   :widths: 4, 12, 18, 6, 30, 10, 10, 10
+
+   "T1", "u_sort", "spare_index, spare_mask, spare_slot, spare_budget", "45", "``drop_take`` (= drop_valid && !spare_valid && !clear_busy) =", "yes", "0.976 / 0 / 0.207", "12 / 124 / 98"
+   "T2", "u_sort", "seq_tail_clear_only, seq_tail_bank, seq_tail_addr", "12", "``seq_push && seq_head_valid`` (widened over seq_pop, which takes the banks' stage-M hit; exact is seq_push && !seq_pop && seq_head_valid)", "yes", "0.030 / 0 / 0.0035", "31 / 32 / 32"
+   "T3", "u_sort", "boundary", "8", "``!u_seq.settle_count[1]`` (widened, as M6)", "yes", "0.017 / 0 / 0.007", "20 / 21 / 20"
+   "T4", "u_sort", "clear_active, clear_tail, clear_addr", "10", "``clear_start || clear_active || clear_tail`` (clear_start = reset_clear \|\| u_bist.finished) =", "yes", "0 / 0 / 0.0033", "26 / 26 / 26"
+   "T5", "u_sort", "seq_rvalid, seq_rdata, seq_rparity", "37", "``seq_rvalid || (|bank_ret_valid)`` (ret_valid = w_valid && w_read of each bank) =", "yes", "0.234 / 0 / 0.052", "76 / 102 / 96"
+   "T6", "u_sort", "placed_count, discarded_count, late_count", "27", "``(|g_bank[*].u_bank.h0_valid) || placed_count != 0 || discarded_count != 0 || late_count != 0`` (a bank's counts are non-zero only with its h0_valid)", "yes", "0.995 / 0 / 0.235", "-3 / 74 / 55"
+   "K1", "g_bank[b].u_bank (x32: 8 banks x 4 entries)", "u_fifo.entry[e]", "32 x 18 = 576", "``u_fifo.push && u_fifo.write_pointer == e`` (push = u_sort.xbar_valid[b]) =", "yes", "0.046 / 0 / 0.0065", "1,496 / 1,554 / 1,546"
+   "K2", "g_bank[b].u_bank (x48: 8 x 3 buffers x 2 entries)", "g_move[k].u_move.entry[e]", "48 x 16 = 768", "``g_move[k].u_move.push && g_move[k].u_move.write_pointer == e`` (push = \|ring_in_mask && ring_in_level == k) =", "yes", "0.092 / 0 / 0", "1,902 / 2,062 / 2,062"
+   "K3", "g_bank[b].u_bank (x8)", "clear_now, clear_addr_now, boundary_now", "129 (136)", "``u_sort.clear_active || u_sort.clear_tail || !u_seq.settle_count[1]`` (widened as M6)", "yes", "0.017 / 0 / 0.007", "339 / 346 / 344"
+   "K4", "g_bank[b].u_bank (x64: 8 x row pairs p)", "parity_table[2p], parity_table[2p+1]", "64 x 8 = 512", "``clear_now || (w_valid && w_addr[7:5] == p)``", "yes", "0.094 / 0 / 0.0069", "1,153 / 1,312 / 1,301"
+   "K5", "g_bank[b].u_bank (x8)", "w_return_word", "8 x 32 = 256", "``m_valid && m_seq`` =", "yes", "0.017 / 0 / 0.0035", "694 / 703 / 701"
+   "K6", "g_bank[b].u_bank (x8)", "placed_count, discarded_count, late_count", "8 x 9 = 72", "``w_valid || h0_valid``", "yes", "0.925 / 0 / 0.033", "-18 / 187 / 179"
+
+.. csv-table:: Firing sequencer
+   :header: "Id", "Unit", "Registers", "Flops", "Enable", "Gated", "Enabled, virus / idle / typical", "Saving in uW, virus / idle / typical"
+   :widths: 4, 12, 18, 6, 30, 10, 10, 10
+
+   "F1", "u_seq", "fire_slot, closed_slot, stream_slot", "30", "``hold || start || abandon`` = (G2)", "yes", "0.0087 / 0 / 0.005", "82 / 82 / 82"
+   "F2", "u_seq (x4, entry j)", "word_buffer[j]", "4 x 32 = 128", "j = 0, 1: ``start || (return_stream && return_word[1:0] == j)``; j = 2, 3: ``return_stream && return_word[1:0] == j`` =", "yes", "0.031 / 0 / 0.007", "344 / 351 / 350"
+   "F3", "u_seq", "streaming, byte_count, stage_data, stage_frame", "16", "``hold || start || (stage_now && (streaming || stage_frame || stage_data != 0))`` (stage_now = !link_phase)", "yes", "0.500 / 0 / 0.115", "16 / 43 / 37"
+   "F4", "u_seq", "stream_open, read_word, return_word, stream_pending", "14", "``hold || start || check_valid || issue_stream || return_stream``", "yes", "0.142 / 0 / 0.035", "31 / 37 / 36"
+   "F5", "u_seq (x2, word j)", "prefetch_word[j]", "2 x 32 = 64", "``return_prefetch && !prefetch_stale && prefetch_returned[0] == j`` =", "yes", "0.0078 / 0 / 0.0018", "175 / 176 / 176"
+   "F6", "u_seq", "wipe_active, wipe_slot, wipe_word", "21", "``hold || (abandon && !wipe_active) || issue_wipe``", "yes", "0.014 / 0 / 0.0033", "56 / 57 / 57"
+   "F7", "u_seq", "seq_bank, seq_addr", "11", "``issue_stream || issue_prefetch || issue_wipe`` =", "yes", "0.138 / 0 / 0.028", "25 / 29 / 28"
+   "F8", "u_seq", "return_valid, return_data, return_prediction", "37", "``seq_rvalid || return_valid``", "yes", "0.234 / 0 / 0.052", "76 / 102 / 96"
+   "F9", "u_seq", "clear_slot", "16", "``hold || check_valid || wipe_retire`` =", "yes", "0.0086 / 0 / 0.005", "43 / 43 / 43"
+
+.. csv-table:: Registers and MBIST
+   :header: "Id", "Unit", "Registers", "Flops", "Enable", "Gated", "Enabled, virus / idle / typical", "Saving in uW, virus / idle / typical"
+   :widths: 4, 12, 18, 6, 30, 10, 10, 10
+
+   "A1", "u_regs", "access_addr, access_wdata, access_write", "15", "``access_state == ACCESS_IDLE && request_seen != ack_toggle`` = (on core (rst_xcore_n))", "yes", "0.027 / 0 / 0.016", "39 / 40 / 40"
+   "A2", "u_regs", "core_rdata, core_error", "9", "``access_state == ACCESS_RUN`` = (on core (rst_xcore_n))", "yes", "0.027 / 0 / 0.016", "23 / 23 / 23"
+   "A3", "u_regs", "print_enable, tol, tilt, cal_index, parity_group", "30", "``access_store`` (per-address muxes stay)", "yes", "0 / 0 / 0.013", "82 / 82 / 81"
+   "A4", "u_regs", "cal_lo, cal_hi", "16", "``access_store || cal_read_done`` (G3)", "yes", "0 / 0 / 0.013", "43 / 43 / 42"
+   "A5", "u_regs", "requested_in, dead_in, late_map_in, placed_in, discarded_in, late_bank_in, overrun_in, parity_error_in, bad_record_in", "42", "``requested_count != 0 || dead_count != 0 || late_map_count != 0 || placed_count != 0 || discarded_count != 0 || late_bank_count != 0 || overrun || parity_error || bad_record || {the nine *_in} != 0`` (the input ports of u_regs)", "yes", "0.993 / 0 / 0.207", "-3 / 116 / 91"
+   "A6", "u_regs (x8, counter i)", "counter[i]", "8 x 24 = 192", "``increment[i] != 0 || counter_clear``", "yes", "0.303 / 0 / 0.078", "353 / 523 / 480"
+   "A7", "u_regs", "counter_high", "16", "``counter_clear || counter_snapshot`` = (G3)", "yes", "0.0089 / 0 / 0.0008", "43 / 43 / 43"
+   "A8", "u_regs", "irq_status, irq_enable", "14", "``access_store || irq_event != 0``", "yes", "0.723 / 0 / 0.220", "6 / 37 / 28"
+   "B1", "u_regs", "request_toggle, request_addr, request_wdata, request_write", "16", "``request_start`` = (on apb_clk (rst_xapb_n))", "yes", "0.143 / 0 / 0.084", "7 / 8 / 8"
+   "B2", "u_regs", "gpio_out, gpio_oe", "24", "``slave_state == SLAVE_DONE`` (widened over gpio_write, whose psel, penable, pwrite and paddr are pins) (on apb_clk)", "yes", "0.143 / 0 / 0.084", "10 / 12 / 11"
+   "C1", "u_bist", "sweeping, element, address, second, a_men, a_wen, a_ren, data_value, cal_window, read_1, read_2, expect_1, expect_2, cal_1, cal_2, running, done, fail, fail_index, finished", "32", "``start || running || clearing`` (clearing = reset_clear \|\| finished \|\| u_sort.clear_active \|\| u_sort.clear_tail) (G1)", "yes", "0 / 0 / 0.0033", "88 / 88 / 88"
+   "C2", "u_bist (x8, bank b)", "bank_a_word[b], bank_b_word[b]", "8 x 64 = 512", "``g_bank[b].u_bank.r_valid || g_bank[b].u_bank.d_valid || read_1 || reset_clear`` (widened: port A is read while r_valid, port B only where d_valid follows)", "yes", "0.929 / 0 / 0.033", "70 / 1,421 / 1,374"
+   "C3", "u_bist", "cal_lo_word, cal_hi_word", "128", "``u_map.b_valid || u_map.cal_read || read_1 || reset_clear`` (widened, as M3)", "yes", "0.992 / 0 / 0.213", "-1 / 357 / 280"
+   "C4", "u_bist", "queue_word", "64", "``u_queue.issued_valid || read_1 || reset_clear`` (widened, as Q2)", "yes", "0.0004 / 0 / 0.0001", "178 / 178 / 178"
+
+.. csv-table:: Measured groups left ungated
+   :header: "Id", "Unit", "Registers", "Flops", "Exact enable", "Why ungated", "Enabled, virus / idle / typical"
+   :widths: 4, 12, 18, 6, 30, 20, 10
+
+   "X1", "u_sort", "group_index, group_slot, group_budget", "41", "``group_free`` (= !group_valid \|\| group_done, group_done from issue and so from the credits)", "needs the credits, widened it is always on, and it is 1 when idle", "0.984 / 1 / 1"
+   "X2", "u_sort", "xbar_slot, xbar_mask, xbar_index, xbar_budget", "81", "none, load every cycle (a change-based enable needs group_free and issue)", "no", "1 / 1 / 1"
+   "X3", "u_sort", "seq_head_clear_only, seq_head_bank, seq_head_addr", "12", "``seq_pop || !seq_head_valid`` (seq_pop from the banks' a_take, through r_stall and m_own_hit[0])", "stage-M hit, widened always on, 1 when idle", "0.999 / 1 / 1"
+   "X4", "u_map", "window_top, budget", "18", "none, load every cycle (a change of clear_slot or TOL an edge earlier is held in no register)", "no", "1 / 1 / 1"
+   "X5", "u_regs", "slave_state, core_wait, pready, pslverr, prdata", "14", "``psel || slave_state != SLAVE_IDLE``", "needs the psel pin; 7 uW at idle", "0.857 / 0 / 0.536"
+
+8.4 Bank stages
+---------------
+
+Each bank's read-modify-write stages R, D, M and W and its forwarding
+registers (h0, h1) hold 298 registers, 2,384 in all, and they are busy in
+nearly every cycle at the virus. They are not gated by default, because
+the M stage is critical and its hit may not reach a gate. At idle they
+take every edge, so the idle estimate of section 8.5 falls short of the
+target without them. Each bank's stages are therefore one group, gated by
+the bank's busy flag: the OR of the bank's own valid registers (input
+FIFO not empty, a move buffer not empty, stages R to W, h0) with the
+image clear, the sequencer head's valid and the edges on which fire_slot
+still moves, since stage W and the history recompute from the M stage's
+registers when the slot boundary moves. The flag is formed from
+registers alone, and the equivalence run of section 8.7 shows that it is
+no narrower than the stages' loads. Its enabled fraction is 0.99 at the
+virus, 0 at idle and about 0.05 in the typical job, which saves about
+6.7 mW at idle.
+
+8.5 Estimate
+------------
+
+The 56 gated groups hold 4,961 of the 8,476 registers in 251 gates before
+the layout clones them by region, and remove 2,793 feedback muxes, about
+0.043 mm2 net of the gates. With the bank stages of section 8.4, 7,345
+registers are gated. The estimate of the saving, registers, muxes and
+gates alone, is given in the following table.
+
+===============================  =========  =========  =========
+Saving at 133 MHz (mW)           Virus      Idle       Typical
+===============================  =========  =========  =========
+Groups of section 8.3            9.7        13.3       12.8
+Bank stages (section 8.4)        0.0        6.7        6.4
+Clock-pin load below the gates   small      4.1        3.9
+===============================  =========  =========  =========
+
+At idle the registers left ungated take about 3 mW, and the tree below
+the gates stops with its registers. The idle total is therefore
+expected between 18 and 24 mW at 133 MHz, under the target of 24.2 mW,
+which is measured on the final netlists of both grades with the same
+script.
+
+8.6 Gates in the layout
+-----------------------
+
+Each gate is placed with its group. After placement a gate whose
+registers spread over more than one region is cloned, so that one gate
+drives the registers of one region, and each clone takes the enable and
+test enable of the first. The tree builder treats the gates as tree
+nodes: it builds the tree below each gate and balances it with the free
+branches. The SRAM clocks keep their lead, taken from free branches of
+the tree. The clock check reports the insertion from the ``clk`` pad (at
+most 3.5 ns) and the skew of the gated and the free branches, since hold
+in every mode rests on it, shift included where a chain passes between
+branches.
+
+The sg13g2_buf_4 that release 2.0 put at each of the 704 SRAM outputs
+stays only where a path needs it. Repair works to the margins of section
+5 and then recovers power and area where slack allows.
+
+8.7 Verification of the gates
+-----------------------------
+
+The equivalence run (make equiv-gating) proves the synthesis of the gated
+RTL against the ungated RTL of release 2.1, with each clock gate taken as
+the enable of its registers, so that no enable is narrower than the loads
+it covers. The ten runs of the locked bench pass at the RTL and on both
+final netlists, including each reset alone and together in mid-traffic,
+the MBIST run followed by printing, overrun and abandon, calibration
+read-back and counter clear (findings G1 to G3). The four-state reset
+simulation checks that no gated clock is unknown after reset. The scan
+flush runs through all eight chains on both netlists.
