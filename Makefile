@@ -214,6 +214,32 @@ check-floorplan-bad:
 	    echo "floorplan check refused the bad floorplan, as it must"; \
 	fi
 
+# Sign-off's supply points must be the grid stage's, which follow the
+# die. supply-points-update writes them into the configuration.
+SUPPLY_CONFIG := signoff/chicory_common.toml
+SUPPLY_BUILT  := $(BUILD)/power_sources.toml
+
+check-supply-points: $(BUILD)/3_pdn.odb
+	python3 checks/supply_points.py --config $(SUPPLY_CONFIG) --built $(SUPPLY_BUILT)
+
+check-supply-points-bad:
+	@if python3 checks/supply_points.py --config $(SUPPLY_CONFIG) --built tests/cases/supply_points_moved.toml \
+	        > $(BUILD)/supply_points_bad.log 2>&1 || ! grep -q 'FAIL IOVDD differs' $(BUILD)/supply_points_bad.log; then \
+	    cat $(BUILD)/supply_points_bad.log; echo "supply points passed a point off its pad"; exit 1; \
+	else \
+	    grep FAIL $(BUILD)/supply_points_bad.log | cut -c1-80; echo "supply points refused a point off its pad, as it must"; \
+	fi
+
+supply-points-update: $(BUILD)/3_pdn.odb
+	python3 -c 'import re, sys; config, built = sys.argv[1:]; text = open(config).read(); \
+	    lines = [line for line in open(built) if line.startswith("sources.")]; \
+	    assert len(lines) == 4, "four nets expected"; \
+	    text = [text := re.sub(r"(?m)^" + re.escape(line.split(" = ")[0]) + r" = .*$$", line.strip(), text) for line in lines][-1]; \
+	    open(config, "w").write(text)' $(SUPPLY_CONFIG) $(SUPPLY_BUILT)
+	python3 checks/supply_points.py --config $(SUPPLY_CONFIG) --built $(SUPPLY_BUILT)
+
+.PHONY: check-supply-points check-supply-points-bad supply-points-update
+
 # ------------------------------------------------------------------
 # Verification
 # ------------------------------------------------------------------
@@ -345,7 +371,7 @@ grade-check-bad:
 ci: grade-check grade-check-bad check-sources check-placed check-placed-bad equiv equiv-synth early check-floorplan check-floorplan-bad \
     check-scan check-scan-bad check-reset check-reset-bad pads-bad fill-bad antenna-strict-bad \
     check-spare-reach check-spare-reach-bad check-spare-area check-spare-area-bad \
-    saturate-rtl saturate-bad
+    check-supply-points check-supply-points-bad spots-bad power-bad saturate-rtl saturate-bad
 
 .PHONY: check-sources check-placed check-placed-bad check-scan check-scan-bad check-reset check-reset-bad
 
@@ -571,6 +597,8 @@ views-update: views
 -include checks/antenna.mk
 -include checks/spares.mk
 -include tb/bench.mk
+-include checks/power.mk
+-include checks/enable.mk
 include tb/saturate.mk
 
 versions:

@@ -53,6 +53,85 @@ puts [format "clock_insertion: %s, %d SRAM clock pins, lead %.3f to %.3f ns ahea
     $corner [llength $srams] $lead_min $lead_max]
 
 # ------------------------------------------------------------------
+# Skew by branch, behind a clock gate or free
+# ------------------------------------------------------------------
+
+# A register is on a gated branch where a clock gate lies between it
+# and the pad, through the tree's buffers and inverters.
+proc clock_gate_above {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+            return [$driver getName]
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set branch_arrivals [dict create free {} gated {}]
+set gate_arrivals [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm CLK] eq "NULL" || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {$pin eq "" || [lmap clock [get_property $pin clocks] { get_name $clock }] ne "core_clk"} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set gate [clock_gate_above $inst]
+    if {$gate eq ""} {
+        dict lappend branch_arrivals free $arrival
+    } else {
+        dict lappend branch_arrivals gated $arrival
+        dict lappend gate_arrivals $gate $arrival
+    }
+}
+
+foreach branch {free gated} {
+    set values [dict get $branch_arrivals $branch]
+    if {[llength $values] == 0} {
+        puts [format "clock_insertion: %s, %s branches, no registers" $::env(CHECK_CORNER) $branch]
+        continue
+    }
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts [format "clock_insertion: %s, %s branches, %d registers, arrival %.3f to %.3f ns, skew %.3f ns" \
+        $::env(CHECK_CORNER) $branch [llength $values] $low $high [expr {$high - $low}]]
+}
+if {[dict size $gate_arrivals] > 0} {
+    set worst_gate ""
+    set worst_skew -1.0
+    dict for {gate values} $gate_arrivals {
+        set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        if {$skew > $worst_skew} {
+            set worst_skew $skew
+            set worst_gate $gate
+        }
+    }
+    set free  [dict get $branch_arrivals free]
+    set gated [dict get $branch_arrivals gated]
+    set free_mean  [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+    set gated_mean [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]
+    puts [format "clock_insertion: %s, %d gates, worst skew under one gate %.3f ns (%s), gated mean %.3f ns against free mean %.3f ns" \
+        $::env(CHECK_CORNER) [dict size $gate_arrivals] $worst_skew $worst_gate $gated_mean $free_mean]
+}
+
+# ------------------------------------------------------------------
 # Output link at the pads
 # ------------------------------------------------------------------
 

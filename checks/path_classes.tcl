@@ -33,6 +33,7 @@ if {[info exists ::env(CLASS_SPEF_DIR)] && $::env(CLASS_SPEF_DIR) ne ""} {
 # The first pattern pair that matches a path's start and end pins
 # names its class.
 set classes {
+    gate_enable   {}                         {/GATE$}
     sram_read     {u_sram/}                  {}
     sram_write    {}                         {u_sram/}
     bank_m_stage  {u_bank\.m_}               {}

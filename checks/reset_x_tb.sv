@@ -33,6 +33,8 @@ module reset_x_tb;
   int  rst_ns;
   int  presetn_ns;
   int  errors;
+  int  gate_errors;
+  int  gates;
   bit  watching;
 
   chicory dut (
@@ -137,6 +139,7 @@ module reset_x_tb;
 
     $timeformat(-9, 1, " ns", 0);
     errors = 0;
+    gate_errors = 0;
     watching = 1'b0;
     longest = 160;
     if (rst_ns > longest) longest = rst_ns;
@@ -150,12 +153,51 @@ module reset_x_tb;
     #(WATCH_NS);
     watching = 1'b0;
 
-    if (errors > 0) begin
-      $error("reset_x: %0d samples with an unknown control output", errors);
+    $display("reset_x: %0d clock gates watched", gates);
+    if (errors > 0 || gate_errors > 0) begin
+      $error("reset_x: %0d samples with an unknown control output, %0d with an unknown gated clock or enable", errors, gate_errors);
     end else begin
-      $display("reset_x: PASS, no unknown control output for %0d ns after reset", WATCH_NS);
+      $display("reset_x: PASS, no unknown control output, gated clock or gate enable for %0d ns after reset", WATCH_NS);
     end
     $finish;
   end
 
+  // Called by every clock gate's watcher
+  function automatic void gate_unknown(string gate, logic gclk, logic enable);
+    if (gate_errors < 20) begin
+      $display("reset_x: at %0t gate %s gclk %b enable %b", $time, gate, gclk, enable);
+    end
+    gate_errors++;
+  endfunction
+
 endmodule
+
+// ----------------------------------------------------------------
+// Gated clocks
+// ----------------------------------------------------------------
+
+// Bound into the kit's clock gate cell, which the RTL wrapper holds and
+// the netlist keeps, so both are watched the same way. From the release
+// of reset on, the gated clock and the enable must be known at each
+// edge of the gate's clock.
+module gate_watch (
+  input logic clk,
+  input logic enable,
+  input logic gclk
+);
+
+  initial reset_x_tb.gates++;
+
+  always @(clk) begin
+    if (reset_x_tb.watching && ($isunknown(gclk) || $isunknown(enable))) begin
+      reset_x_tb.gate_unknown($sformatf("%m"), gclk, enable);
+    end
+  end
+
+endmodule
+
+bind sg13g2_slgcp_1 gate_watch u_gate_watch (
+  .clk    (CLK),
+  .enable (GATE),
+  .gclk   (GCLK)
+);

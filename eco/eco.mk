@@ -72,6 +72,26 @@ check-ir-eco: | $(VENV_STAMP)
 	    --before-voltages $(IR_VOLTAGES) --before-run "$(ECO_IR_BEFORE)" --before-def $(BUILD)/final.def \
 	    --pair-names '{net}_before.png' '{net}_after.png' --out $(ECO_BUILD)/ir_virus
 
+# The spots come from the chip's sign-off drop on the frozen layout,
+# and are written into eco/ here, in a commit that names the run.
+SOUTH_BAND_TOP := $(shell awk '$$1 == "set" && $$2 == "south_band_top" {print $$3}' flow/settings.tcl)
+SPOTS_RUN      ?= $(notdir $(SIGNOFF_OUT))
+SPOTS          = python3 eco/spots.py --def $(BUILD)/final.def --south-band-top $(SOUTH_BAND_TOP) --grade $(GRADE)
+
+spots-update:
+	$(SPOTS) --voltages $(IR_VOLTAGES) --run "$(SPOTS_RUN)" --out eco/spots_$(GRADE).tcl
+
+# The spots must refuse a run without node voltages.
+spots-bad:
+	@mkdir -p $(ECO_BUILD)
+	@if python3 eco/spots.py --def tests/cases/pads_missing.def --south-band-top $(SOUTH_BAND_TOP) --grade $(GRADE) \
+	        --voltages tests/cases --run none --out $(ECO_BUILD)/spots_bad.tcl > $(ECO_BUILD)/spots_bad.log 2>&1 \
+	        || ! grep -q '^spots: FAIL' $(ECO_BUILD)/spots_bad.log; then \
+	    cat $(ECO_BUILD)/spots_bad.log; echo "spots passed a run without node voltages"; exit 1; \
+	else \
+	    cat $(ECO_BUILD)/spots_bad.log; echo "spots refused a run without node voltages, as it must"; \
+	fi
+
 # Copied into doc/ only here, in a commit that names the runs
 ECO_DOC_MAPS := doc/ir$(GRADE_SUFFIX)_eco
 
@@ -102,6 +122,6 @@ endif
 check-scan-eco: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -o $(ECO_NETLIST) check-scan EQUIV_NETLIST=$(ECO_NETLIST) CHECK_LOGS=$(ECO_BUILD)/checks
 
-.PHONY: eco eco-gds eco-signoff check-ir-eco eco-maps-update check-scan-eco
+.PHONY: eco eco-gds eco-signoff check-ir-eco eco-maps-update check-scan-eco spots-update spots-bad
 
 endif

@@ -42,10 +42,12 @@ foreach sram [instances_of RM_IHPSG13_*] {
 
 # The Liberty fanout limit of 8 holds on clock nets too. Without
 # non-default rules, since timing repair behind a tree built with
-# them stopped on ODB-0445.
+# them stopped on ODB-0445. A clock gate whose registers spread is
+# copied, so that each copy drives the registers of one region.
 clock_tree_synthesis \
     -sink_clustering_size $cts_cluster_size \
     -max_skew $cts_max_skew \
+    -clone_clock_gates \
     -apply_ndr none
 
 set_propagated_clock [all_clocks]
@@ -59,22 +61,35 @@ proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-# Tree nets of the core clock, each with its driver pin and place
+# Tree nets of the core clock, each with its driver pin, place and
+# whether a clock gate lies above it. The walk passes through the gates,
+# so the registers behind them count in the mean latency, but only free
+# nets may feed an SRAM clock.
 set tree_nets {}
-set front [list $clock_pad_net]
+set front [list [list $clock_pad_net 0]]
 while {[llength $front] > 0} {
     set next {}
-    foreach net $front {
+    foreach entry $front {
+        lassign $entry net gated
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal]} {
                 continue
             }
-            set output [$inst findITerm [expr {[string match *inv* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+            if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+                set output [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+                set below $gated
+            } elseif {[string match sg13g2_slgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [$inst findITerm GCLK]
+                set below 1
+            } else {
+                continue
+            }
             lassign [$output getAvgXY] found x y
             set driver_pin "[$inst getName]/[[$output getMTerm] getName]"
-            lappend tree_nets [list [$output getNet] $driver_pin $x $y]
-            lappend next [$output getNet]
+            lappend tree_nets [list [$output getNet] $driver_pin $x $y $below]
+            lappend next [list [$output getNet] $below]
         }
     }
     set front $next
@@ -115,8 +130,8 @@ foreach {sram pins} $sram_clock_pins {
 
     set best ""
     foreach tree_net $tree_nets {
-        lassign $tree_net net driver_pin x y
-        if {[llength [$net getITerms]] > $cts_cluster_size} {
+        lassign $tree_net net driver_pin x y gated
+        if {$gated || [llength [$net getITerms]] > $cts_cluster_size} {
             continue
         }
         set reach [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
@@ -147,23 +162,33 @@ foreach {sram pins} $sram_clock_pins {
 
 # An SRAM's read leaves well under a nanosecond for the wire into its
 # register. The repair put a buf_1 at the pin for the pin's small load
-# limit, and that buffer then drove 0.19 pF in 0.9 ns. Each output
-# gets a stronger buffer at its pin, kept from resizing.
+# limit, and that buffer then drove 0.19 pF in 0.9 ns. An output whose
+# loads lie farther than the reach from its pin gets a stronger buffer
+# there, kept from resizing. A near load is driven by the macro itself.
 set read_buffer_master [[ord::get_db] findMaster $sram_read_buffer]
 set read_buffers 0
+set read_direct 0
 foreach sram [instances_of RM_IHPSG13_*] {
     foreach iterm [$sram getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
         set net [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
         set loads {}
+        set farthest 0.0
         foreach load [$net getITerms] {
             if {$load ne $iterm} {
                 lappend loads $load
+                lassign [$load getAvgXY] found load_x load_y
+                set farthest [expr {max($farthest, [microns [expr {abs($load_x - $x) + abs($load_y - $y)}]])}]
             }
         }
         if {[llength $loads] == 0} {
+            continue
+        }
+        if {$farthest <= $sram_read_reach} {
+            incr read_direct
             continue
         }
         set name sram_read_$read_buffers
@@ -175,13 +200,13 @@ foreach sram [instances_of RM_IHPSG13_*] {
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $buffered
-        lassign [$iterm getAvgXY] found x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         $buffer setDoNotTouch 1
         incr read_buffers
     }
 }
+puts "cts: $read_direct SRAM outputs within $sram_read_reach um of their loads, driven by the macro"
 puts "cts: $read_buffers read buffers at SRAM outputs"
 
 # ------------------------------------------------------------------

@@ -42,6 +42,16 @@ set ring_depth    [expr {$seal_and_bond + $pad_depth}]
 set die_for_pads  [expr {2 * $ring_depth + $pad_slots * ($pad_width + $pad_gap)}]
 set die_for_core  [expr {$core_for_area + 2 * ($ring_depth + $core_ring_gap)}]
 set die_size      [expr {$die_step * ceil(max($die_for_pads, $die_for_core) / $die_step)}]
+
+# A speed grade keeps the die of the 133 MHz chip, which its settings
+# give. Its own synthesis must still fit the L at the target.
+if {[info exists grade_die_size]} {
+    if {$grade_die_size < $die_size} {
+        error [format "floorplan: the grade's die of %.1f um is smaller than the %.1f um its synthesis needs" $grade_die_size $die_size]
+    }
+    puts [format "floorplan: grade keeps the die of %.1f um, its own synthesis needs %.1f um" $grade_die_size $die_size]
+    set die_size $grade_die_size
+}
 set core_low      [expr {$ring_depth + $core_ring_gap}]
 set core_high     [expr {$die_size - $core_low}]
 

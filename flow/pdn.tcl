@@ -140,6 +140,27 @@ foreach {net_name pattern} {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss} {
     }
     puts $feeds "sources.$net_name = \[[join $points {, }]\]"
 }
+
+# The I/O rails feed only the pads, each at the bond side of its pad,
+# 1.5 um inside the pad's outer edge on TopMetal2.
+set die [[block] getDieArea]
+foreach {net_name pattern} {IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss} {
+    set points {}
+    foreach pad [instances_of $pattern] {
+        set box [$pad getBBox]
+        set pad_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pad_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set inset [dbu 1.5]
+        set edges [list \
+            [list [expr {[$box xMin] - [$die xMin]}] [expr {[$box xMin] + $inset}] $pad_y] \
+            [list [expr {[$die xMax] - [$box xMax]}] [expr {[$box xMax] - $inset}] $pad_y] \
+            [list [expr {[$box yMin] - [$die yMin]}] $pad_x [expr {[$box yMin] + $inset}]] \
+            [list [expr {[$die yMax] - [$box yMax]}] $pad_x [expr {[$box yMax] - $inset}]]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] gap point_x point_y
+        lappend points [format {["TopMetal2", %.2f, %.2f]} [microns $point_x] [microns $point_y]]
+    }
+    puts $feeds "sources.$net_name = \[[join $points {, }]\]"
+}
 close $feeds
 
 save_stage 3_pdn

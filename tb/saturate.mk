@@ -40,6 +40,8 @@ saturate-rtl: $(RTL_FILES) $(SATURATE_TB)
 # Flop \u_core.u_regs.counter[N] holds bit N mod 24 of counter N / 24,
 # as synthesis flattens the packed counter array. The flop names keep
 # that form through the layout, where scan flops replace them. Each
+# counter's clock gate, and any copy of it, is held open for the edge
+# that takes the deposit. Each
 # deposited counter must show exactly 24 flops.
 SATURATE_COUNTERS := 0 1 5 6 7
 SATURATE_INCLUDE  := $(SATURATE_DIR)/gates/saturate_deposit.svh
@@ -53,6 +55,10 @@ $$1 ~ /^sg13g2_s?df/ && $$2 ~ /^\\u_core\.u_regs\.counter\[[0-9]+\]/ {
     if ((counter, position) in flop) { print "saturate_deposit: two flops for bit " number > "/dev/stderr"; failed = 1 }
     flop[counter, position] = $$2; found[counter]++
 }
+$$1 ~ /^sg13g2_slgcp/ && $$2 ~ /^\\u_core\.u_regs\.g_counter\[[0-9]+\]\.u_cg_counter\./ {
+    number = $$2; sub(/^\\u_core\.u_regs\.g_counter\[/, "", number); sub(/\].*/, "", number);
+    gate[number, ++gates[number]] = $$2
+}
 END {
     for (counter in wanted)
         if (found[counter] != 24) {
@@ -64,6 +70,9 @@ END {
         printf "task automatic %s_counter(input int index);\n  case (index)\n", actions[a];
         for (i = 1; i <= length(list); i++) {
             counter = list[i]; printf "    %d: begin\n", counter;
+            for (g = 1; g <= gates[counter]; g++)
+                if (a == 1) printf "      force dut.%s .GATE = 1'b1;\n", gate[counter, g];
+                else        printf "      release dut.%s .GATE;\n", gate[counter, g];
             for (position = 0; position < 24; position++)
                 if (a == 1) printf "      force dut.%s .D = deposit_value[%d];\n", flop[counter, position], position;
                 else        printf "      release dut.%s .D;\n", flop[counter, position];
@@ -81,7 +90,7 @@ saturate-gates: $(SATURATE_NETLIST) $(SATURATE_TB)
 	@mkdir -p $(dir $(SATURATE_INCLUDE))
 	@awk -v counters="$(SATURATE_COUNTERS)" "$$SATURATE_DEPOSIT_AWK" $(SATURATE_NETLIST) > $(SATURATE_INCLUDE) \
 	    || { rm -f $(SATURATE_INCLUDE); echo "saturate-gates: counter flops not found in $(SATURATE_NETLIST)"; exit 1; }
-	@echo "saturate-gates: $$(grep -c '^      force' $(SATURATE_INCLUDE)) counter flops found in $(SATURATE_NETLIST)"
+	@echo "saturate-gates: $$(grep -c '^      force.* .D = ' $(SATURATE_INCLUDE)) counter flops and $$(grep -c '^      force.* .GATE = ' $(SATURATE_INCLUDE)) gates found in $(SATURATE_NETLIST)"
 	@$(call saturate_run,$(SATURATE_NETLIST),+define+SATURATE_GATES +incdir+$(dir $(SATURATE_INCLUDE))) > $(SATURATE_DIR)/gates.log 2>&1; status=$$?; \
 	grep -E '^ERROR|^NOTE finished' $(SATURATE_DIR)/gates.log | head -20; \
 	if $(call saturate_passed,$(SATURATE_DIR)/gates.log); then \
