@@ -371,7 +371,8 @@ grade-check-bad:
 ci: grade-check grade-check-bad check-sources check-placed check-placed-bad equiv equiv-synth early check-floorplan check-floorplan-bad \
     check-scan check-scan-bad check-reset check-reset-bad pads-bad fill-bad antenna-strict-bad \
     check-spare-reach check-spare-reach-bad check-spare-area check-spare-area-bad \
-    check-supply-points check-supply-points-bad spots-bad power-bad saturate-rtl saturate-bad
+    check-supply-points check-supply-points-bad spots-bad power-bad saturate-rtl saturate-bad \
+    equiv-gating equiv-gating-bad enable-check enable-check-bad
 
 .PHONY: check-sources check-placed check-placed-bad check-scan check-scan-bad check-reset check-reset-bad
 

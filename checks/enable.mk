@@ -151,8 +151,13 @@ enable-check: $(ENABLE_RUNS:%=$(ENABLE_DIR)/%.log) $(ENABLE_TESTS:%=$(ENABLE_DIR
 # counters with the holding register loaded. That bench writes counters
 # and forces event counts past the RTL, which the probe reports, so its
 # run with the proper enables must only leave regs_counter_high alone.
-ENABLE_BAD_CASES := mbist:bist_control mbist:regs_cal_bytes ticks:seq_slots saturate:regs_counter_high
+# The gate rows, which take the RTL's own enables, must refuse a copy of
+# the RTL whose bank stage gate has lost its four-edge tail.
+ENABLE_BAD_CASES := mbist:bist_control mbist:regs_cal_bytes ticks:seq_slots saturate:regs_counter_high \
+                    stage:gate_bank_stage
 ENABLE_BAD       := +define+ENABLE_PROBE_BAD
+ENABLE_BAD_RTL   := $(ENABLE_DIR)/bad_rtl
+ENABLE_BAD_PATCH := tests/cases/enable_bank_stage_tail.patch
 
 $(ENABLE_DIR)/bad_mbist.log $(ENABLE_DIR)/bad_ticks.log: $(ENABLE_DIR)/bad_%.log: $(ENABLE_INPUTS)
 	@mkdir -p $(@D)
@@ -162,12 +167,20 @@ $(ENABLE_DIR)/bad_saturate.log $(ENABLE_DIR)/good_saturate.log: $(ENABLE_DIR)/%_
 	@mkdir -p $(@D)
 	@$(call enable_sim,$(if $(filter bad,$*),$(ENABLE_BAD)) $(RTL_FILES) tb/saturate_tb.sv $(ENABLE_PROBE),saturate_tb,) > $@ 2>&1 || true
 
+$(ENABLE_DIR)/bad_stage.log: $(ENABLE_INPUTS) $(ENABLE_BAD_PATCH)
+	@rm -rf $(ENABLE_BAD_RTL); mkdir -p $(ENABLE_BAD_RTL); cp -r rtl $(ENABLE_BAD_RTL)/
+	@patch --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ENABLE_BAD_RTL) -p0 \
+	    < $(ENABLE_BAD_PATCH) > $(ENABLE_BAD_RTL)/patch.log 2>&1 \
+	    || { echo "enable: $(ENABLE_BAD_PATCH) does not apply, see $(ENABLE_BAD_RTL)/patch.log"; exit 1; }
+	@$(call enable_sim,$(addprefix $(ENABLE_BAD_RTL)/,$(RTL_FILES)) -f tb/bench.f $(ENABLE_PROBE),chicory_tb,+test=forwarding) \
+	    > $@ 2>&1 || true
+
 enable-check-bad: $(foreach case,$(ENABLE_BAD_CASES),$(ENABLE_DIR)/bad_$(firstword $(subst :, ,$(case))).log) \
                   $(ENABLE_DIR)/good_saturate.log
 	@for case in $(ENABLE_BAD_CASES); do \
 	    bench=$${case%%:*}; group=$${case#*:}; log=$(ENABLE_DIR)/bad_$$bench.log; \
 	    grep -q '^ENABLE_PROBE' $$log || { tail -20 $$log; echo "enable-check-bad: the $$bench run did not finish, see $$log"; exit 1; }; \
-	    count=$$(grep -c "^ERROR .* enable $$group: registers changed" $$log); \
+	    count=$$(grep -cE "^ERROR .* enable $$group(\[[0-9]+\])*: registers changed" $$log); \
 	    if [ $$count -eq 0 ]; then \
 	        grep -E '^ERROR|^ENABLE_PROBE' $$log | head -20; \
 	        echo "enable-check-bad: $$group passed the $$bench run, see $$log"; exit 1; \
@@ -180,5 +193,9 @@ enable-check-bad: $(foreach case,$(ENABLE_BAD_CASES),$(ENABLE_DIR)/bad_$(firstwo
 	    echo "enable-check-bad: regs_counter_high refused in the saturation bench with its own enable, see $$log"; exit 1; \
 	fi
 	@echo "enable-check-bad: narrowed enables refused, as they must be"
+
+# ------------------------------------------------------------------
+# Gating proof on a narrowed enable
+# ------------------------------------------------------------------
 
 .PHONY: enable-fractions enable-check enable-check-bad

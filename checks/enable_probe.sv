@@ -96,7 +96,8 @@ module enable_count #(
         if (CHECK) begin
           violations++;
           if (outside_cycles <= 4)
-            $display("ERROR %0.0f ns enable %s: registers changed with the enable low", $realtime, NAME);
+            $display("ERROR %0.0f ns enable %s: registers changed with the enable low (bits %h)",
+                     $realtime, NAME, value ^ last_value);
           if (outside_cycles == 1)
             $error("enable %s is narrower than its loads", NAME);
         end
@@ -654,6 +655,97 @@ module enable_probe (
                u_bist.start || u_bist.running,
                {u_bist.bank_a_word, u_bist.bank_b_word, u_bist.cal_lo_word, u_bist.cal_hi_word,
                 u_bist.queue_word})
+
+  // ----------------------------------------------------------------
+  // Gates held open in the gating proof
+  // ----------------------------------------------------------------
+
+  // These rows take each gate's own enable net from the RTL. A gate in
+  // the simulation passes no edge while its enable is low, which would
+  // leave these rows nothing to find, so the gates are forced open and
+  // their registers load on every edge, as in the ungated RTL. A load
+  // that would change a register while its gate is closed then shows.
+  for (genvar b = 0; b < 8; b++) begin : g_open_bank
+    initial begin
+      force u_bist.g_bank_word[b].u_cg_bank.gclk    = u_bist.g_bank_word[b].u_cg_bank.clk;
+      force u_sort.g_bank[b].u_bank.u_cg_copy.gclk  = u_sort.g_bank[b].u_bank.u_cg_copy.clk;
+      force u_sort.g_bank[b].u_bank.u_cg_count.gclk = u_sort.g_bank[b].u_bank.u_cg_count.clk;
+      force u_sort.g_bank[b].u_bank.u_cg_stage.gclk = u_sort.g_bank[b].u_bank.u_cg_stage.clk;
+    end
+  end
+
+  initial begin
+    force u_bist.u_cg_cal.gclk      = u_bist.u_cg_cal.clk;
+    force u_bist.u_cg_queue.gclk    = u_bist.u_cg_queue.clk;
+    force u_sort.u_cg_boundary.gclk = u_sort.u_cg_boundary.clk;
+    force u_sort.u_cg_return.gclk   = u_sort.u_cg_return.clk;
+    force u_sort.u_cg_count.gclk    = u_sort.u_cg_count.clk;
+  end
+
+  // MBIST words
+  for (genvar b = 0; b < 8; b++) begin : g_gate_bist_bank
+    `GROUP(u_count, $sformatf("gate_bist_bank_word[%0d]", b), 64, core_clk, rst_core_n,
+           u_bist.bank_enable[b], {u_bist.bank_a_word[b], u_bist.bank_b_word[b]})
+  end
+
+  `GROUP(u_gate_bist_cal, "gate_bist_cal_word", 128, core_clk, rst_core_n,
+         u_bist.cal_enable, {u_bist.cal_lo_word, u_bist.cal_hi_word})
+
+  `GROUP(u_gate_bist_queue, "gate_bist_queue_word", 64, core_clk, rst_core_n,
+         u_bist.queue_enable, u_bist.queue_word)
+
+  // Sorter
+  `GROUP(u_gate_sort_boundary, "gate_sort_boundary", 8, core_clk, rst_core_n,
+         u_sort.boundary_enable, u_sort.boundary)
+
+  `GROUP(u_gate_sort_return, "gate_sort_return", 37, core_clk, rst_core_n,
+         u_sort.return_enable, {u_sort.seq_rvalid, u_sort.seq_rdata, u_sort.seq_rparity})
+
+  `GROUP(u_gate_sort_count, "gate_sort_count", 27, core_clk, rst_core_n,
+         u_sort.count_enable, {u_sort.placed_count, u_sort.discarded_count, u_sort.late_count})
+
+  // Banks
+  for (genvar b = 0; b < 8; b++) begin : g_gate_bank
+    `GROUP(u_copy, $sformatf("gate_bank_copy[%0d]", b), 17, core_clk, rst_core_n,
+           u_sort.g_bank[b].u_bank.copy_enable,
+           {u_sort.g_bank[b].u_bank.clear_now, u_sort.g_bank[b].u_bank.clear_addr_now,
+            u_sort.g_bank[b].u_bank.boundary_now})
+
+    `GROUP(u_count, $sformatf("gate_bank_count[%0d]", b), 9, core_clk, rst_core_n,
+           u_sort.g_bank[b].u_bank.count_enable,
+           {u_sort.g_bank[b].u_bank.placed_count, u_sort.g_bank[b].u_bank.discarded_count,
+            u_sort.g_bank[b].u_bank.late_count})
+
+    `GROUP(u_stage, $sformatf("gate_bank_stage[%0d]", b), 298, core_clk, rst_core_n,
+           u_sort.g_bank[b].u_bank.stage_enable,
+           {u_sort.g_bank[b].u_bank.r_valid, u_sort.g_bank[b].u_bank.r_seq,
+            u_sort.g_bank[b].u_bank.r_clear_only, u_sort.g_bank[b].u_bank.r_slot,
+            u_sort.g_bank[b].u_bank.r_index, u_sort.g_bank[b].u_bank.r_mask,
+            u_sort.g_bank[b].u_bank.r_budget, u_sort.g_bank[b].u_bank.r_lower,
+            u_sort.g_bank[b].u_bank.r_upper, u_sort.g_bank[b].u_bank.r_adj_word,
+            u_sort.g_bank[b].u_bank.d_valid, u_sort.g_bank[b].u_bank.d_seq,
+            u_sort.g_bank[b].u_bank.d_clear_only, u_sort.g_bank[b].u_bank.d_slot,
+            u_sort.g_bank[b].u_bank.d_index, u_sort.g_bank[b].u_bank.d_mask,
+            u_sort.g_bank[b].u_bank.d_budget, u_sort.g_bank[b].u_bank.d_lower,
+            u_sort.g_bank[b].u_bank.d_upper, u_sort.g_bank[b].u_bank.d_adj_word,
+            u_sort.g_bank[b].u_bank.m_valid, u_sort.g_bank[b].u_bank.m_own_hit,
+            u_sort.g_bank[b].u_bank.m_adj_hit, u_sort.g_bank[b].u_bank.m_seq,
+            u_sort.g_bank[b].u_bank.m_clear_only, u_sort.g_bank[b].u_bank.m_slot,
+            u_sort.g_bank[b].u_bank.m_index, u_sort.g_bank[b].u_bank.m_mask,
+            u_sort.g_bank[b].u_bank.m_budget, u_sort.g_bank[b].u_bank.m_lower,
+            u_sort.g_bank[b].u_bank.m_upper, u_sort.g_bank[b].u_bank.m_read_word,
+            u_sort.g_bank[b].u_bank.m_read_bit0, u_sort.g_bank[b].u_bank.m_read_bit31,
+            u_sort.g_bank[b].u_bank.w_valid, u_sort.g_bank[b].u_bank.ring_out_mask,
+            u_sort.g_bank[b].u_bank.w_seq, u_sort.g_bank[b].u_bank.w_read,
+            u_sort.g_bank[b].u_bank.w_addr, u_sort.g_bank[b].u_bank.w_data,
+            u_sort.g_bank[b].u_bank.w_write_mask, u_sort.g_bank[b].u_bank.w_accepted,
+            u_sort.g_bank[b].u_bank.w_refused, u_sort.g_bank[b].u_bank.w_late,
+            u_sort.g_bank[b].u_bank.w_last_chance, u_sort.g_bank[b].u_bank.w_reserved,
+            u_sort.g_bank[b].u_bank.w_toggle, u_sort.g_bank[b].u_bank.ring_out_level,
+            u_sort.g_bank[b].u_bank.ring_out_index, u_sort.g_bank[b].u_bank.ring_out_slot,
+            u_sort.g_bank[b].u_bank.h0_valid, u_sort.g_bank[b].u_bank.h0_addr,
+            u_sort.g_bank[b].u_bank.h0_data, u_sort.g_bank[b].u_bank.h1_data})
+  end
 
 endmodule
 

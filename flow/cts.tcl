@@ -88,7 +88,7 @@ while {[llength $front] > 0} {
             }
             lassign [$output getAvgXY] found x y
             set driver_pin "[$inst getName]/[[$output getMTerm] getName]"
-            lappend tree_nets [list [$output getNet] $driver_pin $x $y $below]
+            lappend tree_nets [list [$output getNet] $driver_pin $x $y $below $master]
             lappend next [list [$output getNet] $below]
         }
     }
@@ -114,7 +114,9 @@ puts [format "cts: core clock, %d registers, mean latency %.3f ns" $latency_coun
 # Each macro gets a buffer of its own at its clock pins, driven from
 # the tree net whose arrival is nearest the aim, with each um of wire
 # to that net priced in. Nets that already drive eight pins are passed
-# over, so the fanout limit holds.
+# over, so the fanout limit holds, and so are nets of the smallest
+# buffers, which the gates' light loads leave at some leaves of the
+# tree and which the SRAM buffer and its wire would slow.
 set sram_clock_master [[ord::get_db] findMaster $sram_clock_buffer]
 set aim [expr {$register_latency - $sram_clock_lead - $sram_buffer_delay}]
 foreach {sram pins} $sram_clock_pins {
@@ -130,8 +132,8 @@ foreach {sram pins} $sram_clock_pins {
 
     set best ""
     foreach tree_net $tree_nets {
-        lassign $tree_net net driver_pin x y gated
-        if {$gated || [llength [$net getITerms]] > $cts_cluster_size} {
+        lassign $tree_net net driver_pin x y gated master
+        if {$gated || [llength [$net getITerms]] > $cts_cluster_size || [regexp {_[12]$} $master]} {
             continue
         }
         set reach [microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
@@ -164,7 +166,9 @@ foreach {sram pins} $sram_clock_pins {
 # register. The repair put a buf_1 at the pin for the pin's small load
 # limit, and that buffer then drove 0.19 pF in 0.9 ns. An output whose
 # loads lie farther than the reach from its pin gets a stronger buffer
-# there, kept from resizing. A near load is driven by the macro itself.
+# there, kept from resizing, and so does an output whose read keeps
+# less than the setup margin and the routing reserve. Other outputs are
+# driven by the macro itself.
 set read_buffer_master [[ord::get_db] findMaster $sram_read_buffer]
 set read_buffers 0
 set read_direct 0
@@ -187,7 +191,8 @@ foreach sram [instances_of RM_IHPSG13_*] {
         if {[llength $loads] == 0} {
             continue
         }
-        if {$farthest <= $sram_read_reach} {
+        set slack [get_property [get_pins -of_objects [get_nets $net] -filter direction==output] slack_max]
+        if {$farthest <= $sram_read_reach && $slack >= $setup_margin + $sram_read_reserve} {
             incr read_direct
             continue
         }
@@ -206,7 +211,7 @@ foreach sram [instances_of RM_IHPSG13_*] {
         incr read_buffers
     }
 }
-puts "cts: $read_direct SRAM outputs within $sram_read_reach um of their loads, driven by the macro"
+puts "cts: $read_direct SRAM outputs near their loads with slack to spare, driven by the macro"
 puts "cts: $read_buffers read buffers at SRAM outputs"
 
 # ------------------------------------------------------------------

@@ -85,6 +85,7 @@ set sram_reach_cost        0.0002
 set sram_clock_buffer      {sg13g2_buf_8}
 set sram_read_buffer       sg13g2_buf_4
 set sram_read_reach        120.0
+set sram_read_reserve      1.0
 set hold_margin            0.1
 
 # Repair brings every path to this setup margin, so that spare cells

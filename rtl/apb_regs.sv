@@ -7,6 +7,7 @@ module apb_regs (
   input  logic        apb_clk,
   input  logic        rst_apb_n,
   input  logic        rst_xapb_n,
+  input  logic        scan_en,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -197,25 +198,41 @@ module apb_regs (
   assign crossing_idle = crossing_ready && !request_pending && (request_toggle == ack_seen);
   assign crossing_done = request_pending && (request_toggle == ack_seen);
 
+  logic       request_clk;
+
   always_ff @(posedge apb_clk or negedge rst_xapb_n) begin
     if (!rst_xapb_n) begin
-      request_toggle  <= 1'b0;
-      request_addr    <= 6'h00;
-      request_wdata   <= 8'h00;
-      request_write   <= 1'b0;
       request_pending <= 1'b0;
       crossing_ready  <= 1'b0;
     end else begin
       crossing_ready <= 1'b1;
       if (request_start) begin
-        request_toggle  <= !request_toggle;
-        request_addr    <= paddr[5:0];
-        request_wdata   <= pwdata;
-        request_write   <= pwrite;
         request_pending <= 1'b1;
       end else if (crossing_done) begin
         request_pending <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_cg_request (
+    .clk         (apb_clk),
+    .enable      (request_start),
+    .test_enable (scan_en),
+    .gclk        (request_clk),
+    .reset_n     (rst_xapb_n)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_xapb_n) begin
+    if (!rst_xapb_n) begin
+      request_toggle <= 1'b0;
+      request_addr   <= 6'h00;
+      request_wdata  <= 8'h00;
+      request_write  <= 1'b0;
+    end else begin
+      request_toggle <= !request_toggle;
+      request_addr   <= paddr[5:0];
+      request_wdata  <= pwdata;
+      request_write  <= pwrite;
     end
   end
 
@@ -302,10 +319,24 @@ module apb_regs (
   // ----------------------------------------------------------------
 
   logic gpio_write;
+  logic gpio_enable;
+  logic gpio_clk;
 
   assign gpio_write = (slave_state == SLAVE_DONE) && psel && penable && pwrite && !pslverr;
 
-  always_ff @(posedge apb_clk or negedge rst_apb_n) begin
+  // Opened for every DONE cycle, since the rest of gpio_write comes
+  // straight from the bus pins.
+  assign gpio_enable = (slave_state == SLAVE_DONE);
+
+  clock_gate u_cg_gpio (
+    .clk         (apb_clk),
+    .enable      (gpio_enable),
+    .test_enable (scan_en),
+    .gclk        (gpio_clk),
+    .reset_n     (rst_apb_n)
+  );
+
+  always_ff @(posedge gpio_clk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       gpio_out <= 12'h000;
       gpio_oe  <= 12'h000;
@@ -377,6 +408,10 @@ module apb_regs (
   logic       cal_read_done;
   logic [7:0] read_value;
   logic       mbist_refused;
+  logic       access_enable;
+  logic       access_clk;
+  logic       result_enable;
+  logic       result_clk;
 
   assign access_read  = (access_state == ACCESS_RUN) && !access_write;
   assign access_store = (access_state == ACCESS_RUN) && access_write;
@@ -388,12 +423,7 @@ module apb_regs (
   always_ff @(posedge core_clk or negedge rst_xcore_n) begin
     if (!rst_xcore_n) begin
       access_state <= ACCESS_IDLE;
-      access_addr  <= 6'h00;
-      access_wdata <= 8'h00;
-      access_write <= 1'b0;
       ack_toggle   <= 1'b0;
-      core_rdata   <= 8'h00;
-      core_error   <= 1'b0;
       cal_req      <= 1'b0;
       cal_write    <= 1'b0;
     end else begin
@@ -401,14 +431,9 @@ module apb_regs (
         ACCESS_IDLE: begin
           if (request_seen != ack_toggle) begin
             access_state <= ACCESS_RUN;
-            access_addr  <= request_addr;
-            access_wdata <= request_wdata;
-            access_write <= request_write;
           end
         end
         ACCESS_RUN: begin
-          core_rdata <= access_write ? 8'h00 : read_value;
-          core_error <= mbist_refused;
           if (cal_command) begin
             access_state <= ACCESS_CAL;
             cal_req      <= 1'b1;
@@ -429,6 +454,50 @@ module apb_regs (
     end
   end
 
+  // Held request
+  assign access_enable = (access_state == ACCESS_IDLE) && (request_seen != ack_toggle);
+
+  clock_gate u_cg_access (
+    .clk         (core_clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gclk        (access_clk),
+    .reset_n     (rst_xcore_n)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_xcore_n) begin
+    if (!rst_xcore_n) begin
+      access_addr  <= 6'h00;
+      access_wdata <= 8'h00;
+      access_write <= 1'b0;
+    end else begin
+      access_addr  <= request_addr;
+      access_wdata <= request_wdata;
+      access_write <= request_write;
+    end
+  end
+
+  // Read data and error
+  assign result_enable = (access_state == ACCESS_RUN);
+
+  clock_gate u_cg_result (
+    .clk         (core_clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gclk        (result_clk),
+    .reset_n     (rst_xcore_n)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_xcore_n) begin
+    if (!rst_xcore_n) begin
+      core_rdata <= 8'h00;
+      core_error <= 1'b0;
+    end else begin
+      core_rdata <= access_write ? 8'h00 : read_value;
+      core_error <= mbist_refused;
+    end
+  end
+
   // ----------------------------------------------------------------
   // Control registers
   // ----------------------------------------------------------------
@@ -436,16 +505,13 @@ module apb_regs (
   logic       print_enable;
   logic [7:0] cal_lo;
   logic [7:0] cal_hi;
+  logic       config_clk;
+  logic       cal_enable;
+  logic       cal_clk;
 
+  // Pulses
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      print_enable  <= 1'b0;
-      tol           <= 2'd0;
-      tilt          <= 16'h0000;
-      cal_index     <= 9'd0;
-      cal_lo        <= 8'h00;
-      cal_hi        <= 8'h00;
-      parity_group  <= 2'd0;
       parity_inject <= 1'b0;
       mbist_start   <= 1'b0;
     end else begin
@@ -453,20 +519,66 @@ module apb_regs (
       mbist_start   <= 1'b0;
       if (access_store) begin
         case (access_addr)
-          ADDR_CTRL:          print_enable     <= access_wdata[0];
-          ADDR_TOL:           tol              <= access_wdata[1:0];
-          ADDR_TILT_LO:       tilt[7:0]        <= access_wdata;
-          ADDR_TILT_HI:       tilt[15:8]       <= access_wdata;
-          ADDR_CAL_INDEX_LO:  cal_index[7:0]   <= access_wdata;
-          ADDR_CAL_INDEX_HI:  cal_index[8]     <= access_wdata[0];
-          ADDR_CAL_LO:        cal_lo           <= access_wdata;
-          ADDR_CAL_HI:        cal_hi           <= access_wdata;
-          ADDR_PARITY_INJECT: begin
-            parity_group  <= access_wdata[1:0];
-            parity_inject <= access_wdata[2];
-          end
-          ADDR_MBIST_CTRL:    mbist_start      <= access_wdata[0] && !printing;
+          ADDR_PARITY_INJECT: parity_inject <= access_wdata[2];
+          ADDR_MBIST_CTRL:    mbist_start   <= access_wdata[0] && !printing;
           default:            ;
+        endcase
+      end
+    end
+  end
+
+  // Configuration
+  clock_gate u_cg_config (
+    .clk         (core_clk),
+    .enable      (access_store),
+    .test_enable (scan_en),
+    .gclk        (config_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      print_enable <= 1'b0;
+      tol          <= 2'd0;
+      tilt         <= 16'h0000;
+      cal_index    <= 9'd0;
+      parity_group <= 2'd0;
+    end else begin
+      case (access_addr)
+        ADDR_CTRL:          print_enable   <= access_wdata[0];
+        ADDR_TOL:           tol            <= access_wdata[1:0];
+        ADDR_TILT_LO:       tilt[7:0]      <= access_wdata;
+        ADDR_TILT_HI:       tilt[15:8]     <= access_wdata;
+        ADDR_CAL_INDEX_LO:  cal_index[7:0] <= access_wdata;
+        ADDR_CAL_INDEX_HI:  cal_index[8]   <= access_wdata[0];
+        ADDR_PARITY_INJECT: parity_group   <= access_wdata[1:0];
+        default:            ;
+      endcase
+    end
+  end
+
+  // Calibration bytes. CAL_CMD 0x02 returns the entry into the same
+  // bytes, so the gate opens on that return as well as on a write.
+  assign cal_enable = access_store || cal_read_done;
+
+  clock_gate u_cg_cal (
+    .clk         (core_clk),
+    .enable      (cal_enable),
+    .test_enable (scan_en),
+    .gclk        (cal_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge cal_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cal_lo <= 8'h00;
+      cal_hi <= 8'h00;
+    end else begin
+      if (access_store) begin
+        case (access_addr)
+          ADDR_CAL_LO: cal_lo <= access_wdata;
+          ADDR_CAL_HI: cal_hi <= access_wdata;
+          default:     ;
         endcase
       end
       if (cal_read_done) begin
@@ -510,8 +622,27 @@ module apb_regs (
   logic        overrun_in;
   logic        parity_error_in;
   logic        bad_record_in;
+  logic        event_enable;
+  logic        event_clk;
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  // The registers load every cycle, so they change only while a count
+  // arrives or one held here returns to 0.
+  assign event_enable = (requested_count != 4'd0) || (dead_count != 4'd0) || (late_map_count != 4'd0)
+                     || (placed_count != 9'd0) || (discarded_count != 9'd0) || (late_bank_count != 9'd0)
+                     || overrun || parity_error || bad_record
+                     || (requested_in != 4'd0) || (dead_in != 4'd0) || (late_map_in != 4'd0)
+                     || (placed_in != 9'd0) || (discarded_in != 9'd0) || (late_bank_in != 9'd0)
+                     || overrun_in || parity_error_in || bad_record_in;
+
+  clock_gate u_cg_event (
+    .clk         (core_clk),
+    .enable      (event_enable),
+    .test_enable (scan_en),
+    .gclk        (event_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       requested_in    <= 4'd0;
       dead_in         <= 4'd0;
@@ -541,6 +672,8 @@ module apb_regs (
   logic                      counter_clear;
   logic [1:0]                counter_full;
   logic [1:0]                counter_held;
+  logic [COUNTERS-1:0]       counter_enable;
+  logic [COUNTERS-1:0]       counter_clk;
 
   assign increment[0] = {6'd0, requested_in};
   assign increment[1] = {1'b0, placed_in};
@@ -569,16 +702,25 @@ module apb_regs (
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      counter <= '0;
-    end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (counter_clear) begin
-          counter[i] <= 24'd0;
-        end else begin
-          counter[i] <= counter[i] + {14'd0, increment[i]};
-        end
+  // One gate per counter
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    assign counter_enable[i] = (increment[i] != 10'd0) || counter_clear;
+
+    clock_gate u_cg_counter (
+      .clk         (core_clk),
+      .enable      (counter_enable[i]),
+      .test_enable (scan_en),
+      .gclk        (counter_clk[i]),
+      .reset_n     (rst_core_n)
+    );
+
+    always_ff @(posedge counter_clk[i] or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        counter[i] <= 24'd0;
+      end else if (counter_clear) begin
+        counter[i] <= 24'd0;
+      end else begin
+        counter[i] <= counter[i] + {14'd0, increment[i]};
       end
     end
   end
@@ -589,18 +731,32 @@ module apb_regs (
   logic [15:0] counter_high;
   logic        counter_address;
   logic        counter_snapshot;
+  logic        holding_enable;
+  logic        holding_clk;
 
   assign counter_select   = {!access_addr[4], access_addr[3:2]};
   assign counter_value    = counter[counter_select];
   assign counter_address  = (access_addr >= 6'h10) && (access_addr <= 6'h2F);
   assign counter_snapshot = access_read && counter_address && (access_addr[1:0] == 2'b00);
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  // CNT_CLEAR empties the holding register too, so the gate opens on
+  // a clear as well as on a low-byte read.
+  assign holding_enable = counter_clear || counter_snapshot;
+
+  clock_gate u_cg_holding (
+    .clk         (core_clk),
+    .enable      (holding_enable),
+    .test_enable (scan_en),
+    .gclk        (holding_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge holding_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       counter_high <= 16'h0000;
     end else if (counter_clear) begin
       counter_high <= 16'h0000;
-    end else if (counter_snapshot) begin
+    end else begin
       counter_high <= counter_value[23:8];
     end
   end
@@ -614,6 +770,8 @@ module apb_regs (
   logic [6:0] irq_event;
   logic       mbist_done_last;
   logic       head_ok_last;
+  logic       irq_load;
+  logic       irq_clk;
 
   assign irq_event[0] = parity_error_in;
   assign irq_event[1] = overrun_in;
@@ -625,8 +783,6 @@ module apb_regs (
 
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      irq_status      <= 7'h00;
-      irq_enable      <= 7'h00;
       mbist_done_last <= 1'b0;
       head_ok_last    <= 1'b1;
       irq             <= 1'b0;
@@ -634,6 +790,24 @@ module apb_regs (
       mbist_done_last <= mbist_done;
       head_ok_last    <= head_ok;
       irq             <= (irq_status & irq_enable) != 7'h00;
+    end
+  end
+
+  assign irq_load = access_store || (irq_event != 7'h00);
+
+  clock_gate u_cg_irq (
+    .clk         (core_clk),
+    .enable      (irq_load),
+    .test_enable (scan_en),
+    .gclk        (irq_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge irq_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      irq_status <= 7'h00;
+      irq_enable <= 7'h00;
+    end else begin
       if (access_store && (access_addr == ADDR_IRQ_STATUS)) begin
         irq_status <= (irq_status & ~access_wdata[6:0]) | irq_event;
       end else begin

@@ -31,6 +31,7 @@ module bank_rmw #(
 
   // Window boundary, fire_slot + 2
   input  logic [7:0]       boundary,
+  input  logic             slot_settled,
 
   // Move ring from the previous bank
   input  logic [LANES-1:0] ring_in_mask,
@@ -49,6 +50,7 @@ module bank_rmw #(
   // Image clear
   input  logic             clear_write,
   input  logic [7:0]       clear_addr,
+  input  logic             clear_tail,
 
   // Parity
   input  logic [3:0]       parity_invert,
@@ -58,6 +60,7 @@ module bank_rmw #(
   output logic [CW-1:0]    placed_count,
   output logic [CW-1:0]    discarded_count,
   output logic [CW-1:0]    late_count,
+  output logic             h0_valid,
   output logic             busy,
 
   // BIST
@@ -75,7 +78,9 @@ module bank_rmw #(
   input  logic [31:0]      b_bist_din,
   input  logic [31:0]      b_bist_bm,
   output logic [31:0]      bist_a_dout,
-  output logic [31:0]      bist_b_dout
+  output logic [31:0]      bist_b_dout,
+  output logic             word_load,
+  input  logic             scan_en
 );
 
   localparam int PW        = IW - 4;
@@ -105,7 +110,8 @@ module bank_rmw #(
     .push_data  ({in_slot, in_index, in_mask, in_budget}),
     .pop        (fifo_take),
     .head_valid (fifo_valid),
-    .head_data  (fifo_head)
+    .head_data  (fifo_head),
+    .scan_en    (scan_en)
   );
 
   assign {fifo_slot, fifo_index, fifo_mask, fifo_budget} = fifo_head;
@@ -128,7 +134,8 @@ module bank_rmw #(
       .push_data  ({ring_in_slot, ring_in_index, ring_in_mask}),
       .pop        (move_take[k]),
       .head_valid (move_valid[k]),
-      .head_data  (move_head[k])
+      .head_data  (move_head[k]),
+      .scan_en    (scan_en)
     );
   end
 
@@ -195,7 +202,6 @@ module bank_rmw #(
   logic [31:0]      w_return_word;
 
   // Last two written words
-  logic             h0_valid;
   logic [7:0]       h0_addr;
   logic [31:0]      h0_data;
   logic [31:0]      h1_data;
@@ -218,8 +224,25 @@ module bank_rmw #(
 
   logic       clear_now;
   logic [7:0] clear_addr_now;
+  logic [7:0] boundary_now;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Copies of the sorter's clear and boundary registers. The boundary
+  // moves only on the edges that clear the sequencer's settle count, so
+  // !slot_settled covers its copy one edge later.
+  logic copy_enable;
+  logic copy_clk;
+
+  assign copy_enable = clear_write || clear_tail || !slot_settled;
+
+  clock_gate u_cg_copy (
+    .clk         (clk),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .gclk        (copy_clk),
+    .reset_n     (rst_n)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_now      <= 1'b0;
       clear_addr_now <= '0;
@@ -369,10 +392,49 @@ module bank_rmw #(
   end
 
   // ------------------------------------------------------------------
+  // Stage clock
+  // ------------------------------------------------------------------
+
+  // Stages R to W and the last two words load on every edge, also with
+  // no op in them, so the gate stays open wider than the valid bits.
+  // The sequencer head's clear_only reaches r_clear_only in every bank,
+  // and !slot_settled covers the two edges after each end of hold_off
+  // and the boundary copy. Once every source is still, stale values
+  // settle through D, M, W and the last two words within four edges,
+  // so the flag is held for four cycles after its last source.
+  logic       stage_source;
+  logic [2:0] stage_tail;
+  logic       stage_enable;
+  logic       stage_clk;
+
+  assign stage_source = fifo_valid || (|move_valid) || seq_valid || r_valid || d_valid || m_valid
+                     || w_valid || h0_valid || clear_now || seq_clear_only || !slot_settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_tail <= '0;
+    end else if (stage_source) begin
+      stage_tail <= 3'd4;
+    end else if (stage_tail != '0) begin
+      stage_tail <= stage_tail - 3'd1;
+    end
+  end
+
+  assign stage_enable = stage_source || stage_tail != '0;
+
+  clock_gate u_cg_stage (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gclk        (stage_clk),
+    .reset_n     (rst_n)
+  );
+
+  // ------------------------------------------------------------------
   // Stage R
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
     end else if (a_take) begin
@@ -383,7 +445,7 @@ module bank_rmw #(
   end
 
   // Nozzles 0 and 511 have no neighbour in another word
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (a_take) begin
       r_seq        <= a_seq;
       r_clear_only <= seq_clear_only;
@@ -465,7 +527,7 @@ module bank_rmw #(
   // Stage D
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
     end else begin
@@ -473,7 +535,7 @@ module bank_rmw #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     d_seq        <= r_seq;
     d_clear_only <= r_clear_only;
     d_slot       <= r_slot;
@@ -491,7 +553,7 @@ module bank_rmw #(
 
   // Address matches against the ops ahead are taken one stage early. At M
   // they select W, the last write and the one before (bits 0, 1, 2).
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       m_valid   <= 1'b0;
       m_own_hit <= '0;
@@ -507,7 +569,7 @@ module bank_rmw #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     m_seq        <= d_seq;
     m_clear_only <= d_clear_only;
     m_slot       <= d_slot;
@@ -519,7 +581,7 @@ module bank_rmw #(
   end
 
   // Read data goes straight from the macro pins into registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     m_read_word  <= a_dout;
     m_read_bit0  <= b_dout[0];
     m_read_bit31 <= b_dout[31];
@@ -576,9 +638,7 @@ module bank_rmw #(
   end
 
   // Window boundary register next to the bank
-  logic [7:0] boundary_now;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       boundary_now <= 8'd2;
     end else begin
@@ -618,7 +678,7 @@ module bank_rmw #(
   // Stage W
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       w_valid       <= 1'b0;
       ring_out_mask <= '0;
@@ -628,7 +688,7 @@ module bank_rmw #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     w_seq         <= m_seq;
     w_read        <= m_seq && !m_clear_only;
     w_addr        <= m_addr;
@@ -646,13 +706,24 @@ module bank_rmw #(
   end
 
   // Word returned to the sequencer
-  always_ff @(posedge clk) begin
-    if (m_valid && m_seq) begin
-      w_return_word <= own_word;
-    end
+  logic return_enable;
+  logic return_clk;
+
+  assign return_enable = m_valid && m_seq;
+
+  clock_gate u_cg_return (
+    .clk         (clk),
+    .enable      (return_enable),
+    .test_enable (scan_en),
+    .gclk        (return_clk),
+    .reset_n     (1'b1)
+  );
+
+  always_ff @(posedge return_clk) begin
+    w_return_word <= own_word;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       h0_valid <= 1'b0;
     end else begin
@@ -660,14 +731,14 @@ module bank_rmw #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     h0_addr <= w_addr;
     h0_data <= w_data;
     h1_data <= h0_data;
   end
 
   // Parity table, one entry per slot row
-  logic [3:0] parity_table [16];
+  (* mem2reg *) logic [3:0] parity_table [16];
   logic [3:0] w_row;
   logic       w_word_last;
 
@@ -675,19 +746,36 @@ module bank_rmw #(
   assign w_word_last = w_addr[3:0] == 4'd15;
   assign placing     = w_valid && (|w_accepted);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int e = 0; e < 16; e++) begin
-        parity_table[e] <= '0;
+  // One gate per pair of rows
+  logic [7:0] parity_enable;
+  logic [7:0] parity_clk;
+
+  for (genvar p = 0; p < 8; p++) begin : g_parity
+    assign parity_enable[p] = clear_now || (w_valid && w_addr[7:5] == 3'(p));
+
+    clock_gate u_cg_parity (
+      .clk         (clk),
+      .enable      (parity_enable[p]),
+      .test_enable (scan_en),
+      .gclk        (parity_clk[p]),
+      .reset_n     (rst_n)
+    );
+
+    always_ff @(posedge parity_clk[p] or negedge rst_n) begin
+      if (!rst_n) begin
+        parity_table[2*p]   <= '0;
+        parity_table[2*p+1] <= '0;
+      end else begin
+        for (int e = 2*p; e < 2*p + 2; e++) begin
+          if (clear_now) begin
+            parity_table[e] <= '0;
+          end else if (w_valid && w_seq && w_word_last && w_row == 4'(e)) begin
+            parity_table[e] <= '0;
+          end else if (w_valid && !w_seq && w_row == 4'(e)) begin
+            parity_table[e] <= parity_table[e] ^ w_toggle ^ parity_invert;
+          end
+        end
       end
-    end else if (clear_now) begin
-      for (int e = 0; e < 16; e++) begin
-        parity_table[e] <= '0;
-      end
-    end else if (w_valid && w_seq && w_word_last) begin
-      parity_table[w_row] <= '0;
-    end else if (w_valid && !w_seq) begin
-      parity_table[w_row] <= parity_table[w_row] ^ w_toggle ^ parity_invert;
     end
   end
 
@@ -705,7 +793,21 @@ module bank_rmw #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Counts are non-zero only in the cycle after W
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = w_valid || h0_valid;
+
+  clock_gate u_cg_count (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gclk        (count_clk),
+    .reset_n     (rst_n)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       placed_count    <= '0;
       discarded_count <= '0;
@@ -716,6 +818,9 @@ module bank_rmw #(
       late_count      <= (w_valid && w_late) ? refused_count : '0;
     end
   end
+
+  // Port reads in flight, for the MBIST word registers
+  assign word_load = r_valid || d_valid;
 
   assign busy = fifo_valid || (|move_valid) || r_valid || d_valid || m_valid || w_valid
              || (|ring_out_mask) || placed_count != '0 || discarded_count != '0

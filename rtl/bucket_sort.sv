@@ -15,6 +15,7 @@ module bucket_sort #(
   input  logic [LANES-1:0][15:0]   drop_slot,
   input  logic [1:0]               drop_budget,
   input  logic [15:0]              fire_slot,
+  input  logic                     slot_settled,
   input  logic                     seq_req,
   input  logic                     seq_clear_only,
   input  logic [2:0]               seq_bank,
@@ -46,7 +47,9 @@ module bucket_sort #(
   input  logic [31:0]              b_bist_din,
   input  logic [31:0]              b_bist_bm,
   output logic [7:0][31:0]         bist_a_dout,
-  output logic [7:0][31:0]         bist_b_dout
+  output logic [7:0][31:0]         bist_b_dout,
+  output logic [7:0]               bank_word_load,
+  input  logic                     scan_en
 );
 
   localparam int IW = 9 - $clog2(LANES);
@@ -115,12 +118,27 @@ module bucket_sort #(
       group_slot   <= spare_valid ? spare_slot : drop_slot_low;
       group_budget <= spare_valid ? spare_budget : drop_budget;
     end
-    if (drop_take) begin
-      spare_index  <= drop_index;
-      spare_mask   <= drop_mask;
-      spare_slot   <= drop_slot_low;
-      spare_budget <= drop_budget;
-    end
+  end
+
+  // Spare entry
+  logic spare_enable;
+  logic spare_clk;
+
+  assign spare_enable = drop_take;
+
+  clock_gate u_cg_spare (
+    .clk         (core_clk),
+    .enable      (spare_enable),
+    .test_enable (scan_en),
+    .gclk        (spare_clk),
+    .reset_n     (1'b1)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_index  <= drop_index;
+    spare_mask   <= drop_mask;
+    spare_slot   <= drop_slot_low;
+    spare_budget <= drop_budget;
   end
 
   // ------------------------------------------------------------------
@@ -267,6 +285,24 @@ module bucket_sort #(
       seq_head_bank       <= seq_bank;
       seq_head_addr       <= seq_addr;
     end
+  end
+
+  // The tail gate leaves seq_pop out, because it comes from the banks'
+  // stage-M hit. A push never meets a pop with the tail valid.
+  logic tail_enable;
+  logic tail_clk;
+
+  assign tail_enable = seq_push && seq_head_valid;
+
+  clock_gate u_cg_tail (
+    .clk         (core_clk),
+    .enable      (tail_enable),
+    .test_enable (scan_en),
+    .gclk        (tail_clk),
+    .reset_n     (1'b1)
+  );
+
+  always_ff @(posedge tail_clk) begin
     if (seq_push && (seq_pop ? seq_tail_valid : seq_head_valid)) begin
       seq_tail_clear_only <= seq_clear_only;
       seq_tail_bank       <= seq_bank;
@@ -280,7 +316,22 @@ module bucket_sort #(
 
   logic [7:0] boundary;
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  // fire_slot moves only on the edges that clear the sequencer's settle
+  // count, so !slot_settled covers its copy one edge later.
+  logic boundary_enable;
+  logic boundary_clk;
+
+  assign boundary_enable = !slot_settled;
+
+  clock_gate u_cg_boundary (
+    .clk         (core_clk),
+    .enable      (boundary_enable),
+    .test_enable (scan_en),
+    .gclk        (boundary_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge boundary_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       boundary <= 8'd2;
     end else begin
@@ -292,7 +343,20 @@ module bucket_sort #(
   logic       clear_tail;
   logic [7:0] clear_addr;
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  logic clear_enable;
+  logic clear_clk;
+
+  assign clear_enable = clear_start || clear_active || clear_tail;
+
+  clock_gate u_cg_clear (
+    .clk         (core_clk),
+    .enable      (clear_enable),
+    .test_enable (scan_en),
+    .gclk        (clear_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       clear_active <= 1'b0;
       clear_tail   <= 1'b0;
@@ -358,6 +422,7 @@ module bucket_sort #(
   logic [7:0][CW-1:0]    bank_placed;
   logic [7:0][CW-1:0]    bank_discarded;
   logic [7:0][CW-1:0]    bank_late;
+  logic [7:0]            bank_h0_valid;
   logic [7:0]            bank_busy;
 
   for (genvar i = 0; i < 8; i++) begin : g_bank
@@ -384,6 +449,7 @@ module bucket_sort #(
       .ret_data        (bank_ret_data[i]),
       .ret_parity      (bank_ret_parity[i]),
       .boundary        (boundary),
+      .slot_settled    (slot_settled),
       .ring_in_mask    (ring_mask[PREVIOUS]),
       .ring_in_level   (ring_level[PREVIOUS]),
       .ring_in_slot    (ring_slot[PREVIOUS]),
@@ -396,11 +462,13 @@ module bucket_sort #(
       .ring_out_pop    (ring_pop[NEXT]),
       .clear_write     (clear_active),
       .clear_addr      (clear_addr),
+      .clear_tail      (clear_tail),
       .parity_invert   (inject_grant[i] ? 4'(1 << inject_group) : 4'd0),
       .placing         (bank_placing[i]),
       .placed_count    (bank_placed[i]),
       .discarded_count (bank_discarded[i]),
       .late_count      (bank_late[i]),
+      .h0_valid        (bank_h0_valid[i]),
       .busy            (bank_busy[i]),
       .bist_en         (bist_en),
       .a_bist_men      (a_bist_men),
@@ -416,7 +484,9 @@ module bucket_sort #(
       .b_bist_din      (b_bist_din),
       .b_bist_bm       (b_bist_bm),
       .bist_a_dout     (bist_a_dout[i]),
-      .bist_b_dout     (bist_b_dout[i])
+      .bist_b_dout     (bist_b_dout[i]),
+      .word_load       (bank_word_load[i]),
+      .scan_en         (scan_en)
     );
   end
 
@@ -445,24 +515,66 @@ module bucket_sort #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  // Returns
+  logic return_enable;
+  logic return_clk;
+
+  assign return_enable = seq_rvalid || (|bank_ret_valid);
+
+  clock_gate u_cg_return (
+    .clk         (core_clk),
+    .enable      (return_enable),
+    .test_enable (scan_en),
+    .gclk        (return_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge return_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      seq_rvalid      <= 1'b0;
-      seq_rdata       <= '0;
-      seq_rparity     <= '0;
+      seq_rvalid  <= 1'b0;
+      seq_rdata   <= '0;
+      seq_rparity <= '0;
+    end else begin
+      seq_rvalid  <= |bank_ret_valid;
+      seq_rdata   <= ret_data_any;
+      seq_rparity <= ret_parity_any;
+    end
+  end
+
+  // Counts. A bank's counts are non-zero only in the cycle after its W,
+  // while its h0_valid is high.
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = (|bank_h0_valid) || placed_count != '0 || discarded_count != '0
+                     || late_count != '0;
+
+  clock_gate u_cg_count (
+    .clk         (core_clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gclk        (count_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       placed_count    <= '0;
       discarded_count <= '0;
       late_count      <= '0;
-      idle            <= 1'b0;
     end else begin
-      seq_rvalid      <= |bank_ret_valid;
-      seq_rdata       <= ret_data_any;
-      seq_rparity     <= ret_parity_any;
       placed_count    <= placed_sum;
       discarded_count <= discarded_sum;
       late_count      <= late_sum;
-      idle            <= !(drop_take || group_valid || spare_valid || (|xbar_valid)
-                           || (|bank_busy) || seq_head_valid || clear_busy);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= !(drop_take || group_valid || spare_valid || (|xbar_valid)
+                || (|bank_busy) || seq_head_valid || clear_busy);
     end
   end
 

@@ -103,6 +103,7 @@ module chicory_core #(
   logic [3:0]              seq_rparity;
   logic                    overrun;
   logic                    parity_error;
+  logic                    slot_settled;
 
   logic                    printing;
   logic [15:0]             tilt;
@@ -224,28 +225,33 @@ module chicory_core #(
     .accept      (accept),
     .byte_valid  (byte_valid),
     .byte_data   (byte_data),
-    .byte_pop    (byte_pop)
+    .byte_pop    (byte_pop),
+    .scan_en     (scan_en)
   );
 
+  logic queue_word_load;
+
   trap_queue u_queue (
-    .core_clk   (core_clk),
-    .rst_core_n (rst_core_n),
-    .byte_valid (byte_valid),
-    .byte_data  (byte_data),
-    .byte_pop   (byte_pop),
-    .rec_valid  (rec_valid),
-    .rec_data   (rec_data),
-    .rec_ready  (rec_ready),
-    .level      (queue_level),
-    .flush      (queue_flush),
-    .bist_en    (bist_en),
-    .bist_men   (bist_a_men),
-    .bist_wen   (bist_a_wen),
-    .bist_ren   (bist_a_ren),
-    .bist_addr  (bist_a_addr),
-    .bist_din   (bist_a_din),
-    .bist_bm    (bist_a_bm),
-    .bist_dout  (queue_dout)
+    .core_clk        (core_clk),
+    .rst_core_n      (rst_core_n),
+    .byte_valid      (byte_valid),
+    .byte_data       (byte_data),
+    .byte_pop        (byte_pop),
+    .rec_valid       (rec_valid),
+    .rec_data        (rec_data),
+    .rec_ready       (rec_ready),
+    .level           (queue_level),
+    .flush           (queue_flush),
+    .bist_en         (bist_en),
+    .bist_men        (bist_a_men),
+    .bist_wen        (bist_a_wen),
+    .bist_ren        (bist_a_ren),
+    .bist_addr       (bist_a_addr),
+    .bist_din        (bist_a_din),
+    .bist_bm         (bist_a_bm),
+    .bist_dout       (queue_dout),
+    .queue_word_load (queue_word_load),
+    .scan_en         (scan_en)
   );
 
   edge_stepper u_stepper (
@@ -259,7 +265,8 @@ module chicory_core #(
     .line_slot  (line_slot),
     .span_first (span_first),
     .span_end   (span_end),
-    .bad_record (bad_record)
+    .bad_record (bad_record),
+    .scan_en    (scan_en)
   );
 
   span_gen #(.LANES(LANES)) u_span (
@@ -275,51 +282,58 @@ module chicory_core #(
     .grp_slot        (grp_slot),
     .grp_index       (grp_index),
     .grp_mask        (grp_mask),
-    .requested_count (requested_count)
+    .requested_count (requested_count),
+    .scan_en         (scan_en)
   );
 
+  logic cal_word_load;
+
   nozzle_map #(.LANES(LANES)) u_map (
-    .core_clk     (core_clk),
-    .rst_core_n   (rst_core_n),
-    .grp_valid    (grp_valid),
-    .grp_ready    (grp_ready),
-    .grp_slot     (grp_slot),
-    .grp_index    (grp_index),
-    .grp_mask     (grp_mask),
-    .tilt         (tilt),
-    .tol          (tol),
-    .fire_slot    (fire_slot),
-    .clear_slot   (clear_slot),
-    .drop_valid   (drop_valid),
-    .drop_ready   (drop_ready),
-    .drop_index   (drop_index),
-    .drop_mask    (drop_mask),
-    .drop_slot    (drop_slot),
-    .drop_budget  (drop_budget),
-    .dead_count   (dead_count),
-    .late_count   (late_map_count),
-    .cal_req      (cal_req),
-    .cal_write    (cal_write),
-    .cal_index    (cal_index),
-    .cal_wdata_lo (cal_wdata_lo),
-    .cal_wdata_hi (cal_wdata_hi),
-    .cal_ack      (cal_ack),
-    .cal_rdata_lo (cal_rdata_lo),
-    .cal_rdata_hi (cal_rdata_hi),
-    .bist_en      (bist_en),
-    .bist_men     (bist_a_men),
-    .bist_wen     (bist_a_wen),
-    .bist_ren     (bist_a_ren),
-    .bist_addr    (bist_a_addr[5:0]),
-    .bist_din     (bist_a_din),
-    .bist_bm      (bist_a_bm),
-    .bist_dout_lo (cal_lo_dout),
-    .bist_dout_hi (cal_hi_dout)
+    .core_clk      (core_clk),
+    .rst_core_n    (rst_core_n),
+    .grp_valid     (grp_valid),
+    .grp_ready     (grp_ready),
+    .grp_slot      (grp_slot),
+    .grp_index     (grp_index),
+    .grp_mask      (grp_mask),
+    .tilt          (tilt),
+    .tol           (tol),
+    .fire_slot     (fire_slot),
+    .clear_slot    (clear_slot),
+    .drop_valid    (drop_valid),
+    .drop_ready    (drop_ready),
+    .drop_index    (drop_index),
+    .drop_mask     (drop_mask),
+    .drop_slot     (drop_slot),
+    .drop_budget   (drop_budget),
+    .dead_count    (dead_count),
+    .late_count    (late_map_count),
+    .cal_req       (cal_req),
+    .cal_write     (cal_write),
+    .cal_index     (cal_index),
+    .cal_wdata_lo  (cal_wdata_lo),
+    .cal_wdata_hi  (cal_wdata_hi),
+    .cal_ack       (cal_ack),
+    .cal_rdata_lo  (cal_rdata_lo),
+    .cal_rdata_hi  (cal_rdata_hi),
+    .bist_en       (bist_en),
+    .bist_men      (bist_a_men),
+    .bist_wen      (bist_a_wen),
+    .bist_ren      (bist_a_ren),
+    .bist_addr     (bist_a_addr[5:0]),
+    .bist_din      (bist_a_din),
+    .bist_bm       (bist_a_bm),
+    .bist_dout_lo  (cal_lo_dout),
+    .bist_dout_hi  (cal_hi_dout),
+    .cal_word_load (cal_word_load),
+    .scan_en       (scan_en)
   );
 
   // ----------------------------------------------------------------
   // Sorter and sequencer
   // ----------------------------------------------------------------
+
+  logic [7:0]              bank_word_load;
 
   // The idle flag is left open, because no register reads it
   bucket_sort #(.LANES(LANES)) u_sort (
@@ -332,6 +346,7 @@ module chicory_core #(
     .drop_slot       (drop_slot),
     .drop_budget     (drop_budget),
     .fire_slot       (fire_slot),
+    .slot_settled    (slot_settled),
     .seq_req         (seq_req),
     .seq_clear_only  (seq_clear_only),
     .seq_bank        (seq_bank),
@@ -363,7 +378,9 @@ module chicory_core #(
     .b_bist_din      (bist_b_din[31:0]),
     .b_bist_bm       (bist_b_bm[31:0]),
     .bist_a_dout     (bank_a_dout),
-    .bist_b_dout     (bank_b_dout)
+    .bist_b_dout     (bank_b_dout),
+    .bank_word_load  (bank_word_load),
+    .scan_en         (scan_en)
   );
 
   fire_seq u_seq (
@@ -371,6 +388,7 @@ module chicory_core #(
     .rst_core_n     (rst_core_n),
     .link_out_clk   (link_out_clk),
     .rst_out_n      (rst_out_n),
+    .scan_en        (scan_en),
     .link_phase     (link_phase),
     .enc_tick       (enc_tick),
     .printing       (printing),
@@ -390,7 +408,8 @@ module chicory_core #(
     .out_frame      (out_frame),
     .chk_pair       (chk_pair),
     .overrun        (overrun),
-    .parity_error   (parity_error)
+    .parity_error   (parity_error),
+    .slot_settled   (slot_settled)
   );
 
   // ----------------------------------------------------------------
@@ -401,6 +420,7 @@ module chicory_core #(
     .apb_clk          (apb_clk),
     .rst_apb_n        (rst_apb_n),
     .rst_xapb_n       (rst_xapb_n),
+    .scan_en          (scan_en),
     .psel             (psel),
     .penable          (penable),
     .pwrite           (pwrite),
@@ -454,33 +474,42 @@ module chicory_core #(
     .bad_record       (bad_record)
   );
 
+  logic                    bist_read_1;
+
   mbist u_bist (
-    .core_clk    (core_clk),
-    .rst_core_n  (rst_core_n),
-    .start       (mbist_start),
-    .busy        (mbist_busy),
-    .done        (mbist_done),
-    .fail        (mbist_fail),
-    .fail_index  (mbist_fail_index),
-    .bist_en     (bist_en),
-    .a_men       (bist_a_men),
-    .a_wen       (bist_a_wen),
-    .a_ren       (bist_a_ren),
-    .b_men       (bist_b_men),
-    .b_wen       (bist_b_wen),
-    .b_ren       (bist_b_ren),
-    .a_addr      (bist_a_addr),
-    .b_addr      (bist_b_addr),
-    .a_din       (bist_a_din),
-    .a_bm        (bist_a_bm),
-    .b_din       (bist_b_din),
-    .b_bm        (bist_b_bm),
-    .bank_a_dout (bank_a_dout),
-    .bank_b_dout (bank_b_dout),
-    .cal_lo_dout (cal_lo_dout),
-    .cal_hi_dout (cal_hi_dout),
-    .queue_dout  (queue_dout),
-    .finished    (mbist_finished)
+    .core_clk        (core_clk),
+    .rst_core_n      (rst_core_n),
+    .scan_en         (scan_en),
+    .start           (mbist_start),
+    .clearing        (clearing),
+    .busy            (mbist_busy),
+    .done            (mbist_done),
+    .fail            (mbist_fail),
+    .fail_index      (mbist_fail_index),
+    .bist_en         (bist_en),
+    .a_men           (bist_a_men),
+    .a_wen           (bist_a_wen),
+    .a_ren           (bist_a_ren),
+    .b_men           (bist_b_men),
+    .b_wen           (bist_b_wen),
+    .b_ren           (bist_b_ren),
+    .a_addr          (bist_a_addr),
+    .b_addr          (bist_b_addr),
+    .a_din           (bist_a_din),
+    .a_bm            (bist_a_bm),
+    .b_din           (bist_b_din),
+    .b_bm            (bist_b_bm),
+    .bank_a_dout     (bank_a_dout),
+    .bank_b_dout     (bank_b_dout),
+    .cal_lo_dout     (cal_lo_dout),
+    .cal_hi_dout     (cal_hi_dout),
+    .queue_dout      (queue_dout),
+    .reset_clear     (reset_clear),
+    .bank_word_load  (bank_word_load),
+    .cal_word_load   (cal_word_load),
+    .queue_word_load (queue_word_load),
+    .finished        (mbist_finished),
+    .bist_read_1     (bist_read_1)
   );
 
   // ----------------------------------------------------------------

@@ -14,7 +14,8 @@ module edge_stepper (
   output logic [15:0]  line_slot,
   output logic [9:0]   span_first,
   output logic [9:0]   span_end,
-  output logic         bad_record
+  output logic         bad_record,
+  input  logic         scan_en
 );
 
   // Ceiling of an edge with 12 fraction bits, clipped to 0..512. The sum is
@@ -87,14 +88,54 @@ module edge_stepper (
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  // record fields
+  logic fields_enable;
+  logic fields_clk;
+
+  assign fields_enable = take;
+
+  clock_gate u_cg_fields (
+    .clk         (core_clk),
+    .enable      (fields_enable),
+    .test_enable (scan_en),
+    .gclk        (fields_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge fields_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pitch       <= 4'd0;
+      slope_left  <= 24'd0;
+      slope_right <= 24'd0;
+    end else begin
+      pitch       <= field_pitch;
+      slope_left  <= field_dx_left;
+      slope_right <= field_dx_right;
+    end
+  end
+
+  // edge state
+  logic edges_enable;
+  logic edges_clk;
+
+  assign edges_enable = take || step;
+
+  clock_gate u_cg_edges (
+    .clk         (core_clk),
+    .enable      (edges_enable),
+    .test_enable (scan_en),
+    .gclk        (edges_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge edges_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       active     <= 1'b0;
       lines_left <= 8'd0;
     end else if (take) begin
       active     <= (field_lines != 8'd0);
       lines_left <= field_lines;
-    end else if (step) begin
+    end else begin
       active     <= (lines_left != 8'd1);
       lines_left <= lines_left - 1'b1;
     end
@@ -102,22 +143,16 @@ module edge_stepper (
 
   // The next line's edges are stepped in the cycle that hands out the
   // current one.
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  always_ff @(posedge edges_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      slot        <= 16'd0;
-      pitch       <= 4'd0;
-      edge_left   <= 28'd0;
-      edge_right  <= 28'd0;
-      slope_left  <= 24'd0;
-      slope_right <= 24'd0;
+      slot       <= 16'd0;
+      edge_left  <= 28'd0;
+      edge_right <= 28'd0;
     end else if (take) begin
-      slot        <= field_first_slot;
-      pitch       <= field_pitch;
-      edge_left   <= {field_x_left, 4'h0};
-      edge_right  <= {field_x_right, 4'h0};
-      slope_left  <= field_dx_left;
-      slope_right <= field_dx_right;
-    end else if (step) begin
+      slot       <= field_first_slot;
+      edge_left  <= {field_x_left, 4'h0};
+      edge_right <= {field_x_right, 4'h0};
+    end else begin
       slot       <= slot + 16'(pitch);
       edge_left  <= edge_left + {{4{slope_left[23]}}, slope_left};
       edge_right <= edge_right + {{4{slope_right[23]}}, slope_right};
@@ -136,12 +171,25 @@ module edge_stepper (
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  logic line_enable;
+  logic line_clk;
+
+  assign line_enable = step;
+
+  clock_gate u_cg_line (
+    .clk         (core_clk),
+    .enable      (line_enable),
+    .test_enable (scan_en),
+    .gclk        (line_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       line_slot  <= 16'd0;
       span_first <= 10'd0;
       span_end   <= 10'd0;
-    end else if (step) begin
+    end else begin
       line_slot  <= slot;
       span_first <= span_limit(edge_left);
       span_end   <= span_limit(edge_right);

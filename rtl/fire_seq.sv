@@ -8,6 +8,7 @@ module fire_seq (
   input  logic        rst_core_n,
   input  logic        link_out_clk,
   input  logic        rst_out_n,
+  input  logic        scan_en,
   input  logic        link_phase,
   input  logic        enc_tick,
   input  logic        printing,
@@ -27,7 +28,8 @@ module fire_seq (
   output logic        out_frame,
   output logic [1:0]  chk_pair,
   output logic        overrun,
-  output logic        parity_error
+  output logic        parity_error,
+  output logic        slot_settled
 );
 
   // ----------------------------------------------------------------
@@ -50,7 +52,7 @@ module fire_seq (
   logic [7:0]  head_byte;
   logic [7:0]  stage_data;
   logic        stage_frame;
-  logic [31:0] word_buffer [4];
+  (* mem2reg *) logic [31:0] word_buffer [4];
 
   logic [6:0]  closed_slot;
   logic [6:0]  stream_slot;
@@ -68,7 +70,7 @@ module fire_seq (
   logic [1:0]  prefetch_outstanding_next;
   logic        prefetch_stale;
   logic        prefetch_valid;
-  logic [31:0] prefetch_word [2];
+  (* mem2reg *) logic [31:0] prefetch_word [2];
   logic [3:0]  prefetch_parity;
 
   logic        wipe_active;
@@ -107,6 +109,25 @@ module fire_seq (
   logic [1:0]  chk_next;
   logic        chk_phase;
   logic        check_good;
+
+  logic        slot_enable;
+  logic        slot_clk;
+  logic [3:0]  word_enable;
+  logic [3:0]  word_clk;
+  logic        stage_enable;
+  logic        stage_clk;
+  logic        stream_enable;
+  logic        stream_clk;
+  logic [1:0]  prefetch_enable;
+  logic [1:0]  prefetch_clk;
+  logic        wipe_enable;
+  logic        wipe_clk;
+  logic        request_enable;
+  logic        request_clk;
+  logic        return_enable;
+  logic        return_clk;
+  logic        clear_enable;
+  logic        clear_clk;
 
   // ----------------------------------------------------------------
   // Tick synchronizer and edge detector
@@ -161,9 +182,23 @@ module fire_seq (
     end
   end
 
+  // A tick that finds the slot still held abandons it without a start,
+  // and hold returns the slots to 0, so the gate opens on all three.
+  // Opened on start alone, fire_slot would stop after an abandon or
+  // after MBIST.
+  assign slot_enable = hold | start | abandon;
+
+  clock_gate u_cg_slot (
+    .clk         (core_clk),
+    .enable      (slot_enable),
+    .test_enable (scan_en),
+    .gclk        (slot_clk),
+    .reset_n     (rst_core_n)
+  );
+
   // An abandoned slot counts as passed, so the slot behind it closes
   // and can be prefetched while the current one still streams.
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  always_ff @(posedge slot_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       fire_slot   <= '0;
       closed_slot <= 7'd1;
@@ -172,7 +207,7 @@ module fire_seq (
       fire_slot   <= '0;
       closed_slot <= 7'd1;
       stream_slot <= '0;
-    end else if (start | abandon) begin
+    end else begin
       fire_slot   <= fire_slot + 16'd1;
       closed_slot <= closed_slot + 7'd1;
       if (start) begin
@@ -187,13 +222,31 @@ module fire_seq (
 
   // Word w of the streaming slot sits in entry w mod 4. The two
   // prefetched words enter entries 0 and 1 at the start.
-  always_ff @(posedge core_clk) begin
-    if (start) begin
-      word_buffer[0] <= prefetch_word[0];
-      word_buffer[1] <= prefetch_word[1];
-    end else if (return_stream) begin
-      word_buffer[return_word[1:0]] <= return_data;
+  for (genvar j = 0; j < 4; j++) begin : g_word_buffer
+    if (j < 2) begin : g_prefetched
+      assign word_enable[j] = start | (return_stream & (return_word[1:0] == 2'(j)));
+
+      always_ff @(posedge word_clk[j]) begin
+        word_buffer[j] <= start ? prefetch_word[j] : return_data;
+      end
+    end else begin : g_streamed
+      assign word_enable[j] = return_stream & (return_word[1:0] == 2'(j));
+
+      // A start wins over a return in the same cycle
+      always_ff @(posedge word_clk[j]) begin
+        if (!start) begin
+          word_buffer[j] <= return_data;
+        end
+      end
     end
+
+    clock_gate u_cg_word (
+      .clk         (core_clk),
+      .enable      (word_enable[j]),
+      .test_enable (scan_en),
+      .gclk        (word_clk[j]),
+      .reset_n     (1'b1)
+    );
   end
 
   assign head_word = word_buffer[byte_count[3:2]];
@@ -211,7 +264,19 @@ module fire_seq (
   // Output staging and output register
   // ----------------------------------------------------------------
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  // A staging load once the stream has ended and the staged byte is 0
+  // changes nothing, so the gate stays closed for it.
+  assign stage_enable = hold | start | (stage_now & (streaming | stage_frame | (stage_data != 8'd0)));
+
+  clock_gate u_cg_stage (
+    .clk         (core_clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gclk        (stage_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       streaming   <= 1'b0;
       byte_count  <= '0;
@@ -255,7 +320,17 @@ module fire_seq (
   assign stream_reads_done = !stream_open | (read_word[4] & (stream_pending == 3'd0));
   assign want_stream       = stream_open & !read_word[4] & (words_ahead < 5'd4) & (prefetch_outstanding == 2'd0);
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  assign stream_enable = hold | start | check_valid | issue_stream | return_stream;
+
+  clock_gate u_cg_stream (
+    .clk         (core_clk),
+    .enable      (stream_enable),
+    .test_enable (scan_en),
+    .gclk        (stream_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge stream_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       stream_open    <= 1'b0;
       read_word      <= '0;
@@ -302,6 +377,9 @@ module fire_seq (
     end
   end
 
+  // fire_slot moves only on the edges that clear settle_count
+  assign slot_settled = settle_count[1];
+
   assign want_prefetch = (settle_count == 2'd3) & (prefetch_issued != 2'd2) & !prefetch_stale
                        & stream_reads_done;
   assign prefetch_valid = (prefetch_returned == 2'd2);
@@ -342,13 +420,30 @@ module fire_seq (
     end
   end
 
+  for (genvar j = 0; j < 2; j++) begin : g_prefetch_word
+    assign prefetch_enable[j] = return_prefetch & !prefetch_stale & (prefetch_returned[0] == 1'(j));
+
+    clock_gate u_cg_prefetch (
+      .clk         (core_clk),
+      .enable      (prefetch_enable[j]),
+      .test_enable (scan_en),
+      .gclk        (prefetch_clk[j]),
+      .reset_n     (rst_core_n)
+    );
+
+    always_ff @(posedge prefetch_clk[j] or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        prefetch_word[j] <= '0;
+      end else begin
+        prefetch_word[j] <= return_data;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      prefetch_word[0] <= '0;
-      prefetch_word[1] <= '0;
-      prefetch_parity  <= '0;
+      prefetch_parity <= '0;
     end else if (return_prefetch & !prefetch_stale) begin
-      prefetch_word[prefetch_returned[0]] <= return_data;
       if (prefetch_returned[0]) begin
         prefetch_parity <= prefetch_parity ^ return_parity;
       end else begin
@@ -364,8 +459,17 @@ module fire_seq (
   // Abandoned slots are contiguous up to fire_slot, and are cleared
   // in slot order at one word a cycle.
   assign wipe_slot_last = (wipe_slot == fire_slot) & !abandon;
+  assign wipe_enable    = hold | (abandon & !wipe_active) | issue_wipe;
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  clock_gate u_cg_wipe (
+    .clk         (core_clk),
+    .enable      (wipe_enable),
+    .test_enable (scan_en),
+    .gclk        (wipe_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge wipe_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       wipe_active <= 1'b0;
       wipe_slot   <= '0;
@@ -378,7 +482,7 @@ module fire_seq (
       wipe_active <= 1'b1;
       wipe_slot   <= fire_slot + 16'd1;
       wipe_word   <= '0;
-    end else if (issue_wipe) begin
+    end else begin
       wipe_word <= wipe_word + 4'd1;
       if (wipe_word == 4'd15) begin
         wipe_slot <= wipe_slot + 16'd1;
@@ -402,24 +506,38 @@ module fire_seq (
     if (!rst_core_n) begin
       seq_req        <= 1'b0;
       seq_clear_only <= 1'b0;
-      seq_bank       <= '0;
-      seq_addr       <= '0;
     end else if (hold) begin
       seq_req        <= 1'b0;
       seq_clear_only <= 1'b0;
     end else if (issue_free) begin
       seq_req        <= issue_stream | issue_prefetch | issue_wipe;
       seq_clear_only <= issue_wipe;
-      if (issue_stream) begin
-        seq_bank <= stream_slot[2:0];
-        seq_addr <= {stream_slot[6:3], read_word[3:0]};
-      end else if (issue_prefetch) begin
-        seq_bank <= closed_slot[2:0];
-        seq_addr <= {closed_slot[6:3], 3'd0, prefetch_issued[0]};
-      end else if (issue_wipe) begin
-        seq_bank <= wipe_slot[2:0];
-        seq_addr <= {wipe_slot[6:3], wipe_word};
-      end
+    end
+  end
+
+  assign request_enable = issue_stream | issue_prefetch | issue_wipe;
+
+  clock_gate u_cg_request (
+    .clk         (core_clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gclk        (request_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      seq_bank <= '0;
+      seq_addr <= '0;
+    end else if (issue_stream) begin
+      seq_bank <= stream_slot[2:0];
+      seq_addr <= {stream_slot[6:3], read_word[3:0]};
+    end else if (issue_prefetch) begin
+      seq_bank <= closed_slot[2:0];
+      seq_addr <= {closed_slot[6:3], 3'd0, prefetch_issued[0]};
+    end else begin
+      seq_bank <= wipe_slot[2:0];
+      seq_addr <= {wipe_slot[6:3], wipe_word};
     end
   end
 
@@ -427,7 +545,22 @@ module fire_seq (
   // Read returns
   // ----------------------------------------------------------------
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  // The sorter's return word is 0 between returns, so these registers
+  // change only while a return arrives or leaves. Any non-zero word
+  // also opens the gate, which adds no open cycle but makes the gate
+  // hold from any power-up state.
+  assign return_enable = seq_rvalid | return_valid | (seq_rdata != 32'd0) | (seq_rparity != 4'd0)
+                       | (return_data != 32'd0) | (return_prediction != 4'd0);
+
+  clock_gate u_cg_return (
+    .clk         (core_clk),
+    .enable      (return_enable),
+    .test_enable (scan_en),
+    .gclk        (return_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge return_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       return_valid      <= 1'b0;
       return_data       <= '0;
@@ -520,16 +653,31 @@ module fire_seq (
 
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      clear_slot  <= '0;
       wiped_count <= '0;
     end else if (hold) begin
-      clear_slot  <= '0;
       wiped_count <= '0;
     end else begin
       wiped_count <= wiped_count + {4'd0, wipe_done} - {4'd0, wipe_retire};
-      if (check_valid | wipe_retire) begin
-        clear_slot <= clear_slot + 16'd1;
-      end
+    end
+  end
+
+  assign clear_enable = hold | check_valid | wipe_retire;
+
+  clock_gate u_cg_clear_slot (
+    .clk         (core_clk),
+    .enable      (clear_enable),
+    .test_enable (scan_en),
+    .gclk        (clear_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      clear_slot <= '0;
+    end else if (hold) begin
+      clear_slot <= '0;
+    end else begin
+      clear_slot <= clear_slot + 16'd1;
     end
   end
 

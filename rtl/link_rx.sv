@@ -14,7 +14,8 @@ module link_rx (
   input  logic       accept,
   output logic       byte_valid,
   output logic [7:0] byte_data,
-  input  logic       byte_pop
+  input  logic       byte_pop,
+  input  logic       scan_en
 );
 
   localparam int DEPTH = 16;
@@ -77,30 +78,57 @@ module link_rx (
   logic [PW-1:0] used;
   logic          full;
   logic          push;
-  logic [7:0]    storage [DEPTH];
+  (* mem2reg *) logic [7:0]    storage [DEPTH];
 
   assign write_next = write_bin + 1'b1;
   assign used       = write_bin - to_binary(read_gray_seen);
   assign full       = used[PW-1];
   assign push       = pad_valid && !full;
 
-  always_ff @(posedge link_in_clk or negedge rst_rx_n) begin
+  logic write_pointer_enable;
+  logic write_pointer_clk;
+
+  assign write_pointer_enable = push;
+
+  clock_gate u_cg_write_pointer (
+    .clk         (link_in_clk),
+    .enable      (write_pointer_enable),
+    .test_enable (scan_en),
+    .gclk        (write_pointer_clk),
+    .reset_n     (rst_rx_n)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge rst_rx_n) begin
     if (!rst_rx_n) begin
       write_bin  <= '0;
       write_gray <= '0;
-    end else if (push) begin
+    end else begin
       write_bin  <= write_next;
       write_gray <= to_gray(write_next);
     end
   end
 
-  always_ff @(posedge link_in_clk or negedge rst_rx_n) begin
-    if (!rst_rx_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  // one gate per entry
+  logic [DEPTH-1:0] entry_enable;
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign entry_enable[i] = push && (write_bin[PW-2:0] == (PW-1)'(i));
+
+    clock_gate u_cg_entry (
+      .clk         (link_in_clk),
+      .enable      (entry_enable[i]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[i]),
+      .reset_n     (rst_rx_n)
+    );
+
+    always_ff @(posedge entry_clk[i] or negedge rst_rx_n) begin
+      if (!rst_rx_n) begin
         storage[i] <= 8'h00;
+      end else begin
+        storage[i] <= pad_data;
       end
-    end else if (push) begin
-      storage[write_bin[PW-2:0]] <= pad_data;
     end
   end
 
@@ -134,11 +162,24 @@ module link_rx (
   assign byte_valid = (read_gray != write_gray_seen);
   assign byte_data  = storage[read_bin[PW-2:0]];
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  logic read_pointer_enable;
+  logic read_pointer_clk;
+
+  assign read_pointer_enable = byte_pop && byte_valid;
+
+  clock_gate u_cg_read_pointer (
+    .clk         (core_clk),
+    .enable      (read_pointer_enable),
+    .test_enable (scan_en),
+    .gclk        (read_pointer_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge read_pointer_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_bin  <= '0;
       read_gray <= '0;
-    end else if (byte_pop && byte_valid) begin
+    end else begin
       read_bin  <= read_next;
       read_gray <= to_gray(read_next);
     end

@@ -6,7 +6,10 @@
 module mbist (
   input  logic                core_clk,
   input  logic                rst_core_n,
+  input  logic                scan_en,
   input  logic                start,
+  input  logic                reset_clear,
+  input  logic                clearing,
   output logic                busy,
   output logic                done,
   output logic                fail,
@@ -29,7 +32,11 @@ module mbist (
   input  logic [63:0]         cal_lo_dout,
   input  logic [63:0]         cal_hi_dout,
   input  logic [63:0]         queue_dout,
-  output logic                finished
+  input  logic [7:0]          bank_word_load,
+  input  logic                cal_word_load,
+  input  logic                queue_word_load,
+  output logic                finished,
+  output logic                bist_read_1
 );
 
   // ----------------------------------------------------------------
@@ -38,6 +45,7 @@ module mbist (
   // 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 up r0.
   // The state names the operation on the macro pins in this cycle.
 
+  logic       control_clk;
   logic       running;
   logic       sweeping;
   logic [2:0] element;
@@ -93,7 +101,7 @@ module mbist (
 
   assign next_descending = (next_element == 3'd3) || (next_element == 3'd4);
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  always_ff @(posedge control_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       sweeping <= 1'b0;
       element  <= 3'd0;
@@ -116,7 +124,7 @@ module mbist (
   // quarter that the element visits and are rewritten with the same
   // value in the other three.
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  always_ff @(posedge control_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       a_men      <= 1'b0;
       a_wen      <= 1'b0;
@@ -157,7 +165,7 @@ module mbist (
   logic cal_1;
   logic cal_2;
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  always_ff @(posedge control_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_1   <= 1'b0;
       read_2   <= 1'b0;
@@ -175,6 +183,8 @@ module mbist (
     end
   end
 
+  assign bist_read_1 = read_1;
+
   // Read data registers, no logic in front of the macro pins. They are
   // only judged while read_2 is high, so they take no reset.
   logic [7:0][31:0] bank_a_word;
@@ -182,14 +192,95 @@ module mbist (
   logic [63:0]      cal_lo_word;
   logic [63:0]      cal_hi_word;
   logic [63:0]      queue_word;
+  logic [7:0]       bank_enable;
+  logic [7:0]       bank_clk;
+  logic             cal_enable;
+  logic             cal_clk;
+  logic             queue_enable;
+  logic             queue_clk;
 
-  always_ff @(posedge core_clk) begin
-    bank_a_word <= bank_a_dout;
-    bank_b_word <= bank_b_dout;
+  // A macro output changes only on the edge after a read of it, by the
+  // owning unit or by the BIST, and on the first edge after reset,
+  // when the macro's power-up word appears.
+  for (genvar b = 0; b < 8; b++) begin : g_bank_word
+    assign bank_enable[b] = bank_word_load[b] || read_1 || reset_clear;
+
+    clock_gate u_cg_bank (
+      .clk         (core_clk),
+      .enable      (bank_enable[b]),
+      .test_enable (scan_en),
+      .gclk        (bank_clk[b]),
+      .reset_n     (1'b1)
+    );
+
+    always_ff @(posedge bank_clk[b]) begin
+      bank_a_word[b] <= bank_a_dout[b];
+      bank_b_word[b] <= bank_b_dout[b];
+    end
+  end
+
+  assign cal_enable = cal_word_load || read_1 || reset_clear;
+
+  clock_gate u_cg_cal (
+    .clk         (core_clk),
+    .enable      (cal_enable),
+    .test_enable (scan_en),
+    .gclk        (cal_clk),
+    .reset_n     (1'b1)
+  );
+
+  always_ff @(posedge cal_clk) begin
     cal_lo_word <= cal_lo_dout;
     cal_hi_word <= cal_hi_dout;
-    queue_word  <= queue_dout;
   end
+
+  assign queue_enable = queue_word_load || read_1 || reset_clear;
+
+  clock_gate u_cg_queue (
+    .clk         (core_clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gclk        (queue_clk),
+    .reset_n     (1'b1)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_word <= queue_dout;
+  end
+
+  // ----------------------------------------------------------------
+  // Control clock gate
+  // ----------------------------------------------------------------
+  // The start pulse comes while running is still 0, and finished rises
+  // on the edge that clears running, so both open the gate besides the
+  // run itself. After a reset, cal_window and expect_1 load 1 on the
+  // first edge and the read pipeline takes two more edges, which the
+  // image clear covers. The clear after a run also covers the edge
+  // that drops finished.
+
+  logic idle_window;
+  logic settling;
+  logic control_enable;
+
+  // settling is 1 only where a register still differs from the value
+  // it keeps while no run is on. That adds no open cycle after a reset
+  // or a run, but makes the gate hold from any power-up state.
+  assign idle_window = descending ? (address[7:6] == 2'b11) : (address[7:6] == 2'b00);
+
+  assign settling = sweeping || a_men || a_wen || a_ren || read_1 || read_2 || finished
+                 || (data_value != element[0]) || (cal_window != idle_window)
+                 || (expect_1 == data_value) || (expect_2 != expect_1)
+                 || (cal_1 != cal_window) || (cal_2 != cal_1);
+
+  assign control_enable = start || running || clearing || settling;
+
+  clock_gate u_cg_control (
+    .clk         (core_clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gclk        (control_clk),
+    .reset_n     (rst_core_n)
+  );
 
   // ----------------------------------------------------------------
   // Compare
@@ -225,7 +316,7 @@ module mbist (
 
   assign last_compare = running && !sweeping && !read_1 && read_2;
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  always_ff @(posedge control_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       running    <= 1'b0;
       done       <= 1'b0;

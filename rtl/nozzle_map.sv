@@ -41,7 +41,9 @@ module nozzle_map #(
   input  logic [63:0]                    bist_din,
   input  logic [63:0]                    bist_bm,
   output logic [63:0]                    bist_dout_lo,
-  output logic [63:0]                    bist_dout_hi
+  output logic [63:0]                    bist_dout_hi,
+  output logic                           cal_word_load,
+  input  logic                           scan_en
 );
 
   localparam int LB = $clog2(LANES);
@@ -99,18 +101,52 @@ module nozzle_map #(
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       skid_count <= 2'd0;
-      skid_head  <= '0;
-      skid_tail  <= '0;
     end else begin
       skid_count <= skid_count + 2'(push) - 2'(pop);
-      if (pop) begin
-        skid_head <= (skid_count == 2'd2) ? skid_tail : incoming;
-      end else if (push && (skid_count == 2'd0)) begin
-        skid_head <= incoming;
-      end
-      if (push && (skid_count == 2'd1) && !pop) begin
-        skid_tail <= incoming;
-      end
+    end
+  end
+
+  // head entry
+  logic skid_head_enable;
+  logic skid_head_clk;
+
+  assign skid_head_enable = pop || (push && (skid_count == 2'd0));
+
+  clock_gate u_cg_skid_head (
+    .clk         (core_clk),
+    .enable      (skid_head_enable),
+    .test_enable (scan_en),
+    .gclk        (skid_head_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge skid_head_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      skid_head <= '0;
+    end else begin
+      skid_head <= (skid_count == 2'd2) ? skid_tail : incoming;
+    end
+  end
+
+  // tail entry
+  logic skid_tail_enable;
+  logic skid_tail_clk;
+
+  assign skid_tail_enable = push && (skid_count == 2'd1) && !pop;
+
+  clock_gate u_cg_skid_tail (
+    .clk         (core_clk),
+    .enable      (skid_tail_enable),
+    .test_enable (scan_en),
+    .gclk        (skid_tail_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge skid_tail_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      skid_tail <= '0;
+    end else begin
+      skid_tail <= incoming;
     end
   end
 
@@ -217,6 +253,11 @@ module nozzle_map #(
   logic [63:0] read_lo;
   logic [63:0] read_hi;
 
+  // A group read leaves b_valid set, a calibration access cal_read
+  assign cal_word_load = b_valid || cal_read;
+
+  // Loads on every edge. An enable from the read flags would rest on
+  // the macro outputs holding between reads.
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_lo <= 64'h0;
@@ -234,15 +275,32 @@ module nozzle_map #(
 
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      cal_ack      <= 1'b0;
+      cal_ack <= 1'b0;
+    end else begin
+      cal_ack <= cal_fetch;
+    end
+  end
+
+  logic cal_data_enable;
+  logic cal_data_clk;
+
+  assign cal_data_enable = cal_fetch;
+
+  clock_gate u_cg_cal_data (
+    .clk         (core_clk),
+    .enable      (cal_data_enable),
+    .test_enable (scan_en),
+    .gclk        (cal_data_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge cal_data_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       cal_rdata_lo <= 8'h00;
       cal_rdata_hi <= 8'h00;
     end else begin
-      cal_ack <= cal_fetch;
-      if (cal_fetch) begin
-        cal_rdata_lo <= read_lo[8*cal_byte +: 8];
-        cal_rdata_hi <= read_hi[8*cal_byte +: 8];
-      end
+      cal_rdata_lo <= read_lo[8*cal_byte +: 8];
+      cal_rdata_hi <= read_hi[8*cal_byte +: 8];
     end
   end
 
@@ -304,11 +362,24 @@ module nozzle_map #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  logic copy_enable;
+  logic copy_clk;
+
+  assign copy_enable = !move && !c_from_copy;
+
+  clock_gate u_cg_copy (
+    .clk         (core_clk),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .gclk        (copy_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       copy_lo <= 64'h0;
       copy_hi <= 64'h0;
-    end else if (!move && !c_from_copy) begin
+    end else begin
       copy_lo <= read_lo;
       copy_hi <= read_hi;
     end
@@ -553,37 +624,69 @@ module nozzle_map #(
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       drop_valid  <= 1'b0;
-      drop_index  <= '0;
-      drop_mask   <= '0;
-      drop_slot   <= '0;
-      drop_budget <= 2'd0;
       spare_valid <= 1'b0;
     end else if (!drop_valid || drop_ready) begin
       drop_valid  <= spare_valid || deliver;
       spare_valid <= 1'b0;
-      if (spare_valid) begin
-        drop_index  <= spare_index;
-        drop_mask   <= spare_mask;
-        drop_slot   <= spare_slot;
-        drop_budget <= spare_budget;
-      end else if (deliver) begin
-        drop_index  <= g_index;
-        drop_mask   <= g_live & ~g_late;
-        drop_slot   <= g_slot;
-        drop_budget <= g_budget;
-      end
     end else if (deliver) begin
       spare_valid <= 1'b1;
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  // output drop
+  logic drop_enable;
+  logic drop_clk;
+
+  assign drop_enable = (!drop_valid || drop_ready) && (spare_valid || deliver);
+
+  clock_gate u_cg_drop (
+    .clk         (core_clk),
+    .enable      (drop_enable),
+    .test_enable (scan_en),
+    .gclk        (drop_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      drop_index  <= '0;
+      drop_mask   <= '0;
+      drop_slot   <= '0;
+      drop_budget <= 2'd0;
+    end else if (spare_valid) begin
+      drop_index  <= spare_index;
+      drop_mask   <= spare_mask;
+      drop_slot   <= spare_slot;
+      drop_budget <= spare_budget;
+    end else begin
+      drop_index  <= g_index;
+      drop_mask   <= g_live & ~g_late;
+      drop_slot   <= g_slot;
+      drop_budget <= g_budget;
+    end
+  end
+
+  // spare drop
+  logic spare_enable;
+  logic spare_clk;
+
+  assign spare_enable = deliver && drop_valid && !drop_ready;
+
+  clock_gate u_cg_spare (
+    .clk         (core_clk),
+    .enable      (spare_enable),
+    .test_enable (scan_en),
+    .gclk        (spare_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge spare_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       spare_index  <= '0;
       spare_mask   <= '0;
       spare_slot   <= '0;
       spare_budget <= 2'd0;
-    end else if (deliver && drop_valid && !drop_ready) begin
+    end else begin
       spare_index  <= g_index;
       spare_mask   <= g_live & ~g_late;
       spare_slot   <= g_slot;

@@ -13,21 +13,35 @@ module op_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  output logic [WIDTH-1:0] head_data,
+  input  logic             scan_en
 );
 
   localparam int PW = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] entry [DEPTH];
+  (* mem2reg *) logic [WIDTH-1:0] entry [DEPTH];
   logic [PW-1:0]    write_pointer;
   logic [PW-1:0]    read_pointer;
   logic [PW:0]      level;
 
-  // Storage
+  // Storage, one gate per entry
   // Entries carry no reset because nothing reads one before it is written.
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= push_data;
+  logic [DEPTH-1:0] entry_enable;
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    assign entry_enable[e] = push && write_pointer == PW'(e);
+
+    clock_gate u_cg_entry (
+      .clk         (clk),
+      .enable      (entry_enable[e]),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[e]),
+      .reset_n     (1'b1)
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry[e] <= push_data;
     end
   end
 

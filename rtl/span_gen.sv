@@ -18,7 +18,8 @@ module span_gen #(
   output logic [15:0]             grp_slot,
   output logic [8-$clog2(LANES):0] grp_index,
   output logic [LANES-1:0]        grp_mask,
-  output logic [$clog2(LANES):0]  requested_count
+  output logic [$clog2(LANES):0]  requested_count,
+  input  logic                    scan_en
 );
 
   localparam int LB = $clog2(LANES);
@@ -68,11 +69,24 @@ module span_gen #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  logic group_enable;
+  logic group_clk;
+
+  assign group_enable = line_valid && advance && !empty;
+
+  clock_gate u_cg_group (
+    .clk         (core_clk),
+    .enable      (group_enable),
+    .test_enable (scan_en),
+    .gclk        (group_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       started    <= 1'b0;
       next_group <= '0;
-    end else if (line_valid && advance && !empty) begin
+    end else begin
       started    <= !final_group;
       next_group <= group + 1'b1;
     end
@@ -92,13 +106,13 @@ module span_gen #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  always_ff @(posedge group_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       grp_slot   <= 16'd0;
       grp_index  <= '0;
       grp_mask   <= '0;
       live_count <= '0;
-    end else if (line_valid && advance && !empty) begin
+    end else begin
       grp_slot   <= line_slot;
       grp_index  <= group;
       grp_mask   <= mask;

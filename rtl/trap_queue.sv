@@ -21,7 +21,9 @@ module trap_queue (
   input  logic [7:0]   bist_addr,
   input  logic [63:0]  bist_din,
   input  logic [63:0]  bist_bm,
-  output logic [63:0]  bist_dout
+  output logic [63:0]  bist_dout,
+  output logic         queue_word_load,
+  input  logic         scan_en
 );
 
   // Record pointers carry a wrap bit above the 128 record slots
@@ -82,14 +84,27 @@ module trap_queue (
   // Write side
   // ----------------------------------------------------------------
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  logic write_pointer_enable;
+  logic write_pointer_clk;
+
+  assign write_pointer_enable = flush || byte_pop;
+
+  clock_gate u_cg_write_pointer (
+    .clk         (core_clk),
+    .enable      (write_pointer_enable),
+    .test_enable (scan_en),
+    .gclk        (write_pointer_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       write_byte   <= 4'd0;
       write_record <= 8'd0;
     end else if (flush) begin
       write_byte   <= 4'd0;
       write_record <= 8'd0;
-    end else if (byte_pop) begin
+    end else begin
       write_byte <= write_byte + 1'b1;
       if (write_byte == 4'd15) begin
         write_record <= write_record + 1'b1;
@@ -114,6 +129,8 @@ module trap_queue (
   assign land    = arrived_valid && arrived_high && (!rec_valid || rec_ready);
   assign blocked = arrived_valid && arrived_high && rec_valid && !rec_ready;
 
+  // Loads on every edge. An enable from the read flags would rest on
+  // the macro output holding between reads.
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_word <= 64'h0;
@@ -143,22 +160,53 @@ module trap_queue (
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  // a read word is on the macro output
+  assign queue_word_load = issued_valid;
+
+  // fetch pointer
+  logic fetch_enable;
+  logic fetch_clk;
+
+  assign fetch_enable = flush || blocked || read_issue;
+
+  clock_gate u_cg_fetch (
+    .clk         (core_clk),
+    .enable      (fetch_enable),
+    .test_enable (scan_en),
+    .gclk        (fetch_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       fetch_word <= 9'd0;
     end else if (flush) begin
       fetch_word <= 9'd0;
     end else if (blocked) begin
       fetch_word <= {head_record + 1'b1, 1'b0};
-    end else if (read_issue) begin
+    end else begin
       fetch_word <= fetch_word + 1'b1;
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  // low word of the record
+  logic low_word_enable;
+  logic low_word_clk;
+
+  assign low_word_enable = arrived_valid && !arrived_high;
+
+  clock_gate u_cg_low_word (
+    .clk         (core_clk),
+    .enable      (low_word_enable),
+    .test_enable (scan_en),
+    .gclk        (low_word_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge low_word_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       low_word <= 64'h0;
-    end else if (arrived_valid && !arrived_high) begin
+    end else begin
       low_word <= read_word;
     end
   end
@@ -166,23 +214,54 @@ module trap_queue (
   // output record
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      rec_valid   <= 1'b0;
-      head_record <= 8'd0;
+      rec_valid <= 1'b0;
     end else if (flush) begin
-      rec_valid   <= 1'b0;
-      head_record <= 8'd0;
+      rec_valid <= 1'b0;
     end else begin
       rec_valid <= land || (rec_valid && !rec_ready);
-      if (rec_valid && rec_ready) begin
-        head_record <= head_record + 1'b1;
-      end
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_core_n) begin
+  logic head_enable;
+  logic head_clk;
+
+  assign head_enable = flush || (rec_valid && rec_ready);
+
+  clock_gate u_cg_head (
+    .clk         (core_clk),
+    .enable      (head_enable),
+    .test_enable (scan_en),
+    .gclk        (head_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      head_record <= 8'd0;
+    end else if (flush) begin
+      head_record <= 8'd0;
+    end else begin
+      head_record <= head_record + 1'b1;
+    end
+  end
+
+  logic record_enable;
+  logic record_clk;
+
+  assign record_enable = land;
+
+  clock_gate u_cg_record (
+    .clk         (core_clk),
+    .enable      (record_enable),
+    .test_enable (scan_en),
+    .gclk        (record_clk),
+    .reset_n     (rst_core_n)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rec_data <= 128'h0;
-    end else if (land) begin
+    end else begin
       rec_data <= {read_word, low_word};
     end
   end
