@@ -88,8 +88,31 @@ $(GATING_DIR)/in/ref.v: $(DESIGN_JSON) tools/equiv_pads.v tools/equiv_boxes.v to
 	    -o $@ --findings $(GATING_DIR)/in/findings.txt tools/equiv_pads.v tools/equiv_boxes.v \
 	    $(addprefix $(GATING_GOLDEN_RTL)/rtl/,$(notdir $(RTL_FILES))) > $(GATING_DIR)/ref.log 2>&1 || { grep -E 'ERROR' $(GATING_DIR)/ref.log; exit 1; }
 
-equiv-gating: $(GATING_DIR)/in/ref.v $(NETLIST) tools/equiv_gating.tmpl
-	cp $(NETLIST) $(GATING_DIR)/in/net.v
+# Gates whose enables rest on an SRAM holding its output between reads,
+# or on states that only a reset excludes, cannot be proved with the
+# macros as boxes and free start states. They are held open in the
+# proof's copy of the netlist, so the proof covers everything around
+# them, and their enables rest on the enable probe of every bench run.
+GATING_OPEN ?= $(shell sed -e 's/\#.*//' tools/equiv_gating_open.txt)
+
+# The proof's own synthesis leaves out the reset term of every gate
+# (GATING_PROOF), which eqcheck cannot take as part of an enable. That
+# term only opens a gate while its registers are held in reset.
+GATING_NETLIST := $(GATING_DIR)/synth/$(TOP).v
+
+$(GATING_NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(@D)
+	SYNTH_DEFINES=GATING_PROOF LIB_FILES="$(SLOW_LIBS)" LEF_FILES="$(WIRE_LEFS)" \
+	    $(SYNTH) $@ $(GATING_DIR)/synth/cells.txt constraints/func.sdc $(TOP) $(RTL_FILES) > $(GATING_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(GATING_DIR)/synth.log; exit 1; }
+
+equiv-gating: $(GATING_DIR)/in/ref.v $(GATING_NETLIST) tools/equiv_gating.tmpl tools/equiv_gating_open.txt
+	awk -v open="$(GATING_OPEN)" 'BEGIN { n = split(open, names, " ") } \
+	    /^ *sg13g2_slgcp/ { held = 0; for (i = 1; i <= n; i++) if (index($$2, names[i]) > 0) held = 1; if (held) count++ } \
+	    held && /\.GATE\(/ { sub(/\.GATE\([^)]*\)/, ".GATE(1'"'"'b1)"); held = 0 } { print } \
+	    END { print "// " count+0 " gates held open" > "/dev/stderr" }' $(GATING_NETLIST) > $(GATING_DIR)/in/net.v \
+	    2> $(GATING_DIR)/open.log
+	@echo "equiv-gating: $$(cat $(GATING_DIR)/open.log | tr -d '/')"
 	cp tools/equiv_pads.v $(GATING_DIR)/in/equiv_pads.v
 	sed -e "s|@TOP@|$(TOP)|" \
 	    -e "s|@LIBERTY@|$(call quoted_list,$(abspath $(EQUIV_LIBS)))|" \
@@ -103,3 +126,32 @@ equiv-gating: $(GATING_DIR)/in/ref.v $(NETLIST) tools/equiv_gating.tmpl
 	        echo "equiv-gating: eqcheck exited with $$status"; exit 1; fi
 
 .PHONY: equiv-gating
+
+# The proof must refuse the sequencer slot gate opened on start alone,
+# which misses the slot moves of an abandon and of hold. A copy of the
+# RTL with that gate is synthesized and proved in a folder of its own,
+# and only a verdict of difference passes, never a crash or no answer.
+GATING_BAD_BUILD   := build/gating_bad
+GATING_BAD_PATCH   := tests/cases/gating_slot_start.patch
+GATING_BAD_JSON    := $(GATING_BAD_BUILD)/design.json
+GATING_BAD_LOG     := $(GATING_BAD_BUILD)/equiv_gating.log
+GATING_BAD_VERDICT := Verdict: NOT-EQUIVALENT (exit 1)
+
+equiv-gating-bad: $(RTL_FILES) $(DESIGN_JSON) $(GATING_BAD_PATCH)
+	@rm -rf $(GATING_BAD_BUILD)/rtl; mkdir -p $(GATING_BAD_BUILD); cp -r rtl $(GATING_BAD_BUILD)/
+	@patch --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(GATING_BAD_BUILD) -p0 \
+	    < $(GATING_BAD_PATCH) > $(GATING_BAD_BUILD)/patch.log 2>&1 \
+	    || { echo "equiv-gating-bad: $(GATING_BAD_PATCH) does not apply, see $(GATING_BAD_BUILD)/patch.log"; exit 1; }
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(GATING_BAD_BUILD) $(GATING_BAD_JSON)
+	@$(MAKE) --no-print-directory DESIGN_JSON=$(GATING_BAD_JSON) BUILD=$(GATING_BAD_BUILD) equiv-gating \
+	    > $(GATING_BAD_LOG) 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -qxF '$(GATING_BAD_VERDICT)' $(GATING_BAD_LOG); then \
+	    tail -20 $(GATING_BAD_LOG); \
+	    echo "equiv-gating-bad: the proof gave no difference for the narrowed slot gate, see $(GATING_BAD_LOG)"; exit 1; \
+	fi
+	@grep -E '^equiv-gating: ' $(GATING_BAD_LOG); grep -xF '$(GATING_BAD_VERDICT)' $(GATING_BAD_LOG)
+	@echo "equiv-gating-bad: slot gate on start alone refused, as it must"
+
+.PHONY: equiv-gating-bad

@@ -33,7 +33,15 @@ set_thread_count 8
 # Design
 # ------------------------------------------------------------------
 
-read_rtl -top $top {*}$sources
+# SYNTH_DEFINES names macros for a build of its own, such as the
+# gating proof's.
+set defines {}
+if {[info exists env(SYNTH_DEFINES)]} {
+    foreach name $env(SYNTH_DEFINES) {
+        lappend defines -define $name
+    }
+}
+read_rtl {*}$defines -top $top {*}$sources
 
 # The two-rail checker, the predicted parity and the rails are equal or
 # complementary from reset, so registers are kept as written.
