@@ -173,10 +173,10 @@ mode    = "func"
 # The virus run prints the window in which every lane and bank is busy.
 from_ns = "virus_from_ns"
 to_ns   = "virus_to_ns"
-sources.VDD = [["TopMetal1", 360.32, 1393.00], ["TopMetal2", 706.00, 360.68], ["TopMetal2", 1908.00, 360.68], ["TopMetal2", 1050.00, 2338.24], ["TopMetal1", 2339.68, 706.00]]
-sources.VSS = [["TopMetal1", 375.32, 1221.00], ["TopMetal2", 792.00, 375.68], ["TopMetal2", 1822.00, 375.68], ["TopMetal2", 1135.00, 2323.24], ["TopMetal1", 2324.68, 620.00]]
+sources.VDD = [["TopMetal1", 360.32, 1383.00], ["TopMetal2", 703.00, 360.68], ["TopMetal2", 1893.00, 360.68], ["TopMetal2", 1043.00, 2319.34], ["TopMetal1", 2320.00, 703.00]]
+sources.VSS = [["TopMetal1", 375.32, 1213.00], ["TopMetal2", 788.00, 375.68], ["TopMetal2", 1808.00, 375.68], ["TopMetal2", 1128.00, 2304.34], ["TopMetal1", 2305.00, 618.00]]
 
 # The I/O rails feed only the pads. Their points lie on the bond-side
 # pin of each IOVDD and IOVSS pad.
-sources.IOVDD = [["TopMetal2", 2558.50, 1736.00], ["TopMetal2", 2558.50, 1908.00], ["TopMetal2", 2251.00, 2558.50], ["TopMetal2", 2080.00, 2558.50]]
-sources.IOVSS = [["TopMetal2", 2558.50, 1650.00], ["TopMetal2", 2558.50, 1822.00], ["TopMetal2", 2165.00, 2558.50], ["TopMetal2", 1994.00, 2558.50]]
+sources.IOVDD = [["TopMetal2", 2538.50, 1723.00], ["TopMetal2", 2538.50, 1893.00], ["TopMetal2", 2233.00, 2538.50], ["TopMetal2", 2063.00, 2538.50]]
+sources.IOVSS = [["TopMetal2", 2538.50, 1638.00], ["TopMetal2", 2538.50, 1808.00], ["TopMetal2", 2148.00, 2538.50], ["TopMetal2", 1978.00, 2538.50]]
