@@ -738,7 +738,7 @@ module bank_rmw #(
   end
 
   // Parity table, one entry per slot row
-  (* mem2reg *) logic [3:0] parity_table [16];
+  logic [15:0][3:0] parity_table;
   logic [3:0] w_row;
   logic       w_word_last;
 

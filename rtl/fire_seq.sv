@@ -52,7 +52,7 @@ module fire_seq (
   logic [7:0]  head_byte;
   logic [7:0]  stage_data;
   logic        stage_frame;
-  (* mem2reg *) logic [31:0] word_buffer [4];
+  logic [3:0][31:0] word_buffer;
 
   logic [6:0]  closed_slot;
   logic [6:0]  stream_slot;
@@ -70,7 +70,7 @@ module fire_seq (
   logic [1:0]  prefetch_outstanding_next;
   logic        prefetch_stale;
   logic        prefetch_valid;
-  (* mem2reg *) logic [31:0] prefetch_word [2];
+  logic [1:0][31:0] prefetch_word;
   logic [3:0]  prefetch_parity;
 
   logic        wipe_active;

@@ -78,7 +78,7 @@ module link_rx (
   logic [PW-1:0] used;
   logic          full;
   logic          push;
-  (* mem2reg *) logic [7:0]    storage [DEPTH];
+  logic [DEPTH-1:0][7:0] storage;
 
   assign write_next = write_bin + 1'b1;
   assign used       = write_bin - to_binary(read_gray_seen);

@@ -19,7 +19,7 @@ module op_fifo #(
 
   localparam int PW = $clog2(DEPTH);
 
-  (* mem2reg *) logic [WIDTH-1:0] entry [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [PW-1:0]    write_pointer;
   logic [PW-1:0]    read_pointer;
   logic [PW:0]      level;
