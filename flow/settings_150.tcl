@@ -10,4 +10,4 @@ set grade_die_size       2680.0
 # The SRAM read into its register carries no logic and is the grade's
 # worst path, so the macros' clocks lead the registers by more. Their
 # input hold is repaired as at 133 MHz.
-set sram_clock_lead      0.65
+set sram_clock_lead      0.6
