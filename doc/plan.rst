@@ -584,7 +584,7 @@ enable marked "=" equals the load of each of its registers.
    "R2", "u_rx", "write_bin, write_gray", "10", "``push`` = (on link_in_clk)", "yes", "0 / 0 / 0.0011", "20 / 20 / 20"
    "R3", "u_rx", "read_bin, read_gray", "10", "``byte_pop && byte_valid`` (= u_queue.byte_pop) =", "yes", "0 / 0 / 0.0008", "26 / 26 / 26"
    "Q1", "u_queue", "write_byte, write_record", "12", "``flush || byte_pop`` (flush = u_bist.running \|\| u_bist.finished) = for write_byte, wider for write_record", "yes", "0 / 0 / 0.0008", "32 / 32 / 32"
-   "Q2", "u_queue", "read_word", "64", "``issued_valid || u_bist.read_1 || reset_clear`` (widened: the macro output changes only after a read)", "yes", "0.0004 / 0 / 0.0001", "178 / 178 / 178"
+   "Q2", "u_queue", "read_word", "64", "``issued_valid || u_bist.read_1 || reset_clear`` (widened: the macro output changes only after a read)", "no: rests on the SRAM holding its output, and the RTL keeps it ungated", "0.0004 / 0 / 0.0001", "178 / 178 / 178"
    "Q3", "u_queue", "fetch_word", "9", "``flush || blocked || read_issue`` =", "yes", "0.0004 / 0 / 0.0001", "23 / 23 / 23"
    "Q4", "u_queue", "head_record", "8", "``flush || (rec_valid && rec_ready)`` =", "yes", "0.0002 / 0 / 0.0001", "21 / 21 / 21"
    "Q5", "u_queue", "low_word", "59 (64)", "``arrived_valid && !arrived_high`` =", "yes", "0.0002 / 0 / 0.0001", "164 / 164 / 164"
@@ -600,10 +600,10 @@ enable marked "=" equals the load of each of its registers.
 
    "M1", "u_map", "skid_head", "27", "``pop || (push && skid_count == 0)`` =", "yes", "0.976 / 0 / 0.207", "1 / 74 / 58"
    "M2", "u_map", "skid_tail", "27", "``push && skid_count == 1 && !pop`` =", "yes", "0.004 / 0 / 0", "74 / 74 / 74"
-   "M3", "u_map", "read_lo, read_hi", "128", "``b_valid || cal_read || u_bist.read_1 || reset_clear`` (widened: a read of the calibration macros at an edge leaves b_valid or cal_read set after it)", "yes", "0.992 / 0 / 0.213", "-1 / 357 / 280"
+   "M3", "u_map", "read_lo, read_hi", "128", "``b_valid || cal_read || u_bist.read_1 || reset_clear`` (widened: a read of the calibration macros at an edge leaves b_valid or cal_read set after it)", "no: as Q2", "0.992 / 0 / 0.213", "-1 / 357 / 280"
    "M4", "u_map", "cal_rdata_lo, cal_rdata_hi", "16", "``cal_fetch`` =", "yes", "0 / 0 / 0.0065", "43 / 43 / 43"
    "M5", "u_map", "copy_lo, copy_hi", "128", "``!move && !c_from_copy`` =", "yes", "0.004 / 0 / 0", "356 / 357 / 357"
-   "M6", "u_map", "window_low", "16", "``!u_seq.settle_count[1]`` (widened: fire_slot moves only on edges that clear settle_count)", "yes", "0.017 / 0 / 0.007", "42 / 43 / 43"
+   "M6", "u_map", "window_low", "16", "``!u_seq.settle_count[1]`` (widened: fire_slot moves only on edges that clear settle_count)", "no: rests on fire_slot moving only as the settle count clears, and the RTL keeps it ungated", "0.017 / 0 / 0.007", "42 / 43 / 43"
    "M7", "u_map", "drop_index, drop_mask, drop_slot, drop_budget", "45 (77)", "``(!drop_valid || drop_ready) && (spare_valid || deliver)`` =", "yes", "0.976 / 0 / 0.207", "7 / 124 / 98"
    "M8", "u_map", "spare_index, spare_mask, spare_slot, spare_budget", "45 (77)", "``deliver && drop_valid && !drop_ready`` =", "yes", "0.004 / 0 / 0", "124 / 124 / 124"
    "M9", "u_map", "b_valid, b_group, b_tilt", "44", "``front_move`` =", "no: saves less than its gate at idle and typical", "0.984 / 1 / 0.994", "1 / -4 / -2"
@@ -682,21 +682,21 @@ nearly every cycle at the virus. They are not gated by default, because
 the M stage is critical and its hit may not reach a gate. At idle they
 take every edge, so the idle estimate of section 8.5 falls short of the
 target without them. Each bank's stages are therefore one group, gated by
-the bank's busy flag: the OR of the bank's own valid registers (input
-FIFO not empty, a move buffer not empty, stages R to W, h0) with the
-image clear, the sequencer head's valid and the edges on which fire_slot
-still moves, since stage W and the history recompute from the M stage's
-registers when the slot boundary moves. The flag is formed from
-registers alone, and the equivalence run of section 8.7 shows that it is
-no narrower than the stages' loads. Its enabled fraction is 0.99 at the
-virus, 0 at idle and about 0.05 in the typical job, which saves about
-6.7 mW at idle.
+the bank's busy flag. Its source is the OR of the bank's own valid
+registers (input FIFO not empty, a move buffer not empty, stages R to W,
+h0), the image clear, the sequencer head's valid and clear-only flag, and
+the edges on which fire_slot still moves (``!slot_settled``). Once every
+source is still, stale values settle through D, M, W and the last two
+words within four edges, so a three-bit counter holds the flag for four
+cycles after its last source. The flag is formed from registers alone.
+Its enabled fraction is 0.995 at the virus, 0 at idle and 0.066 in the
+typical job.
 
 8.5 Estimate
 ------------
 
-The 56 gated groups hold 4,961 of the 8,476 registers in 251 gates before
-the layout clones them by region, and remove 2,793 feedback muxes, about
+The 56 gated groups of the estimate hold 4,961 of the 8,476 registers in
+251 gates before the layout clones them by region, and remove 2,793 feedback muxes, about
 0.043 mm2 net of the gates. With the bank stages of section 8.4, 7,345
 registers are gated. The estimate of the saving, registers, muxes and
 gates alone, is given in the following table.
@@ -714,6 +714,12 @@ the gates stops with its registers. The idle total is therefore
 expected between 18 and 24 mW at 133 MHz, under the target of 24.2 mW,
 which is measured on the final netlists of both grades with the same
 script.
+
+The RTL leaves Q2, M3 and M6 ungated (208 registers, about 0.6 mW at
+idle) and gates the rest, with the bank stages, in 256 gates. On the
+final netlist of the 133 MHz chip, before its IR ECO, the own power
+script gives 18.3 mW at idle against release 2.1's 48.5 mW, 62% lower
+(power_30_133).
 
 8.6 Gates in the layout
 -----------------------
@@ -736,12 +742,33 @@ stays only where a path needs it. Repair works to the margins of section
 8.7 Verification of the gates
 -----------------------------
 
-The equivalence run (make equiv-gating) proves the synthesis of the gated
-RTL against the ungated RTL of release 2.1, with each clock gate taken as
-the enable of its registers, so that no enable is narrower than the loads
-it covers. The ten runs of the locked bench pass at the RTL and on both
-final netlists, including each reset alone and together in mid-traffic,
-the MBIST run followed by printing, overrun and abandon, calibration
+Every gate also stays open while the reset of its registers is asserted,
+so that a register with an asynchronous reset takes clock edges in reset
+as an ungated one does, whatever state it powered up in. Without that,
+a simulation that starts from random register values with the reset
+already low never applies the reset to a gated register.
+
+The equivalence run (make equiv-gating) proves a synthesis of the gated
+RTL without that reset term against the ungated RTL of release 2.1, with
+each clock gate taken as the enable of its registers. It compares the
+outputs and the SRAM pins with registers matched by the proof, so it
+shows that no enable misses a change that reaches them. 37 gates are
+held open in that proof, because their enables rest on an SRAM holding
+its output between reads or on states that only a reset excludes: the
+MBIST word registers, the copies of fire_slot in the sorter and banks,
+the sorter's return words and counts, the banks' counts and the bank
+stages of section 8.4. For every register of those gates, the enable
+probe forces the gate open in every run of the bench and fails the run
+where the register changes on an edge with its gate's enable at 0. The
+other 219 gates rest on the proof. make equiv-gating-bad shows that the
+proof refuses the sequencer's slot gate on start alone (finding G2), and
+make enable-check-bad that the probe refuses the narrowed enables of G1
+to G3 and the bank stages without their four-edge tail.
+
+The ten runs of the locked bench pass at the RTL and on both final
+netlists, including each reset alone and together in mid-traffic, the
+MBIST run followed by printing, overrun and abandon, calibration
 read-back and counter clear (findings G1 to G3). The four-state reset
-simulation checks that no gated clock is unknown after reset. The scan
-flush runs through all eight chains on both netlists.
+simulation checks that no gated clock and no gate enable is unknown
+after reset. The scan flush runs through all eight chains on both
+netlists.

@@ -231,3 +231,23 @@ The records are:
 - release21_eco.rst: the release 2.1 patch on spares, its trials and record
 - release_4.rst: releases 2.0 and 2.1 of both grades, their DEFs, runs and wall times
 - release_5.rst: releases 2.0 and 2.1 from one command on a clean clone, extra DRC rules
+
+The layouts of release 3.0 are given in the following table, with the
+same columns, from the finishing stage's estimate (release30_layout.rst).
+The power runs are recorded in power_2_1.rst and release30_layout.rst.
+
+======================  ===============  =======  =====  =======  ========  =====  ===============
+Run                     Stage reached    WNS      TNS    Hold     Overflow  DRC    Area
+======================  ===============  =======  =====  =======  ========  =====  ===============
+route30_trial           routed           +0.74    0.00   +0.05    n/a       0      n/a
+route30_1               routed           +1.09    0.00   +0.04    n/a       0      n/a
+route30_2               routed           +1.05    0.00   +0.05    n/a       0      n/a
+route30_3               routed           +1.27    0.00   +0.08    n/a       0      1.848 mm2, 52%
+route30_150_1           routed           +0.38    0.00   +0.06    n/a       0      n/a
+route30_150_2           routed           +0.67    0.00   +0.06    n/a       0      n/a
+route30_150_3           routed           +0.65    0.00   +0.09    n/a       0      n/a
+======================  ===============  =======  =====  =======  ========  =====  ===============
+
+route30_1 and route30_2 failed the own clock check (SRAM lead) and
+route30_150_2 too (a lead of 0.77 ns); route30_3 and route30_150_3 pass
+it.

@@ -13,16 +13,27 @@ from the same RTL, die, pads and testbench with `GRADE=150`.
 
 <img src="doc/layout.png" width="360" alt="Routed layout of Chicory-DPR">
 
-**Status: release 3.0 (clock gating and power recovery) in progress; the
-RTL now holds the function of release 2.1.** Releases 2.0 and 2.1 are
-signed off on both grades, each from one command on a clean clone, and
-the tables below give their figures. Release 2.0 adds 106 spare gate
-sites and 32 spare scan flops to the base layers and reads VERSION from
-tie cells, with no change of function. Release 2.1 makes OVERRUNS and
-PARITY_ERRORS saturate and reads VERSION 0x02, by a change of Metal1 to
-Metal5 and their vias only on each grade's release 2.0 layout. Release
-3.0 folds that change into the RTL, which the saturation bench and the
-ten runs of the bench pass, and retires the metal-only patch stage.
+**Status: release 3.0 (clock gating and power recovery) in progress.** The
+RTL of release 3.0 holds the function of release 2.1 and 256 clock
+gates, and both grades are laid out on the new 2,680 um die; neither is
+signed off yet. Releases 2.0 and 2.1 are signed off on both grades, each
+from one command on a clean clone, and the tables below give their
+figures. Release 2.0 adds 106 spare gate sites and 32 spare scan flops to
+the base layers and reads VERSION from tie cells, with no change of
+function. Release 2.1 makes OVERRUNS and PARITY_ERRORS saturate and reads
+VERSION 0x02, by a change of Metal1 to Metal5 and their vias only on each
+grade's release 2.0 layout.
+
+Release 3.0 so far (Chicory-DPR Specification, section 8; runs
+power_2_1, release30_layout): the register groups gate through the
+`clock_gate` wrapper with `scan_en` as test enable, each bank's stages by
+its busy flag. The synthesis has 28,352 cells against 32,575, and the die
+follows it from 2,700 to 2,680 um. On the 133 MHz chip's final netlist,
+before its IR ECO, the own power script gives 17.9 mW at idle against
+release 2.1's 48.5 mW (63% lower) and 25.9 mW in the typical job against
+52.9 mW. The flow's estimate after routing gives setup +1.27 ns at
+133 MHz and +0.65 ns at 150 MHz, hold +0.08 and +0.09 ns, insertion
+2.52 and 2.45 ns.
 
 Earlier releases stay buildable from their commits, each by `make
 signoff ECO_SIGNOFF_FLAGS=--release` (with `GRADE=150` for the 150 MHz
@@ -112,6 +123,11 @@ mutants, each own check with its bad-input test.
 | `make check-spare-reach`, `make check-spare-area` | Distance from every register to a spare site by region; utilization with and without spares |
 | `make saturate-rtl`, `make saturate-chip`, `make saturate-eco`, `make saturate-bad` | The saturation bench on the RTL, on the chip's and the IR ECO's final netlists, and on seven mutants |
 | `make picture`, `make spare-picture` | doc/layout.png from the IR ECO's GDS, doc/spares.png from its layout |
+| `make equiv-gating`, `make equiv-gating-bad` | The gated RTL's synthesis proved against the ungated RTL of release 2.1, and the proof's refusal of a narrowed gate |
+| `make enable-check`, `make enable-check-bad`, `make enable-fractions` | The enable probe in every bench run, its refusal of narrowed enables, and the enabled fractions of every group |
+| `make power-idle`, `make power-typical`, `make power-virus`, `make power-bad` | Own power of a final netlist at the three workloads, and its refusal of thin activity |
+| `make check-supply-points`, `make supply-points-update` | Sign-off's supply points against the grid stage's |
+| `make spots-update` | The IR ECO's drop spots from the chip's sign-off run |
 | `make model`, `make model-budgets` | The Murphi models of the image memory (not in CI) |
 | `make maps-update`, `make eco-maps-update` | Copy the drop maps of the last sign-off runs into doc/ |
 | `make antenna-strict` | The kit's antenna deck with the diode credit per layer, on the ECO's GDS |
@@ -169,12 +185,28 @@ empty, and there is no tb/pending.
 
 Open:
 
-- Release 3.0 is under way: the power baseline of release 2.1, the
-  register groups and the clock-gating plan, the gated RTL, the new
-  floorplan and layouts of both grades, their IR ECO and sign-off. The
-  chip that `make signoff` builds at this commit has the function of
-  release 2.1 without clock gates, on release 2.0's floorplan, and has
-  not been signed off.
+- Release 3.0: neither grade is signed off. The chip's sign-off, the IR
+  ECO on the new layouts with its drop maps, the IR ECO's sign-off with
+  `--release`, the views, the pad list of the new die, the kit's extra
+  DRC rules and the strict antenna deck, the own power on both grades'
+  IR ECO netlists and the one-command release on a clean clone have not
+  run. The committed views, pad list, maps and layout picture are still
+  release 2.0's. The virus power of release 3.0 has not been measured by
+  sign-off.
+- At 150 MHz the flow's estimate gives setup +0.65 ns against the
+  release 3.0 target of +0.525 ns after the IR ECO; the mapper class
+  (+0.79 ns) lies below the 150 MHz release's.
+- The gating proof holds 37 of the 256 gates open (tools/equiv_gating_open.txt),
+  whose enables rest on an SRAM holding its output or on states that
+  only a reset excludes. Their registers are checked by the enable probe
+  in every bench run, not by a proof. The queue's and mapper's read
+  registers and the mapper's window_low stay ungated for the same reason
+  (about 0.6 mW at idle).
+- Sign-off's mutants: six survivors only open a gate, and sign-off's
+  proof could not replace them, because a memory cell of the design
+  cannot be modelled (mutants pass at the bar).
+- The tree builder made no copies of the gates, so a gate's registers
+  are not split by region; the worst skew under one gate is 0.11 ns.
 - The kit's extra DRC rules and the strict antenna deck ran on the GDS of
   the make steps, not on the clean clones' GDS, which the own layer
   comparison of commit 18a85ac found equal to them on all 56 layers and
