@@ -202,6 +202,12 @@ Open:
   in every bench run, not by a proof. The queue's and mapper's read
   registers and the mapper's window_low stay ungated for the same reason
   (about 0.6 mW at idle).
+- The gating proof gives no answer (INCONCLUSIVE) for the sequencer's
+  slot gate narrowed to start alone (finding G2,
+  tests/cases/gating_slot_start.patch), which it refused before the
+  arrays were packed. CI's bad case of the proof is the holding register
+  narrowed to the low-byte read (G3), which it refuses; the enable probe
+  refuses the narrowed slot gate in the ticks run.
 - Sign-off's mutants: six survivors only open a gate, and sign-off's
   proof could not replace them, because a memory cell of the design
   cannot be modelled (mutants pass at the bar).
