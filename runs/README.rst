@@ -246,8 +246,11 @@ route30_3               routed           +1.27    0.00   +0.08    n/a       0   
 route30_150_1           routed           +0.38    0.00   +0.06    n/a       0      n/a
 route30_150_2           routed           +0.67    0.00   +0.06    n/a       0      n/a
 route30_150_3           routed           +0.65    0.00   +0.09    n/a       0      n/a
+signoff_30_1            sign-off         +1.18    0.00   +0.03    n/a       0      0.883 mm2, 52%
 ======================  ===============  =======  =====  =======  ========  =====  ===============
 
-route30_1 and route30_2 failed the own clock check (SRAM lead) and
+signoff_30_1 failed only its record check, on figures of release 2.1
+that the gates moved. route30_1 and route30_2 failed
+the own clock check (SRAM lead) and
 route30_150_2 too (a lead of 0.77 ns); route30_3 and route30_150_3 pass
 it.

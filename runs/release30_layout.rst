@@ -149,11 +149,55 @@ Total                   48.47          17.91          52.90          25.89
 Idle power is 63.0% below release 2.1's and typical power 51.1% below.
 The out_clk pad's 6.86 mW is now the largest part at idle.
 
-7 Not Run
+7 Chip Sign-off at 133 MHz
+==========================
+
+route30_3 went on to its GDS (seal ring, kit fill and own fill) and to
+``signoff run signoff/chicory.toml`` (signoff_30_1, 20 min). Every check
+passed but the record, whose figures are still release 2.1's: the
+synthesized cells (29,588 against 34,628), the cell and core area, the
+excepted endpoints (972 against 914) and the virus power (115.13 against
+131.65 mW) moved with the gates and the smaller die.
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed
+   PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          27 of 27 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  record       18 of 23 items passed
+   SIGNOFF FAIL chicory (not signed off): 29 passed; failed: record
+
+=========================================  ==================  ==================
+Figure (signoff_30_1)                      Release 3.0         Release 2.1
+=========================================  ==================  ==================
+Setup, slow corner, func                   +1.178 ns           +1.229 ns
+Hold, fast corner, every mode              +0.029 ns           +0.055 ns
+Virus power                                115.1 mW            131.7 mW
+Registers, clock network (virus)           36.7, 16.2 mW       51.2, 17.6 mW
+Static drop at virus power, worst rail     0.61%, 7.4 mV       0.35% after its ECO
+Die, utilization over the core             2,680 um, 52.3%     2,700 um, 51.9%
+Logic cells                                28,364              32,587
+=========================================  ==================  ==================
+
+The own checks passed on route30_3: floorplan (54.6% over the L at
+placement, target 53%), clock insertion (2.524 ns slow, 1.062 ns fast),
+scan flush of 8,532 flops in eight chains, the four-state reset with 256
+gates watched, the saturation bench on the final netlist, and the drop
+maps at 1.25 times the virus power (VDD 0.77%, VSS 0.67%, limit 2%;
+doc/ir_vdd.png, doc/ir_vss.png). The record's figures in
+runs/signoff.csv are still release 2.1's.
+
+8 Not Run
 =========
 
 The 150 MHz layouts went to no GDS or sign-off, and the own power script
 ran on neither grade's IR ECO netlist nor on the 150 MHz netlist. The
 IR ECO of release 3.0 (spots from the chip's sign-off, eco/spots.py) has
 not run. The spare reach and area checks ran only in CI, on the placed
-133 MHz layout.
+133 MHz layout. The own power script's virus figure on route30_3 is
+102.75 mW against 113.91 mW of release 2.1 (the script reads registers
+about 13% below sign-off, power_2_1).

@@ -33,7 +33,12 @@ before its IR ECO, the own power script gives 17.9 mW at idle against
 release 2.1's 48.5 mW (63% lower) and 25.9 mW in the typical job against
 52.9 mW. The flow's estimate after routing gives setup +1.27 ns at
 133 MHz and +0.65 ns at 150 MHz, hold +0.08 and +0.09 ns, insertion
-2.52 and 2.45 ns.
+2.52 and 2.45 ns. The 133 MHz chip's sign-off (signoff_30_1) passed every
+check but the record of release 2.1's figures, with setup +1.178 ns,
+hold +0.029 ns, virus power 115.1 mW against 131.7 mW and a drop of
+0.77% on VDD at 1.25 times that power before any IR ECO; the record
+(runs/signoff.csv) still holds release 2.1's figures. The layout picture and the drop maps
+doc/ir_vdd.png and doc/ir_vss.png are of that chip, before its IR ECO.
 
 Earlier releases stay buildable from their commits, each by `make
 signoff ECO_SIGNOFF_FLAGS=--release` (with `GRADE=150` for the 150 MHz
@@ -146,8 +151,10 @@ The views come from the IR ECO's routed database. The pad list, the drop
 maps, the constraints of each mode (sdc/) and the Liberty timing models at
 the slow, typical and fast corners (lib/) are committed with a line naming
 their generator. The large views are built by the commands below and
-never committed. The committed views and maps are still those of release
-2.0 (routed database of commit 5b8b9be). Those of release 2.1, with the
+never committed. The committed views, pad list and ECO maps are still
+those of release 2.0 (routed database of commit 5b8b9be); doc/ir_vdd.png
+and doc/ir_vss.png are of release 3.0's 133 MHz chip before its IR ECO
+(signoff_30_1). Those of release 2.1, with the
 mask-change notes, are built from commit 18a85ac.
 
 | View | Build | Command |
@@ -185,13 +192,14 @@ empty, and there is no tb/pending.
 
 Open:
 
-- Release 3.0: neither grade is signed off. The chip's sign-off, the IR
-  ECO on the new layouts with its drop maps, the IR ECO's sign-off with
+- Release 3.0: neither grade is signed off. The 133 MHz chip's sign-off
+  fails only its record, whose figures must be renewed with `--record`
+  and the whole run repeated, and the 150 MHz chip's has not run. The IR ECO on the new layouts with its drop maps, the IR ECO's sign-off with
   `--release`, the views, the pad list of the new die, the kit's extra
   DRC rules and the strict antenna deck, the own power on both grades'
   IR ECO netlists and the one-command release on a clean clone have not
-  run. The committed views, pad list, maps and layout picture are still
-  release 2.0's. The virus power of release 3.0 has not been measured by
+  run. The committed views, pad list and the ECO maps are still release
+  2.0's. The virus power of release 3.0 has not been measured by
   sign-off.
 - At 150 MHz the flow's estimate gives setup +0.65 ns against the
   release 3.0 target of +0.525 ns after the IR ECO; the mapper class
