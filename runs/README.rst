@@ -250,7 +250,8 @@ signoff_30_1            sign-off         +1.18    0.00   +0.03    n/a       0   
 ======================  ===============  =======  =====  =======  ========  =====  ===============
 
 signoff_30_1 failed only its record check, on figures of release 2.1
-that the gates moved. route30_1 and route30_2 failed
+that the gates moved; signoff_30_1_rec renewed them with ``--record
+--only size,placement,exceptions,power``. route30_1 and route30_2 failed
 the own clock check (SRAM lead) and
 route30_150_2 too (a lead of 0.77 ns); route30_3 and route30_150_3 pass
 it.

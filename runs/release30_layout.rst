@@ -188,8 +188,10 @@ placement, target 53%), clock insertion (2.524 ns slow, 1.062 ns fast),
 scan flush of 8,532 flops in eight chains, the four-state reset with 256
 gates watched, the saturation bench on the final netlist, and the drop
 maps at 1.25 times the virus power (VDD 0.77%, VSS 0.67%, limit 2%;
-doc/ir_vdd.png, doc/ir_vss.png). The record's figures in
-runs/signoff.csv are still release 2.1's.
+doc/ir_vdd.png, doc/ir_vss.png). The record's figures were then renewed
+with ``--record --only size,placement,exceptions,power``
+(signoff_30_1_rec, all four passing), and runs/signoff.csv committed from
+it. The whole sign-off has not run again since.
 
 8 Not Run
 =========

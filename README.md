@@ -36,8 +36,8 @@ release 2.1's 48.5 mW (63% lower) and 25.9 mW in the typical job against
 2.52 and 2.45 ns. The 133 MHz chip's sign-off (signoff_30_1) passed every
 check but the record of release 2.1's figures, with setup +1.178 ns,
 hold +0.029 ns, virus power 115.1 mW against 131.7 mW and a drop of
-0.77% on VDD at 1.25 times that power before any IR ECO; the record
-(runs/signoff.csv) still holds release 2.1's figures. The layout picture and the drop maps
+0.77% on VDD at 1.25 times that power before any IR ECO. The record
+(runs/signoff.csv) was then renewed from that layout (signoff_30_1_rec). The layout picture and the drop maps
 doc/ir_vdd.png and doc/ir_vss.png are of that chip, before its IR ECO.
 
 Earlier releases stay buildable from their commits, each by `make
@@ -193,8 +193,8 @@ empty, and there is no tb/pending.
 Open:
 
 - Release 3.0: neither grade is signed off. The 133 MHz chip's sign-off
-  fails only its record, whose figures must be renewed with `--record`
-  and the whole run repeated, and the 150 MHz chip's has not run. The IR ECO on the new layouts with its drop maps, the IR ECO's sign-off with
+  failed only its record, which has been renewed but the whole run not
+  repeated, and the 150 MHz chip's has not run. The IR ECO on the new layouts with its drop maps, the IR ECO's sign-off with
   `--release`, the views, the pad list of the new die, the kit's extra
   DRC rules and the strict antenna deck, the own power on both grades'
   IR ECO netlists and the one-command release on a clean clone have not
