@@ -26,16 +26,17 @@ layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"
 # Goals: static drop at virus power
 # ------------------------------------------------------------------
 
-# The frozen layout dropped 0.710% on VDD (8.51 mV) and 0.640% on VSS
-# (7.68 mV). The figures are the worse of the two rails, so the bounds
-# hold for each, at least 40% below the frozen VDD drop.
+# The frozen layout of release 3.0 dropped 0.614% on VDD (7.37 mV) and
+# 0.539% on VSS (6.47 mV) at the virus power of 115.1 mW (signoff_30_2).
+# The figures are the worse of the two rails, so the bounds hold for
+# each, at least 40% below the frozen VDD drop.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 0.42
+max    = 0.36
 
 [[goal]]
 figure = "ir_drop_mv"
-max    = 5.1
+max    = 4.4
 
 # ------------------------------------------------------------------
 # Hand-off views committed in views/
