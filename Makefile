@@ -512,6 +512,18 @@ picture:
 
 .PHONY: picture
 
+# doc/gating.png: the clock gates and the flip-flops of their groups
+# over the floorplan, generated here from the chip's routed layout and
+# committed
+GATING_PICTURE_DEF ?= $(BUILD)/final.def
+
+gating-picture: | $(VENV_STAMP)
+	@test -f $(GATING_PICTURE_DEF) || { echo "gating-picture: $(GATING_PICTURE_DEF) not found"; exit 1; }
+	$(VENV)/bin/python flow/gating_picture.py $(GATING_PICTURE_DEF) --lef $(FILL_LEFS) \
+	    --title "Clock gates and their groups, $(GRADE) MHz" --out doc/gating$(GRADE_SUFFIX).png
+
+.PHONY: gating-picture
+
 # doc/spares.png: the spare sites over the floorplan, generated here
 # from the IR ECO's layout and committed
 SPARE_PICTURE_TITLE ?= Spare sites, $(GRADE) MHz

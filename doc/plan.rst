@@ -739,6 +739,23 @@ The sg13g2_buf_4 that release 2.0 put at each of the 704 SRAM outputs
 stays only where a path needs it. Repair works to the margins of section
 5 and then recovers power and area where slack allows.
 
+In the 133 MHz layout of release 3.0 the tree builder was asked to clone
+the gates and made no clone: each of the 256 gates drives its group
+through a tree of its own. The picture below shows each gate (a black
+mark) and the flip-flops that its tree reaches, in the colour of the
+group's kind, over the floorplan; the ungated flip-flops are grey. Of
+8,532 flip-flops, 7,137 are gated and 1,395 are not. The bank stages sit
+around their banks' SRAMs, the MBIST word registers beside the banks'
+macros, and the smaller groups with their units in the north part of
+the L.
+
+.. figure:: gating.png
+   :width: 100%
+
+   Clock gates and the flip-flops of their groups over the routed 133 MHz
+   layout of release 3.0 (make gating-picture, from the chip's final DEF
+   of the run route30_3).
+
 8.7 Verification of the gates
 -----------------------------
 
@@ -750,7 +767,8 @@ already low never applies the reset to a gated register.
 
 The equivalence run (make equiv-gating) proves a synthesis of the gated
 RTL without that reset term against the ungated RTL of release 2.1, with
-each clock gate taken as the enable of its registers. It compares the
+each clock gate taken as the enable of its registers, from a reset of
+both domains (presetn and rst_n low together), as the chip starts. It compares the
 outputs and the SRAM pins with registers matched by the proof, so it
 shows that no enable misses a change that reaches them. 37 gates are
 held open in that proof, because their enables rest on an SRAM holding
@@ -761,8 +779,8 @@ stages of section 8.4. For every register of those gates, the enable
 probe forces the gate open in every run of the bench and fails the run
 where the register changes on an edge with its gate's enable at 0. The
 other 219 gates rest on the proof. make equiv-gating-bad shows that the
-proof refuses the sequencer's slot gate on start alone (finding G2), and
-make enable-check-bad that the probe refuses the narrowed enables of G1
+proof refuses the holding register gated by the low-byte read alone
+(finding G3), and make enable-check-bad that the probe refuses the narrowed enables of G1
 to G3 and the bank stages without their four-edge tail.
 
 The ten runs of the locked bench pass at the RTL and on both final
