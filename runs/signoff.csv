@@ -27,20 +27,20 @@ chicory_150,bench_tick_cycles,7
 chicory_150,bench_tol_drops_per_cycle,1.175
 chicory_150,bench_virus_from_ns,361784
 chicory_150,bench_virus_to_ns,466784
-chicory_150,cell_area_um2,908633
-chicory_150,core_area_um2,3.60415e+06
-chicory_150,die_area_um2,7.29e+06
-chicory_150,excepted_endpoints,900
+chicory_150,cell_area_um2,895552
+chicory_150,core_area_um2,3.53128e+06
+chicory_150,die_area_um2,7.1824e+06
+chicory_150,excepted_endpoints,966
 chicory_150,exceptions,22
-chicory_150,hold_slack_ns,0.063063
+chicory_150,hold_slack_ns,0.050516
 chicory_150,max_delays_ns,41.1
 chicory_150,peak_drops_per_lane,1
 chicory_150,period_ns,6.666
-chicory_150,power_mw,148.161
-chicory_150,setup_slack_ns,0.327625
-chicory_150,synth_cells,34554
-chicory_150,timed_endpoints,73242
-chicory_150,wire_length_um,3.45494e+06
+chicory_150,power_mw,130.557
+chicory_150,setup_slack_ns,0.647344
+chicory_150,synth_cells,29647
+chicory_150,timed_endpoints,74504
+chicory_150,wire_length_um,3.58491e+06
 chicory_150_21,bench_drops_per_cycle,4
 chicory_150_21,bench_lanes,4
 chicory_150_21,bench_slot_cycles,128
