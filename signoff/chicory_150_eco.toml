@@ -25,17 +25,17 @@ layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"
 # Goals: static drop at virus power
 # ------------------------------------------------------------------
 
-# The frozen layout dropped 0.783% on VDD (9.39 mV) and 0.709% on VSS
-# (8.51 mV) at the grade's virus power of 146.5 mW. The figures are the
-# worse of the two rails, so the bounds hold for each, at least 40%
-# below the frozen VDD drop.
+# The frozen layout of release 3.0 dropped 0.731% on VDD (8.78 mV) and
+# 0.622% on VSS (7.46 mV) at the grade's virus power of 130.6 mW
+# (signoff_30_150_1). The figures are the worse of the two rails, so the
+# bounds hold for each, at least 40% below the frozen VDD drop.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 0.47
+max    = 0.43
 
 [[goal]]
 figure = "ir_drop_mv"
-max    = 5.6
+max    = 5.2
 
 # ------------------------------------------------------------------
 # Hand-off views committed in views_150/
