@@ -122,6 +122,11 @@ endif
 check-scan-eco: $(ECO_NETLIST)
 	$(MAKE) --no-print-directory -o $(ECO_NETLIST) check-scan EQUIV_NETLIST=$(ECO_NETLIST) CHECK_LOGS=$(ECO_BUILD)/checks
 
-.PHONY: eco eco-gds eco-signoff check-ir-eco eco-maps-update check-scan-eco spots-update spots-bad
+# The saturation bench on the same netlist, with the counters loaded on
+# their flops
+saturate-eco: $(ECO_NETLIST)
+	$(MAKE) --no-print-directory -o $(ECO_NETLIST) saturate-gates SATURATE_NETLIST=$(ECO_NETLIST) SATURATE_DIR=$(ECO_BUILD)/saturate
+
+.PHONY: eco eco-gds eco-signoff check-ir-eco eco-maps-update check-scan-eco saturate-eco spots-update spots-bad
 
 endif
