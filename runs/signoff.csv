@@ -69,20 +69,20 @@ chicory_150_eco,bench_tick_cycles,7
 chicory_150_eco,bench_tol_drops_per_cycle,1.175
 chicory_150_eco,bench_virus_from_ns,361784
 chicory_150_eco,bench_virus_to_ns,466784
-chicory_150_eco,cell_area_um2,908633
-chicory_150_eco,core_area_um2,3.60415e+06
-chicory_150_eco,die_area_um2,7.29e+06
-chicory_150_eco,excepted_endpoints,900
+chicory_150_eco,cell_area_um2,895552
+chicory_150_eco,core_area_um2,3.53128e+06
+chicory_150_eco,die_area_um2,7.1824e+06
+chicory_150_eco,excepted_endpoints,966
 chicory_150_eco,exceptions,22
-chicory_150_eco,hold_slack_ns,0.063115
+chicory_150_eco,hold_slack_ns,0.050269
 chicory_150_eco,max_delays_ns,41.1
 chicory_150_eco,peak_drops_per_lane,1
 chicory_150_eco,period_ns,6.666
-chicory_150_eco,power_mw,148.247
-chicory_150_eco,setup_slack_ns,0.31019
-chicory_150_eco,synth_cells,34554
-chicory_150_eco,timed_endpoints,73242
-chicory_150_eco,wire_length_um,3.45494e+06
+chicory_150_eco,power_mw,130.65
+chicory_150_eco,setup_slack_ns,0.650486
+chicory_150_eco,synth_cells,29647
+chicory_150_eco,timed_endpoints,74504
+chicory_150_eco,wire_length_um,3.58491e+06
 chicory_21,bench_drops_per_cycle,4
 chicory_21,bench_lanes,4
 chicory_21,bench_slot_cycles,128
