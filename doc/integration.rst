@@ -10,7 +10,8 @@ Chicory-DPR Integration Guide
 1 Design
 ========
 
-Chicory-DPR is one flat chip in IHP SG13G2 on a 2,700 um square die, with
+Chicory-DPR is one flat chip in IHP SG13G2 on a 2,680 um square die (2,700 um
+up to release 2.1, section 13), with
 93 pads around an L-shaped core. The north-east corner of the core is a
 notch kept empty for the next revision's head-waveform DAC. The chip runs
 at 133 MHz from its own clock pad and talks to a host over the input link
@@ -232,9 +233,10 @@ BIST enable.
 =======
 
 The notch is the north-east quarter of the core's width by a third of its
-height, 474.72 by 631.26 um. In die coordinates it runs from
-(1824.96, 1666.98) to (2299.68, 2298.24) um, which is (1424.64, 1266.30) to
-(1899.36, 1897.56) um from the core's south-west corner. It is a placement
+height, 469.92 by 627.48 um on the die of release 3.0. In die coordinates
+it runs from (1810.08, 1651.86) to (2280.00, 2279.34) um, which is
+(1409.76, 1251.18) to (1879.68, 1878.66) um from the core's south-west
+corner. It is a placement
 blockage and a routing blockage on Metal1 to TopMetal2, and holds no rows.
 
 Nothing crosses the notch. No cell, signal wire or grid shape lies in it.
@@ -246,8 +248,7 @@ layer's width, every via and patch, and every grid shape at its own width.
 It fails on any overlap, and ``make pads-bad`` shows it failing on a layout
 with a wire across the notch. The count of each kind and the result are
 printed in section 3 of the Chicory-DPR Pad List. The check passes on the
-routed layout of route_12 and on the ECO's layout of ir_eco_2, whose wider
-straps stop 4.2 um short of the notch.
+IR ECO's layouts of release 3.0 on both grades (release30_signoff).
 
 On its east and north sides the notch is bounded by the core ring, 20 to
 45 um outside the core's edge, and beyond it by a 35 um channel that holds
@@ -369,7 +370,7 @@ clk                         133 MHz, 7.518 ns   150 MHz, 6.666 ns
 out_clk                     66.5 MHz            75 MHz
 in_clk, pclk                100 MHz, 25 MHz     100 MHz, 25 MHz
 Scan shift on clk           25 MHz              25 MHz
-Core power at virus load    131.0 mW            146.5 mW
+Core power at virus load    115.2 mW            130.6 mW
 Constraints and models      views/              views_150/
 Layout and large views      build/eco/,         build/eco_150/,
                             build/views/        build/views_150/
@@ -393,10 +394,13 @@ the following table (func mode, with the board's drivers).
 =========  ============  ===========  ==============
 Corner     Setup (ns)    Hold (ns)    Liberty (kB)
 =========  ============  ===========  ==============
-slow       +0.53         +0.07        194
-typ        +2.97         +0.12        190
-fast       +4.03         +0.04        191
+slow       +0.66         +0.20        196
+typ        +2.99         +0.13        192
+fast       +4.00         +0.09        193
 =========  ============  ===========  ==============
+
+These are release 3.0's views (power at virus load as sign-off measures
+it, signoff_30_eco_1 and signoff_30_150_eco_1).
 
 12 Release 2.1
 ==============
@@ -432,3 +436,32 @@ mask-change notes of each grade list them with the area of each change
 (Mask Change of Release 2.1, 133 MHz and 150 MHz, built from commit
 18a85ac). TopVia1, TopMetal1, TopVia2, TopMetal2 and every layer below
 Metal1 are those of release 2.0.
+
+13 Release 3.0
+==============
+
+Release 3.0 is a full-mask revision of both grades. It gates the clocks
+of the register groups (Chicory-DPR Specification, section 8) and has the
+function of release 2.1, so software sees no difference and VERSION
+reads 0x02, as on release 2.1 (section 12.1). The pads keep their order,
+cells, signals and drives; the die shrinks from 2,700 to 2,680 um, which
+moves every pad centre, and the Chicory-DPR Pad List gives the new
+centres. The supplies, board budgets, clocks, resets, test and MBIST of
+the sections above hold unchanged.
+
+The chip draws less current. Its power at the typical corner is given
+in the following table, in mW: at virus load as sign-off measures it,
+and idle (clocks running, registers and calibration loaded, printing
+stopped) and in the typical job of the testbench by the project's own
+power script (release30_signoff, section 4).
+
+=====================  ===========  ===========  ===========  ===========
+Workload               2.1, 133     3.0, 133     2.1, 150     3.0, 150
+=====================  ===========  ===========  ===========  ===========
+Virus (sign-off)       131.7        115.2        148.3        130.6
+Idle                   48.5         17.9         55.1         20.2
+Typical job            52.9         25.9         60.0         29.2
+=====================  ===========  ===========  ===========  ===========
+
+Of the idle power, about 6.9 mW at 133 MHz and 7.7 mW at 150 MHz is the
+out_clk pad driving its board load, which runs whenever clk does.

@@ -231,6 +231,9 @@ The records are:
 - release21_eco.rst: the release 2.1 patch on spares, its trials and record
 - release_4.rst: releases 2.0 and 2.1 of both grades, their DEFs, runs and wall times
 - release_5.rst: releases 2.0 and 2.1 from one command on a clean clone, extra DRC rules
+- power_2_1.rst: idle, typical and virus power of release 2.1
+- release30_layout.rst: first layouts of release 3.0 on both grades
+- release30_signoff.rst: sign-off, IR ECO and power of release 3.0 on both grades
 
 The layouts of release 3.0 are given in the following table, with the
 same columns, from the finishing stage's estimate (release30_layout.rst).
@@ -247,6 +250,10 @@ route30_150_1           routed           +0.38    0.00   +0.06    n/a       0   
 route30_150_2           routed           +0.67    0.00   +0.06    n/a       0      n/a
 route30_150_3           routed           +0.65    0.00   +0.09    n/a       0      n/a
 signoff_30_1            sign-off         +1.18    0.00   +0.03    n/a       0      0.883 mm2, 52%
+signoff_30_2            sign-off         +1.18    0.00   +0.03    n/a       0      0.883 mm2, 52%
+signoff_30_eco_1        sign-off (ECO)   +1.16    0.00   +0.03    n/a       0      0.883 mm2, 52%
+signoff_30_150_1        sign-off         +0.65    0.00   +0.05    n/a       0      0.896 mm2, 52%
+signoff_30_150_eco_1    sign-off (ECO)   +0.65    0.00   +0.05    n/a       0      0.896 mm2, 52%
 ======================  ===============  =======  =====  =======  ========  =====  ===============
 
 signoff_30_1 failed only its record check, on figures of release 2.1
@@ -254,4 +261,5 @@ that the gates moved; signoff_30_1_rec renewed them with ``--record
 --only size,placement,exceptions,power``. route30_1 and route30_2 failed
 the own clock check (SRAM lead) and
 route30_150_2 too (a lead of 0.77 ns); route30_3 and route30_150_3 pass
-it.
+it. signoff_30_2 to signoff_30_150_eco_1 gave SIGNOFF PASS, the 150 MHz
+chip and both IR ECO runs with ``--record`` (release30_signoff.rst).
