@@ -36,7 +36,8 @@ Die for the pad ring               2 x (140 + 180) + 24 x 82 = 2,608 um
 =================================  ==========
 
 On a larger die the slots spread evenly along each edge, at a pitch of
-(die - 640) / 24, which is 85.83 um on the 2,700 um die. The pads are placed
+(die - 640) / 24, which is 85.00 um on the 2,680 um die of release 3.0
+(85.83 um on the 2,700 um die up to release 2.1). The pads are placed
 by edge as the following table gives. Slots count from
 the south-west corner, upwards on the west and east edges and eastwards on
 the south and north edges. A slot faces the notch when any part of it lies
@@ -66,29 +67,36 @@ notch. The utilization counts cells and macros over the L, not over its
 bounding box. Flops count at the area of their scan twins, since they are
 swapped before placement.
 
+The table gives the figures of release 3.0, from the floorplan stage's
+log of its own synthesis (run route30_3).
+
 =================================  ==================================
 Quantity                           Value
 =================================  ==================================
 Macro area (11 SRAMs)              0.964 mm2
-Cell area, scan flops included     0.772 mm2
+Cell area, scan flops included     0.741 mm2
 Target utilization over the L      53%
-L area needed                      (0.964 + 0.772) / 0.53 = 3.277 mm2
+L area needed                      (0.964 + 0.741) / 0.53 = 3.218 mm2
 L share of the bounding box        1 - 1/4 x 1/3 = 0.917
-Core side for the target           1,890.7 um
-Die for the core                   1,890.7 + 2 x (320 + 80) = 2,690.7 um
-Die, rounded up to 10 um           2,700 um (set by the core)
-Core                               1,899.36 x 1,897.56 um
-Notch                              474.72 x 631.26 um
-L area                             3.304 mm2
-Utilization over the L             52.6% at the floorplan
+Die for the core                   2,674.2 um
+Die, rounded up to 10 um           2,680 um (set by the core)
+Core                               1,879.68 x 1,878.66 um
+Notch                              469.92 x 627.48 um
+L area                             3.236 mm2
+Utilization over the L             52.7% at the floorplan
 =================================  ==================================
+
+Up to release 2.1 the cells took 0.772 mm2 and the same rule gave a die of
+2,700 um, with a core of 1,899.36 x 1,897.56 um and a notch of
+474.72 x 631.26 um.
 
 The die is the larger of the die for the pad ring and the die for the core,
 rounded up to 10 um so that small changes of the netlist keep the floorplan.
 Below about 0.62 mm2 of cells the pad ring sets it at 2,608 um and the
 utilization falls below 53%. The core and notch edges snap to the site and
 row grid. Placement repair adds buffers, which raised the utilization of
-the detailed placement to 53.8% (route_12).
+the detailed placement to 54.2% without the spare cells and 54.6% with
+them on release 3.0 (check-spare-area on route30_3).
 
 3 Macro Placement
 =================

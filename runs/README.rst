@@ -252,8 +252,8 @@ route30_150_3           routed           +0.65    0.00   +0.09    n/a       0   
 signoff_30_1            sign-off         +1.18    0.00   +0.03    n/a       0      0.883 mm2, 52%
 signoff_30_2            sign-off         +1.18    0.00   +0.03    n/a       0      0.883 mm2, 52%
 signoff_30_eco_1        sign-off (ECO)   +1.16    0.00   +0.03    n/a       0      0.883 mm2, 52%
-signoff_30_150_1        sign-off         +0.65    0.00   +0.05    n/a       0      0.896 mm2, 52%
-signoff_30_150_eco_1    sign-off (ECO)   +0.65    0.00   +0.05    n/a       0      0.896 mm2, 52%
+signoff_30_150_1        sign-off         +0.65    0.00   +0.05    n/a       0      0.896 mm2, 53%
+signoff_30_150_eco_1    sign-off (ECO)   +0.65    0.00   +0.05    n/a       0      0.896 mm2, 53%
 ======================  ===============  =======  =====  =======  ========  =====  ===============
 
 signoff_30_1 failed only its record check, on figures of release 2.1
