@@ -114,7 +114,7 @@ Bank channel (four)               140 um      Input FIFOs and read-modify-write
 Spine, x 723 to 863               140 um      Crossbar, ring step 7 to 0, read buses,
                                               APB wires from the south pads
 Calibration channel               80 um       Mapper read registers
-East strip, x 1,586 to the edge   313 um      Firing sequencer, output link registers
+East strip, x 1,586 to the edge   294 um      Firing sequencer, output link registers
 Gap between bank pairs            22 um       Two halos and 2 um of rows
 ================================  ==========  =======================================
 
