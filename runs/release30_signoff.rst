@@ -254,18 +254,25 @@ are drawn in doc/spares.png and doc/spares_150.png.
 ====================================
 
 The strict antenna deck (``make antenna-strict``, the kit's deck with
-the diode credit taken per layer) found 0 markers on the 133 MHz IR ECO
-GDS (build/eco/final.gds, SHA-256 e186f93d). The kit's extra DRC rules
-(signoff/chicory_eco_extra.toml, ``--only drc``) were started on the same
-GDS (drc_extra_30), and on the 150 MHz IR ECO GDS (4134591f,
-drc_extra_30_150) with the strict antenna deck (antenna30_150); section 9
-lists those not ended at the time of this record.
+the diode credit taken per layer) and the kit's extra DRC rules
+(``signoff run signoff/chicory*_eco_extra.toml --only drc -j 4``, 863
+rules) ran on the IR ECO GDS of each grade, as the make steps above wrote
+them.
+
+=====================  ==========================================  ==========================  ==========  =========
+Run                    Configuration or target                     GDS (SHA-256, 8 digits)     Markers     Wall time
+=====================  ==========================================  ==========================  ==========  =========
+drc_extra_30           signoff/chicory_eco_extra.toml              133 MHz IR ECO, e186f93d    0 (PASS)    46 min
+drc_extra_30_150       signoff/chicory_150_eco_extra.toml          150 MHz IR ECO, 4134591f    see 9
+antenna30              make antenna-strict                         133 MHz IR ECO, e186f93d    0           22 min
+antenna30_150          make antenna-strict GRADE=150               150 MHz IR ECO, 4134591f    0           27 min
+=====================  ==========================================  ==========================  ==========  =========
 
 9 Not Run
 =========
 
-- The 150 MHz strict antenna run and both extra DRC runs had not ended
-  when this record was written; release_6 gives their results.
+- drc_extra_30_150 had not ended when this record was written;
+  release_6 gives its result.
 - The pad list (doc/pads.rst) was written from the 133 MHz IR ECO DEF.
   The 150 MHz DEF gives the same pads, slots and coordinates (compared
   with ``diff``; only the component and wire counts differ), and no
