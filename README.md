@@ -221,9 +221,20 @@ Open:
   before the arrays were packed. CI's bad case of the proof is the holding
   register narrowed to the low-byte read (G3), which it refuses; the
   enable probe refuses the narrowed slot gate in the ticks run.
-- Sign-off's mutants: six survivors only open a gate, and sign-off's
-  proof could not replace them, because a memory cell of the design
-  cannot be modelled (mutants pass at the bar).
+- Coverage and mutants lie below release 2.1's figures, against the
+  issue's aim of keeping them (signoff_30_2; release 2.1 from
+  signoff_21_3): branches 98.75% (554 of 561) against 98.91%, lines
+  99.46% against 99.44%, mutants 27 of 30 against 28 of 30, control
+  mutants 17 of 20 against 20 of 20; every bar passes. The new uncovered
+  branch is rtl/fire_seq.sv:237, a start in the same cycle as a return
+  of word 2 or 3, which no run of the locked bench reaches. The four new
+  survivors only open a gate (the bank stages' busy term and four-edge
+  tail, a counter gate's enable), and sign-off's proof did not replace
+  them within its time, because a memory cell of the design cannot be
+  modelled. The other two survivors, a byte-mask bit of the queue's SRAM
+  stuck at 1 and d_group without reset, survived on release 2.1 too.
+  The locked bench takes no new test, and an extra bench does not count
+  at a release.
 - The tree builder made no copies of the gates, so a gate's registers
   are not split by region; the worst skew under one gate is 0.11 ns at
   133 MHz and 0.13 ns at 150 MHz.
