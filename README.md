@@ -221,8 +221,8 @@ Open:
   before the arrays were packed. CI's bad case of the proof is the holding
   register narrowed to the low-byte read (G3), which it refuses; the
   enable probe refuses the narrowed slot gate in the ticks run.
-- Coverage and mutants lie below release 2.1's figures, against the
-  issue's aim of keeping them (signoff_30_2; release 2.1 from
+- Coverage and mutants lie below release 2.1's figures, against
+  release 3.0's aim of keeping them (signoff_30_2; release 2.1 from
   signoff_21_3): branches 98.75% (554 of 561) against 98.91%, lines
   99.46% against 99.44%, mutants 27 of 30 against 28 of 30, control
   mutants 17 of 20 against 20 of 20; every bar passes. The new uncovered
