@@ -263,7 +263,7 @@ them.
 Run                    Configuration or target                     GDS (SHA-256, 8 digits)     Markers     Wall time
 =====================  ==========================================  ==========================  ==========  =========
 drc_extra_30           signoff/chicory_eco_extra.toml              133 MHz IR ECO, e186f93d    0 (PASS)    46 min
-drc_extra_30_150       signoff/chicory_150_eco_extra.toml          150 MHz IR ECO, 4134591f    see 9
+drc_extra_30_150       signoff/chicory_150_eco_extra.toml          150 MHz IR ECO, 4134591f    0 (PASS)    61 min
 antenna30              make antenna-strict                         133 MHz IR ECO, e186f93d    0           22 min
 antenna30_150          make antenna-strict GRADE=150               150 MHz IR ECO, 4134591f    0           27 min
 =====================  ==========================================  ==========================  ==========  =========
@@ -271,8 +271,6 @@ antenna30_150          make antenna-strict GRADE=150               150 MHz IR EC
 9 Not Run
 =========
 
-- drc_extra_30_150 had not ended when this record was written;
-  release_6 gives its result.
 - The pad list (doc/pads.rst) was written from the 133 MHz IR ECO DEF.
   The 150 MHz DEF gives the same pads, slots and coordinates (compared
   with ``diff``; only the component and wire counts differ), and no

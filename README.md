@@ -66,7 +66,7 @@ runs named are recorded in `runs/`.
 | Cells | about 32,000 | 29,588 synthesis cells, 28,364 logic cells | 34,628, 32,587 | signoff_30_2 |
 | Scan | eight chains | 8 chains of 1,066 or 1,067 flops, flushed on both final netlists | flushed | check-scan, check-scan-eco |
 | MBIST over APB on the final netlist | shown by simulation | pass (gatesim) | pass | signoff_30_eco_1 |
-| DRC, LVS, antenna | clean | clean; strict antenna deck 0 markers | clean | signoff_30_eco_1, antenna30 |
+| DRC, LVS, antenna | clean | clean; extra rules and strict antenna deck 0 markers | clean | signoff_30_eco_1, drc_extra_30, antenna30 |
 
 ### 150 MHz
 
@@ -84,7 +84,7 @@ runs named are recorded in `runs/`.
 | Utilization over the L | 53% | 54.65% placed with the spares, 54.29% without | 54.24%, 53.89% | check-spare-area GRADE=150 |
 | Cells | about 32,000 | 29,647 synthesis cells, 28,523 logic cells | 32,687 logic cells | signoff_30_150_1 |
 | Scan, MBIST | eight chains, MBIST at 6.666 ns | flushed on both final netlists; gatesim passes | flushed; passes | check-scan, check-scan-eco, signoff_30_150_eco_1 |
-| DRC, LVS | clean | clean | clean | signoff_30_150_eco_1 |
+| DRC, LVS, antenna | clean | clean; extra rules and strict antenna deck 0 markers | clean | signoff_30_150_eco_1, drc_extra_30_150, antenna30_150 |
 
 ### Power against release 2.1
 
@@ -192,8 +192,9 @@ empty pending lists, every own check passing (floorplan, clock insertion,
 drop maps before and after the ECO, scan flush on both final netlists,
 four-state reset, saturation bench on both final netlists), the own power
 at idle, typical and virus load, the views, the pad list of the new die,
-and the strict antenna deck on the 133 MHz IR ECO GDS with 0 markers
-(runs/release30_signoff.rst). Every release 3.0 target is met on both
+and on both grades' IR ECO GDS the kit's extra DRC rules (863 rules)
+and the strict antenna deck with 0 markers (drc_extra_30,
+drc_extra_30_150, antenna30, antenna30_150; runs/release30_signoff.rst). Every release 3.0 target is met on both
 grades. `signoff/pending` is empty, and there is no tb/pending.
 
 Open:
@@ -202,9 +203,9 @@ Open:
   (`make signoff ECO_SIGNOFF_FLAGS=--release`, with `GRADE=150`) and its
   record (runs/release_6.rst). The ECO runs above wrote their records and
   are not release runs.
-- The kit's extra DRC rules on both release 3.0 GDS and the strict
-  antenna deck on the 150 MHz one were running when these figures were
-  written (drc_extra_30, drc_extra_30_150, antenna30_150).
+- The kit's extra DRC rules and the strict antenna deck ran on the GDS
+  of the make steps, whose DEFs the clean clones rebuild byte for byte,
+  not on the clones' GDS.
 - The gating proof holds 37 of the 256 gates open (tools/equiv_gating_open.txt),
   whose enables rest on an SRAM holding its output or on states that
   only a reset excludes. Their registers are checked by the enable probe
