@@ -194,8 +194,10 @@ four-state reset, saturation bench on both final netlists), the own power
 at idle, typical and virus load, the views, the pad list of the new die,
 and on both grades' IR ECO GDS the kit's extra DRC rules (863 rules)
 and the strict antenna deck with 0 markers (drc_extra_30,
-drc_extra_30_150, antenna30, antenna30_150; runs/release30_signoff.rst). Every release 3.0 target is met on both
-grades. `signoff/pending` is empty, and there is no tb/pending.
+drc_extra_30_150, antenna30, antenna30_150; runs/release30_signoff.rst).
+Every release 3.0 target (setup, hold, virus and idle power) is met on
+both grades; coverage and mutants stay below release 2.1's (see Open).
+`signoff/pending` is empty, and there is no tb/pending.
 
 Open:
 
