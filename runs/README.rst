@@ -234,6 +234,7 @@ The records are:
 - power_2_1.rst: idle, typical and virus power of release 2.1
 - release30_layout.rst: first layouts of release 3.0 on both grades
 - release30_signoff.rst: sign-off, IR ECO and power of release 3.0 on both grades
+- release_6.rst: release 3.0 of both grades from one command on a clean clone
 
 The layouts of release 3.0 are given in the following table, with the
 same columns, from the finishing stage's estimate (release30_layout.rst).

@@ -13,24 +13,26 @@ from the same RTL, die, pads and testbench with `GRADE=150`.
 
 <img src="doc/layout.png" width="360" alt="Routed layout of Chicory-DPR">
 
-**Status: release 3.0 (clock gating and power recovery) signed off by
-separate runs on both grades; the one-command release on a clean clone is
-under way (runs/release_6.rst).** Release 3.0 is a full-mask revision with
-the function of release 2.1 (VERSION 0x02): 256 clock gates through the
-`clock_gate` wrapper with `scan_en` as test enable, each bank's stages by
-its busy flag (Chicory-DPR Specification, section 8). The synthesis has
-29,588 cells against 34,628 of release 2.1, and the die follows it from
-2,700 to 2,680 um on both grades. On both grades the chip and its IR ECO
-gave SIGNOFF PASS with empty pending lists (signoff_30_2,
-signoff_30_eco_1, signoff_30_150_1, signoff_30_150_eco_1; the ECO runs and
-the 150 MHz chip with `--record`, not as release runs), and every own
-check passed. The figures below come from those runs, made on the
-layouts of commit c9a899e and recorded in runs/release30_signoff.rst;
-the layout pictures are of the IR ECO's GDS.
+**Status: release 3.0 (clock gating and power recovery) is released on
+both grades.** One `make signoff ECO_SIGNOFF_FLAGS=--release` on a clean
+clone of commit c9a899e, and the same with `GRADE=150` on a clean clone
+of dae4c0a, gave SIGNOFF PASS at every stage with empty pending lists,
+rebuilt the DEFs of the make steps byte for byte and passed every own
+check, in 127 and 119 minutes (runs/release_6.rst).
 
-Earlier releases stay buildable from their commits, each by `make
-signoff ECO_SIGNOFF_FLAGS=--release` (with `GRADE=150` for the 150 MHz
-grade):
+Release 3.0 is a full-mask revision with the function of release 2.1
+(VERSION 0x02): 256 clock gates through the `clock_gate` wrapper with
+`scan_en` as test enable, each bank's stages by its busy flag
+(Chicory-DPR Specification, section 8). The synthesis has 29,588 cells
+against 34,628 of release 2.1, and the die follows it from 2,700 to
+2,680 um on both grades. The figures below come from the make steps'
+sign-off runs on the same layouts (signoff_30_2, signoff_30_eco_1,
+signoff_30_150_1, signoff_30_150_eco_1, runs/release30_signoff.rst), whose
+figures the release runs repeated; the layout pictures are of the IR
+ECO's GDS.
+
+Each release is built from its commit by `make signoff
+ECO_SIGNOFF_FLAGS=--release` (with `GRADE=150` for the 150 MHz grade):
 
 | Release | Commit | Final DEF, IR ECO DEF (and release 2.1 DEF), first 8 hex digits of SHA-256 | Record |
 |---|---|---|---|
@@ -38,6 +40,8 @@ grade):
 | 150 MHz release | bdab941 | 03a5ef35, 4e135fa8 | runs/release_3.rst |
 | 2.0 and 2.1, 133 MHz | 18a85ac | cb8a0119, d57acb89, 03e4931b | runs/release_5.rst |
 | 2.0 and 2.1, 150 MHz | 18a85ac | 8f3dfb05, ec2dc726, eefb4cda | runs/release_5.rst |
+| 3.0, 133 MHz | c9a899e | 2e01b507, d6d05b0a | runs/release_6.rst |
+| 3.0, 150 MHz | dae4c0a | 96a7c466, 26b00f7e | runs/release_6.rst |
 
 ## Targets and results
 
@@ -188,7 +192,8 @@ both grades from one `make signoff` on a clean clone each
 gates, the gating proof and the enable probe, the power section of the
 specification, the layouts of both grades on the 2,680 um die, and on
 both grades the chip's and the IR ECO's sign-off with SIGNOFF PASS and
-empty pending lists, every own check passing (floorplan, clock insertion,
+empty pending lists, by separate runs and then by one command on a clean
+clone each (runs/release_6.rst), every own check passing (floorplan, clock insertion,
 drop maps before and after the ECO, scan flush on both final netlists,
 four-state reset, saturation bench on both final netlists), the own power
 at idle, typical and virus load, the views, the pad list of the new die,
@@ -201,10 +206,6 @@ both grades; coverage and mutants stay below release 2.1's (see Open).
 
 Open:
 
-- Release 3.0's one-command release on a clean clone of each grade
-  (`make signoff ECO_SIGNOFF_FLAGS=--release`, with `GRADE=150`) and its
-  record (runs/release_6.rst). The ECO runs above wrote their records and
-  are not release runs.
 - The kit's extra DRC rules and the strict antenna deck ran on the GDS
   of the make steps, whose DEFs the clean clones rebuild byte for byte,
   not on the clones' GDS.
