@@ -717,9 +717,12 @@ script.
 
 The RTL leaves Q2, M3 and M6 ungated (208 registers, about 0.6 mW at
 idle) and gates the rest, with the bank stages, in 256 gates. On the
-final netlist of the 133 MHz chip, before its IR ECO, the own power
-script gives 18.3 mW at idle against release 2.1's 48.5 mW, 62% lower
-(power_30_133).
+final netlists of release 3.0's IR ECO the own power script gives
+17.9 mW at idle at 133 MHz and 20.2 mW at 150 MHz, against release 2.1's
+48.5 and 55.1 mW (63.1% and 63.3% lower), and 25.9 and 29.2 mW in the
+typical job against 52.9 and 60.0 mW. Sign-off's virus power is 115.2
+and 130.6 mW against 131.7 and 148.3 mW (runs power30_eco,
+power30_eco_150, signoff_30_eco_1 and signoff_30_150_eco_1).
 
 8.6 Gates in the layout
 -----------------------
