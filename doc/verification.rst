@@ -617,7 +617,44 @@ edge. Counters 5 and 6 are also cleared while held at 0xFFFFFF. The check
 reads the register block's own signals, so it does not run on a netlist,
 where the outcome rests on the equivalence of the netlist with the RTL.
 
-5.5 Not covered
+5.5 Clock gates, coverage and mutants of release 3.0
+----------------------------------------------------
+
+The gated RTL of release 3.0 runs the same ten runs of the locked bench.
+The sign-off coverage check (signoff_30_2) measures 99.46% of the lines
+(1,475 of 1,483) and 98.75% of the branches (554 of 561), against 99.44%
+and 98.91% on release 2.1. Of the seven branches not reached, six are
+those of release 2.1; the new one is the else arm of ``if (!start)`` in
+the sequencer's streamed word buffer (rtl/fire_seq.sv, line 237), where a
+slot start meets a returned word 2 or 3 in the same cycle, which no run
+of the bench brings about.
+
+The mutant check catches 27 of 30 mutants over all modules (one more
+proved equivalent) and 17 of 20 in control logic (two more proved
+equivalent), against 28 of 30 and 20 of 20 on release 2.1; both bars
+pass. Two survivors are those of release 2.1 in section 5.1 (the queue's
+byte-mask bit and d_group). The four new survivors only keep a gate open,
+and sign-off's own proof did not decide them in its time:
+
+- Bank 5's stage source ``fifo_valid || (|move_valid)`` stuck at 1
+  (rtl/bank_rmw.sv, line 410), and ``stage_tail != '0`` stuck at 1 in
+  banks 5 and 6 (line 423). Each holds stage_enable at 1, so the bank's
+  stage gate passes every edge, and stage_tail feeds nothing else. A
+  bank with its stage gate open is the case that the gating proof (make
+  equiv-gating) holds for every bank, since u_bank.u_cg_stage is among
+  its gates held open, and there it proves the chip equal to the ungated
+  RTL of release 2.1 from reset. The mutants therefore change no output.
+- Counter 6's gate enable stuck at 1 (rtl/clock_gate.sv, line 23, in
+  u_regs.g_counter[6]). The counter's next value is 0 on a clear and
+  ``counter + increment`` otherwise, and its enable is ``increment != 0
+  || counter_clear``, so on every edge that the mutant lets through with
+  the enable at 0 the counter takes its own value. No output changes.
+
+These arguments are written here and are not a proof run on the mutants
+themselves; the locked bench takes no new test, and an extra bench would
+not count at a release.
+
+5.6 Not covered
 ---------------
 
 The slot wrap at 65,536 (L8) needs about 1.4 million core cycles, which is

@@ -235,7 +235,10 @@ Open:
   survivors only open a gate (the bank stages' busy term and four-edge
   tail, a counter gate's enable), and sign-off's proof did not replace
   them within its time, because a memory cell of the design cannot be
-  modelled. The other two survivors, a byte-mask bit of the queue's SRAM
+  modelled; the Chicory-DPR Verification Plan, section 5.5, argues that
+  none changes an output (the stage gates open is the case the gating
+  proof holds; the counter takes its own value with its enable at 0),
+  an argument and not a run. The other two survivors, a byte-mask bit of the queue's SRAM
   stuck at 1 and d_group without reset, survived on release 2.1 too.
   The locked bench takes no new test, and an extra bench does not count
   at a release.
