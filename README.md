@@ -8,7 +8,7 @@ calibrated delay, and sorts the drops into a 128-slot by 512-nozzle firing
 image in eight two-port SRAM banks. One slot is read, cleared, checked
 against its predicted parity and streamed to the head driver on every
 encoder tick. The chip has four drawing lanes, 93 pads around an L-shaped
-core and 11 SRAM macros on a 2.7 mm die. A 150 MHz speed grade is built
+core and 11 SRAM macros on a 2.68 mm die. A 150 MHz speed grade is built
 from the same RTL, die, pads and testbench with `GRADE=150`.
 
 <img src="doc/layout.png" width="360" alt="Routed layout of Chicory-DPR">
