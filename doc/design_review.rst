@@ -244,7 +244,7 @@ The runs named were made on release 3.0 and pass on both grades
 (runs/release30_signoff.rst, runs/release_6.rst). The gating proof runs
 from a reset of both domains. Of the narrowed gates, it refuses G3's
 holding register gated by the low-byte read alone (equiv-gating-bad, in
-CI) and gives no answer within its wall budget on G2's slot registers
-gated by start alone, which the enable probe refuses in the ticks run
-(enable-check-bad). The idle power of H2 is 17.9 mW at 133 MHz and
+CI) and G2's slot registers gated by start alone, the latter only with a
+wall budget of 3,600 s (43 minutes, not in CI); the enable probe also
+refuses the narrowed slot gate in the ticks run (enable-check-bad). The idle power of H2 is 17.9 mW at 133 MHz and
 20.2 mW at 150 MHz, against release 2.1's 48.5 and 55.1 mW.

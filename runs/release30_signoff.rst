@@ -277,4 +277,5 @@ antenna30_150          make antenna-strict GRADE=150               150 MHz IR EC
   pad list of its own is committed.
 - The gating proof's slot-gate bad case (tests/cases/gating_slot_start.patch)
   ran again from reset with a wall budget of 1,200 s and ended without an
-  answer (budget exhausted).
+  answer (budget exhausted). With 3,600 s and 8 threads it ended
+  NOT-EQUIVALENT (difference at prdata[0]) in 43 min; it is not in CI.

@@ -219,12 +219,14 @@ Open:
   state it ended without an answer on the gated synthesis in one CI run
   (and in that run on its bad case) after proving the same inputs in three
   other runs, so it no longer claims equivalence from every power-up.
-- The gating proof gives no answer (INCONCLUSIVE, wall budget of 1,200 s
-  exhausted) for the sequencer's slot gate narrowed to start alone
-  (finding G2, tests/cases/gating_slot_start.patch), which it refused
-  before the arrays were packed. CI's bad case of the proof is the holding
-  register narrowed to the low-byte read (G3), which it refuses; the
-  enable probe refuses the narrowed slot gate in the ticks run.
+- The gating proof refuses the sequencer's slot gate narrowed to start
+  alone (finding G2, tests/cases/gating_slot_start.patch) only with a
+  wall budget of 3,600 s and 8 threads (NOT-EQUIVALENT after about 43
+  minutes, `make equiv-gating-bad GATING_BAD_PATCH=tests/cases/gating_slot_start.patch
+  EQUIV_WALL_S=3600 EQUIV_THREADS=8`); with CI's 1,200 s it gives no
+  answer, so it stays out of CI. CI's bad case of the proof is the holding
+  register narrowed to the low-byte read (G3); the enable probe refuses
+  the narrowed slot gate in the ticks run.
 - Coverage and mutants lie below release 2.1's figures, against
   release 3.0's aim of keeping them (signoff_30_2; release 2.1 from
   signoff_21_3): branches 98.75% (554 of 561) against 98.91%, lines
