@@ -132,8 +132,8 @@ equiv-gating: $(GATING_DIR)/in/ref.v $(GATING_NETLIST) tools/equiv_gating.tmpl t
 # gate is synthesized and proved in a folder of its own, and only a
 # verdict of difference passes, never a crash or no answer. The slot
 # gate on start alone (G2, tests/cases/gating_slot_start.patch, make
-# equiv-gating-bad GATING_BAD_PATCH=...) ends with no answer, and stays
-# out of CI as a listed miss.
+# equiv-gating-bad GATING_BAD_PATCH=... EQUIV_WALL_S=3600 EQUIV_THREADS=8)
+# is refused only after about 43 minutes, and stays out of CI.
 GATING_BAD_BUILD   := build/gating_bad
 GATING_BAD_PATCH   ?= tests/cases/gating_holding_snapshot.patch
 GATING_BAD_JSON    := $(GATING_BAD_BUILD)/design.json
