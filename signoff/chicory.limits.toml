@@ -144,9 +144,10 @@ max    = 9
 # ------------------------------------------------------------------
 
 # The smallest die on a 10 um grid that holds the pad ring and an
-# L-shaped core at 53% utilization. The frozen RTL with four lanes
-# synthesizes to 772,410 um2 of cells (scan flops counted) beside
-# 964,292 um2 of macros, which needs a 2,690.7 um die: 2,700 x 2,700 um.
+# L-shaped core at 53% utilization. With eight lanes the gated RTL
+# synthesizes to 836,467 um2 of cells (scan flops counted) beside
+# 964,292 um2 of macros, which needs a 2,725.2 um die: 2,730 um. One
+# 10 um step is left for the closure's RTL changes: 2,740 x 2,740 um.
 [[goal]]
 figure = "die_area_um2"
-max    = 7290000
+max    = 7507600
