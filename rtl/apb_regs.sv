@@ -22,6 +22,7 @@ module apb_regs (
   input  logic        core_clk,
   input  logic        rst_core_n,
   input  logic        rst_xcore_n,
+  input  logic        core_run,
   input  logic        print_go,
   input  logic        head_fault_n,
   output logic        printing,
@@ -181,9 +182,12 @@ module apb_regs (
   // ----------------------------------------------------------------
   // Crossing, APB half
   // ----------------------------------------------------------------
-  // A request toggle carries the held address, data and direction.
-  // Both halves are cleared by either reset. A new request waits until
-  // the acknowledge seen here equals the request again.
+  // A request toggle carries the held address, data and direction. The
+  // toggle and the held request are cleared only while both resets are
+  // low, so presetn alone never changes what the core may be reading. The
+  // request is loaded on one edge and the toggle sent on the next, so a
+  // presetn that cuts the load also stops the toggle. A new request waits
+  // until the acknowledge seen here equals the request again.
 
   logic       request_toggle;
   logic [5:0] request_addr;
@@ -193,20 +197,21 @@ module apb_regs (
   logic       crossing_ready;
   logic       crossing_idle;
   logic       crossing_done;
-  logic       request_start;
+  logic       request_load;
+  logic       request_send;
 
   assign crossing_idle = crossing_ready && !request_pending && (request_toggle == ack_seen);
   assign crossing_done = request_pending && (request_toggle == ack_seen);
 
   logic       request_clk;
 
-  always_ff @(posedge apb_clk or negedge rst_xapb_n) begin
-    if (!rst_xapb_n) begin
+  always_ff @(posedge apb_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
       request_pending <= 1'b0;
       crossing_ready  <= 1'b0;
     end else begin
       crossing_ready <= 1'b1;
-      if (request_start) begin
+      if (request_send) begin
         request_pending <= 1'b1;
       end else if (crossing_done) begin
         request_pending <= 1'b0;
@@ -216,7 +221,7 @@ module apb_regs (
 
   clock_gate u_cg_request (
     .clk         (apb_clk),
-    .enable      (request_start),
+    .enable      (request_load),
     .test_enable (scan_en),
     .gclk        (request_clk),
     .reset_n     (rst_xapb_n)
@@ -224,15 +229,21 @@ module apb_regs (
 
   always_ff @(posedge request_clk or negedge rst_xapb_n) begin
     if (!rst_xapb_n) begin
-      request_toggle <= 1'b0;
-      request_addr   <= 6'h00;
-      request_wdata  <= 8'h00;
-      request_write  <= 1'b0;
+      request_addr  <= 6'h00;
+      request_wdata <= 8'h00;
+      request_write <= 1'b0;
     end else begin
+      request_addr  <= paddr[5:0];
+      request_wdata <= pwdata;
+      request_write <= pwrite;
+    end
+  end
+
+  always_ff @(posedge apb_clk or negedge rst_xapb_n) begin
+    if (!rst_xapb_n) begin
+      request_toggle <= 1'b0;
+    end else if (request_send) begin
       request_toggle <= !request_toggle;
-      request_addr   <= paddr[5:0];
-      request_wdata  <= pwdata;
-      request_write  <= pwrite;
     end
   end
 
@@ -245,9 +256,10 @@ module apb_regs (
   // view of rst_core_n lags its release by up to three pclk cycles and
   // an access may start in the first cycle after rst_n ends.
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SLAVE_IDLE,
     SLAVE_CORE,
+    SLAVE_SEND,
     SLAVE_WAIT,
     SLAVE_DONE
   } slave_state_t;
@@ -258,7 +270,9 @@ module apb_regs (
   logic [7:0] core_rdata;
   logic       core_error;
 
-  assign request_start = (slave_state == SLAVE_CORE) && core_up && crossing_idle;
+  assign request_load = (((slave_state == SLAVE_IDLE) && psel && core_side) || (slave_state == SLAVE_CORE))
+                     && core_up && crossing_idle;
+  assign request_send = (slave_state == SLAVE_SEND);
 
   always_ff @(posedge apb_clk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
@@ -272,7 +286,7 @@ module apb_regs (
         SLAVE_IDLE: begin
           if (psel) begin
             if (core_side) begin
-              slave_state <= SLAVE_CORE;
+              slave_state <= request_load ? SLAVE_SEND : SLAVE_CORE;
               core_wait   <= 2'd0;
             end else begin
               slave_state <= SLAVE_DONE;
@@ -288,9 +302,12 @@ module apb_regs (
             slave_state <= SLAVE_DONE;
             pready      <= 1'b1;
             pslverr     <= 1'b1;
-          end else if (request_start) begin
-            slave_state <= SLAVE_WAIT;
+          end else if (request_load) begin
+            slave_state <= SLAVE_SEND;
           end
+        end
+        SLAVE_SEND: begin
+          slave_state <= SLAVE_WAIT;
         end
         SLAVE_WAIT: begin
           if (!core_up) begin
@@ -388,12 +405,17 @@ module apb_regs (
   // Crossing, core half
   // ----------------------------------------------------------------
   // The held request is copied once the toggle is seen, then the access
-  // runs from the copy. Read data and the error flag stay put until the
-  // next request, and the APB half takes them after the acknowledge.
+  // runs from the copy. Read data and the error flag are loaded in the
+  // run cycle and the acknowledge follows one cycle later, so a rst_n
+  // that cuts the run also stops the acknowledge. The acknowledge, read
+  // data and error flag are cleared only while both resets are low.
+  // While the core is held in reset, seen as core_run low on clk, a
+  // pending request is acknowledged with the error flag set.
 
   typedef enum logic [1:0] {
     ACCESS_IDLE,
     ACCESS_RUN,
+    ACCESS_ACK,
     ACCESS_CAL
   } access_state_t;
 
@@ -410,6 +432,8 @@ module apb_regs (
   logic       mbist_refused;
   logic       access_enable;
   logic       access_clk;
+  logic       access_refused;
+  logic       ack_send;
   logic       result_enable;
   logic       result_clk;
 
@@ -420,16 +444,18 @@ module apb_regs (
   assign cal_read_done = (access_state == ACCESS_CAL) && cal_ack && !cal_write;
   assign mbist_refused = access_store && (access_addr == ADDR_MBIST_CTRL) && access_wdata[0] && printing;
 
-  always_ff @(posedge core_clk or negedge rst_xcore_n) begin
-    if (!rst_xcore_n) begin
+  assign access_refused = !core_run && (request_seen != ack_toggle);
+  assign ack_send = (access_state == ACCESS_ACK) || ((access_state == ACCESS_CAL) && cal_ack);
+
+  always_ff @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       access_state <= ACCESS_IDLE;
-      ack_toggle   <= 1'b0;
       cal_req      <= 1'b0;
       cal_write    <= 1'b0;
     end else begin
       case (access_state)
         ACCESS_IDLE: begin
-          if (request_seen != ack_toggle) begin
+          if (access_enable) begin
             access_state <= ACCESS_RUN;
           end
         end
@@ -439,14 +465,15 @@ module apb_regs (
             cal_req      <= 1'b1;
             cal_write    <= !access_wdata[1];
           end else begin
-            access_state <= ACCESS_IDLE;
-            ack_toggle   <= !ack_toggle;
+            access_state <= ACCESS_ACK;
           end
+        end
+        ACCESS_ACK: begin
+          access_state <= ACCESS_IDLE;
         end
         default: begin
           if (cal_ack) begin
             access_state <= ACCESS_IDLE;
-            ack_toggle   <= !ack_toggle;
             cal_req      <= 1'b0;
           end
         end
@@ -454,19 +481,27 @@ module apb_regs (
     end
   end
 
+  always_ff @(posedge core_clk or negedge rst_xcore_n) begin
+    if (!rst_xcore_n) begin
+      ack_toggle <= 1'b0;
+    end else if (ack_send || access_refused) begin
+      ack_toggle <= !ack_toggle;
+    end
+  end
+
   // Held request
-  assign access_enable = (access_state == ACCESS_IDLE) && (request_seen != ack_toggle);
+  assign access_enable = (access_state == ACCESS_IDLE) && (request_seen != ack_toggle) && core_run;
 
   clock_gate u_cg_access (
     .clk         (core_clk),
     .enable      (access_enable),
     .test_enable (scan_en),
     .gclk        (access_clk),
-    .reset_n     (rst_xcore_n)
+    .reset_n     (rst_core_n)
   );
 
-  always_ff @(posedge access_clk or negedge rst_xcore_n) begin
-    if (!rst_xcore_n) begin
+  always_ff @(posedge access_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       access_addr  <= 6'h00;
       access_wdata <= 8'h00;
       access_write <= 1'b0;
@@ -478,7 +513,7 @@ module apb_regs (
   end
 
   // Read data and error
-  assign result_enable = (access_state == ACCESS_RUN);
+  assign result_enable = (access_state == ACCESS_RUN) || access_refused;
 
   clock_gate u_cg_result (
     .clk         (core_clk),
@@ -492,6 +527,9 @@ module apb_regs (
     if (!rst_xcore_n) begin
       core_rdata <= 8'h00;
       core_error <= 1'b0;
+    end else if (access_refused) begin
+      core_rdata <= 8'h00;
+      core_error <= 1'b1;
     end else begin
       core_rdata <= access_write ? 8'h00 : read_value;
       core_error <= mbist_refused;

@@ -121,7 +121,7 @@ module chicory (
   // Scan chains leave on the output link pins in test mode
   assign out_data_pad = test_mode_core ? scan_out_core : out_data_core;
 
-  sg13g2_IOPadOut4mA u_pad_in_ready (.pad(in_ready), .c2p(in_ready_core));
+  sg13g2_IOPadOut16mA u_pad_in_ready (.pad(in_ready), .c2p(in_ready_core));
   sg13g2_IOPadOut4mA u_pad_prdata_0 (.pad(prdata[0]), .c2p(prdata_core[0]));
   sg13g2_IOPadOut4mA u_pad_prdata_1 (.pad(prdata[1]), .c2p(prdata_core[1]));
   sg13g2_IOPadOut4mA u_pad_prdata_2 (.pad(prdata[2]), .c2p(prdata_core[2]));

@@ -58,6 +58,7 @@ module chicory_core #(
   logic                    rst_apb_n;
   logic                    rst_xcore_n;
   logic                    rst_xapb_n;
+  logic                    core_run;
 
   logic                    byte_valid;
   logic [7:0]              byte_data;
@@ -175,7 +176,8 @@ module chicory_core #(
     .rst_out_n    (rst_out_n),
     .rst_apb_n    (rst_apb_n),
     .rst_xcore_n  (rst_xcore_n),
-    .rst_xapb_n   (rst_xapb_n)
+    .rst_xapb_n   (rst_xapb_n),
+    .core_run     (core_run)
   );
 
   // ----------------------------------------------------------------
@@ -435,6 +437,7 @@ module chicory_core #(
     .core_clk         (core_clk),
     .rst_core_n       (rst_core_n),
     .rst_xcore_n      (rst_xcore_n),
+    .core_run         (core_run),
     .print_go         (print_go),
     .head_fault_n     (head_fault_n),
     .printing         (printing),

@@ -21,7 +21,8 @@ module clock_reset (
   output logic rst_out_n,
   output logic rst_apb_n,
   output logic rst_xcore_n,
-  output logic rst_xapb_n
+  output logic rst_xapb_n,
+  output logic core_run
 );
 
   logic divide_state;
@@ -30,7 +31,8 @@ module clock_reset (
   logic apb_sync_n;
   logic xcore_sync_n;
   logic xapb_sync_n;
-  logic either_rst_n;
+  logic run_sync;
+  logic both_rst_n;
 
   // ----------------------------------------------------------------
   // Clocks
@@ -87,7 +89,11 @@ module clock_reset (
   // Reset synchronizers
   // ----------------------------------------------------------------
 
-  assign either_rst_n = rst_n_pad & presetn_pad;
+  // The registers that carry the APB handshake between the two domains
+  // are cleared only while both resets are low. Each reset alone reaches
+  // the other half as data, through run_sync here and through the core
+  // reset's own synchronizer on apb_clk, so it acts there on a clock edge.
+  assign both_rst_n = rst_n_pad | presetn_pad;
 
   sync_cell u_sync_core (
     .clk   (core_clk),
@@ -112,16 +118,24 @@ module clock_reset (
 
   sync_cell u_sync_xcore (
     .clk   (core_clk),
-    .rst_n (either_rst_n),
+    .rst_n (both_rst_n),
     .d     (1'b1),
     .q     (xcore_sync_n)
   );
 
   sync_cell u_sync_xapb (
     .clk   (apb_clk),
-    .rst_n (either_rst_n),
+    .rst_n (both_rst_n),
     .d     (1'b1),
     .q     (xapb_sync_n)
+  );
+
+  // rst_n sampled as data on core_clk, so that it falls on a clock edge
+  sync_cell u_sync_run (
+    .clk   (core_clk),
+    .rst_n (both_rst_n),
+    .d     (rst_n_pad),
+    .q     (run_sync)
   );
 
   // Resets held inactive in test mode
@@ -130,6 +144,7 @@ module clock_reset (
   assign rst_apb_n   = apb_sync_n | test_mode;
   assign rst_xcore_n = xcore_sync_n | test_mode;
   assign rst_xapb_n  = xapb_sync_n | test_mode;
+  assign core_run    = run_sync | test_mode;
 
   // The output link domain takes the core reset. Its release comes one
   // core cycle before the first divider edge, so it is synchronous
