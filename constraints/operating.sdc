@@ -85,10 +85,12 @@ set link_inputs [get_ports {in_data[*] in_valid}]
 set_input_delay -clock link_in_clk -max 4.5 $link_inputs
 set_input_delay -clock link_in_clk -min 1.0 $link_inputs
 
-# in_ready is flow control, which the host reads with a byte count of
-# slack, so it has a bound and no hold check.
-set_max_delay -ignore_clock_latency 10.0 -to [get_ports in_ready]
-set_false_path -hold -to [get_ports in_ready]
+# in_ready is valid at its pad 6.5 ns after the in_clk edge at the
+# in_clk pad and holds until 1.0 ns after the next, so a host samples
+# it on the following edge with 3.5 ns for both board flights and its
+# own setup.
+set_output_delay -clock link_in_clk -max 3.5 [get_ports in_ready]
+set_output_delay -clock link_in_clk -min -1.0 [get_ports in_ready]
 
 # ------------------------------------------------------------------
 # Output link

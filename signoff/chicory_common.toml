@@ -139,9 +139,15 @@ to     = ["u_core.u_regs.u_sync_core_up.sync_stage1"]
 reason = "core reset state, a register output read by the APB half of the crossing"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+to     = ["u_core.u_clk.u_sync_run.sync_stage1"]
+reason = "core reset level as data into a two-stage synchronizer on core_clk, which answers a pending APB request with an error while the core is in reset"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
-reason = "both resets assert asynchronously and are released through a synchronizer in each clock domain that they reach"
+reason = "both resets assert asynchronously and are released through a synchronizer in each clock domain that they reach; the registers of the APB handshake are cleared only while both are low"
 
 [[crossing]]
 scheme = "qualified"
