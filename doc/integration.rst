@@ -219,9 +219,9 @@ in the following steps.
    trapezoid queue). Write 0x20 to IRQ_STATUS to clear the event.
 6. Wait for STATUS bit 1 (CLEARING) to fall, 258 core cycles after done.
    in_ready rises on the third in_clk edge after that.
-7. Load the calibration, TILT and TOL again. A run that passes leaves every
-   calibration entry, the image and the queue at zero. After a run that
-   fails, the memory contents are not defined.
+7. Load the calibration again. A run that passes leaves every calibration
+   entry, the image and the queue at zero. After a run that fails, the
+   memory contents are not defined.
 
 The write reaches the core through a two-stage synchronizer, so each event
 can come one core cycle later than given. The whole run, with the image
@@ -414,8 +414,9 @@ counters and VERSION, as section 7.1 of the Interface Datasheet gives.
 -------------------------------
 
 Software reads VERSION at APB address 0x01, which answers without wait
-states whenever presetn is high. It reads 0x02 on release 2.1 and 0x01 on
-every earlier release, which all count alike. Release 3.0 has the function
+states once presetn has been high for three pclk cycles, and with up to
+three before that. It reads 0x02 on release 2.1 and 0x01 on every earlier
+release, which all count alike. Release 3.0 has the function
 of release 2.1 and also reads 0x02, because software sees no difference
 between them.
 

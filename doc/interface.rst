@@ -62,6 +62,9 @@ chk_pair[1:0]      out    clk         Two-rail checker output (section 6)
 gpio[11:0]         inout  pclk        General-purpose I/O
 =================  =====  ==========  ==============================================
 
+in_clk must run continuously while rst_n is high, because a byte reaches the
+input FIFO only on the in_clk edge after the one that samples it.
+
 2.2 Supply pins
 ---------------
 
@@ -128,7 +131,7 @@ never both fire the nozzle on it.
 
 The host must keep to these rules. The chip counts a record that breaks the
 first one in BAD_RECORDS and draws it anyway. A record with lines = 0 is
-skipped and counted.
+skipped and counted in BAD_RECORDS.
 
 - (lines - 1) x pitch is at most 31 slots.
 - The calibration gives an offset (section 4.1) of at most 60 slots on every
@@ -170,8 +173,9 @@ fire_slot + 1 is closed. The open window runs from fire_slot + 2 to
 clear_slot + 128, where clear_slot is the last slot whose image words have
 all been cleared. clear_slot advances in slot order only.
 
-- A drop whose slot lies below fire_slot + 2 when it leaves the mapper, or
-  when it reaches its bank, is late. It is discarded and counted in LATE.
+- A live drop whose slot lies below fire_slot + 2 when it leaves the
+  mapper, or when it reaches its bank, is late. It is discarded and
+  counted in LATE.
 - The mapper holds a group while any of its live drops has s + budget above
   clear_slot + 128. Holding is not an error.
 
@@ -297,7 +301,8 @@ clk runs and rst_n is high.
 5.2 Ticks
 ---------
 
-enc_tick is asynchronous. Its rising edge, after a two-stage synchronizer,
+enc_tick is asynchronous, and each of its levels must last at least two
+core clock periods. Its rising edge, after a two-stage synchronizer,
 starts the stream of slot fire_slot + 1, and fire_slot advances to it. The
 first byte of that slot is in the output register at most nine core cycles
 after the tick reaches the pad (seven by design). The bound holds for a tick
@@ -329,7 +334,8 @@ writes zero to every image word and zeroes the predicted parity. This takes
 
 Printing is active while CTRL.PRINT_EN is set, print_go is high,
 head_fault_n is high, and neither the image clear nor MBIST runs. print_busy
-shows this state. print_go and head_fault_n are synchronized before use.
+shows this state. print_go and head_fault_n are synchronized before use,
+and each of their levels must last at least two core clock periods.
 While printing is not active, records are still drawn into the open window.
 A held tick and a running stream still finish when printing stops. An MBIST
 run or image clear resets the sequencer, so a stream in progress is cut
@@ -376,7 +382,8 @@ Edge                        Event
 A run that passes leaves every image word at zero and every calibration
 entry at zero, so that CAL_CMD 2 then returns 0x00 in CAL_LO and CAL_HI for
 every nozzle and every nozzle is live with a delay of 0. The trapezoid queue
-is empty, and fire_slot and clear_slot are 0. The host must load its
+is empty, and fire_slot and clear_slot are 0. Registers keep their values
+through a run, except as this section states. The host must load its
 calibration again after a run. After a run that fails, the memory contents
 are not defined.
 
@@ -390,8 +397,10 @@ checker onto chk_pair. Codes 01 and 10 mean no error, and 00 and 11 mean an
 error. The code is updated when the last word of each slot has been read,
 and alternates between 01 and 10 on every slot that checks good, so a stuck
 rail is seen. After reset chk_pair is 01, and the first good slot shows 10.
-The phase changes only on good slots. A mismatch shows 00 or 11 until the
-next slot is checked, and is counted in PARITY_ERRORS.
+The phase changes only on good slots. MBIST and the image clear leave
+chk_pair and its phase as they were, and only rst_n returns it to 01. A
+mismatch shows 00 or 11 until the next slot is checked, and is counted in
+PARITY_ERRORS.
 
 Writing PARITY_INJECT inverts one group of the prediction of the next placed
 drop, so the checker can be shown to respond.
@@ -403,7 +412,10 @@ drop, so the checker can be shown to respond.
 ----------
 
 The APB slave follows the APB protocol with 8-bit address and data.
-Registers marked APB answer without wait states. Registers marked core lie in
+Registers marked APB answer without wait states. An access that starts
+within three pclk cycles after presetn rises waits, with pready low, until
+the slave's reset synchronizer has released it (up to three wait states).
+Registers marked core lie in
 the core clock domain and are reached through a handshake, so pready is low
 for up to about eight pclk cycles. A core access while the core is in reset
 ends with pslverr high, reads 0 and has no effect. A pending access ends so
@@ -420,6 +432,10 @@ Counters are 24 bits. Reading a counter's byte 0 copies bytes 1 and 2 into
 one holding register shared by all counters, which the next reads of bytes 1
 and 2 return. Counters are cleared by rst_n and by a write to CNT_CLEAR,
 which also clears the holding register.
+
+FIRE_SLOT and CLEAR_SLOT have no holding register and are read live, so
+software reads the high byte, the low byte and the high byte again, and
+repeats the three reads when the two high bytes differ.
 
 A CNT_CLEAR write that meets a counter's event in the same cycle clears the
 counter, and that event is not counted.
@@ -453,14 +469,15 @@ Address  Name            Access  Side   Content
 0x04     TOL             RW      core   Bits 1:0 move tolerance, 0 to 3 slots
 0x05     TILT_LO         RW      core   TILT bits 7:0
 0x06     TILT_HI         RW      core   TILT bits 15:8
-0x07     PARITY_INJECT   RW      core   Write bit 2 to arm, bits 1:0 group; bit 2 reads
-                                        1 while armed
+0x07     PARITY_INJECT   RW      core   Write bit 2 to arm, bits 1:0 group
+                                        (read 0). Bit 2 reads 1 while armed
 0x08     CAL_INDEX_LO    RW      core   Nozzle bits 7:0
 0x09     CAL_INDEX_HI    RW      core   Bit 0 nozzle bit 8
 0x0A     CAL_LO          RW      core   Delay fraction byte
 0x0B     CAL_HI          RW      core   Bit 7 dead, bits 6:0 delay integer
 0x0C     CAL_CMD         W       core   1 writes CAL_LO and CAL_HI to the nozzle,
-                                        2 reads the nozzle into them
+                                        2 reads the nozzle into them. Other
+                                        values are ignored
 0x0D     IRQ_STATUS      RW1C    core   Bit 0 parity error, 1 overrun, 2 late drop,
                                         3 discarded drop, 4 bad record, 5 MBIST done,
                                         6 head fault
@@ -482,7 +499,9 @@ Address  Name            Access  Side   Content
 0x32     FIRE_SLOT_HI    RO      core   fire_slot bits 15:8
 0x33     CLEAR_SLOT_LO   RO      core   clear_slot bits 7:0
 0x34     CLEAR_SLOT_HI   RO      core   clear_slot bits 15:8
-0x35     QUEUE_LEVEL     RO      core   Records in the trapezoid queue, 0 to 128
+0x35     QUEUE_LEVEL     RO      core   Records stored and not yet taken by the
+                                        edge stepper, 0 to 128. Up to 11 more can
+                                        be held in the drawing pipeline
 0x38     GPIO_OUT_LO     RW      APB    gpio[7:0] output value
 0x39     GPIO_OUT_HI     RW      APB    Bits 3:0 gpio[11:8] output value
 0x3A     GPIO_OE_LO      RW      APB    gpio[7:0] output enable

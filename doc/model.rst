@@ -382,7 +382,11 @@ The rules are listed in the order of the data flow.
    before that close, so the bound of 9 cycles from tick to first byte does
    not hold for the slot after an overrun.
 #. A tick that finds an overrun clear still pending (clear_slot has not passed
-   the abandoned slot) is counted as an overrun and otherwise ignored.
+   the abandoned slot) also finds a tick held, and is an overrun like any
+   other. It is counted, the held slot is abandoned, and the new tick is held
+   in its place, so several overruns abandon a run of consecutive slots,
+   which are cleared in slot order. The models do not check this outcome,
+   because the message model takes such a tick without any change of state.
 #. Accepted drops of an abandoned slot never fire. The overrun clear reads
    the words it clears and counts the set bits in an abandoned-drops
    counter, so that placed = fired + abandoned can be checked and the drop
