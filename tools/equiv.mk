@@ -74,16 +74,21 @@ equiv-synth: $(NETLIST)
 # ------------------------------------------------------------------
 
 # The golden is the RTL of the commit that folded release 2.1 in, before
-# any clock gate. Each register of the gated synthesis must match its
-# twin there, so no gate's enable is narrower than the loads it covers.
+# any clock gate, with the reset-crossing mend of the APB handshake
+# written into it without gates (tools/equiv_gating_golden.patch). Each
+# register of the gated synthesis must match its twin there, so no
+# gate's enable is narrower than the loads it covers.
 GATING_GOLDEN_COMMIT ?= 6369776
+GATING_GOLDEN_PATCH  ?= tools/equiv_gating_golden.patch
 GATING_DIR           := $(BUILD)/equiv_gating
 GATING_GOLDEN_RTL    := $(GATING_DIR)/golden
 
-$(GATING_DIR)/in/ref.v: $(DESIGN_JSON) tools/equiv_pads.v tools/equiv_boxes.v tools/equiv.mk
+$(GATING_DIR)/in/ref.v: $(DESIGN_JSON) tools/equiv_pads.v tools/equiv_boxes.v tools/equiv.mk $(GATING_GOLDEN_PATCH)
 	@mkdir -p $(@D) $(GATING_GOLDEN_RTL)
 	rm -rf $(GATING_GOLDEN_RTL)/rtl
 	git archive $(GATING_GOLDEN_COMMIT) rtl | tar -x -C $(GATING_GOLDEN_RTL)
+	patch --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(GATING_GOLDEN_RTL) -p0 < $(GATING_GOLDEN_PATCH) > $(GATING_DIR)/golden_patch.log 2>&1 \
+	    || { cat $(GATING_DIR)/golden_patch.log; exit 1; }
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES)) --all-boxes \
 	    -o $@ --findings $(GATING_DIR)/in/findings.txt tools/equiv_pads.v tools/equiv_boxes.v \
 	    $(addprefix $(GATING_GOLDEN_RTL)/rtl/,$(notdir $(RTL_FILES))) > $(GATING_DIR)/ref.log 2>&1 || { grep -E 'ERROR' $(GATING_DIR)/ref.log; exit 1; }
