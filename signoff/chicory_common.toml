@@ -67,6 +67,14 @@ driver = "sg13g2_IOPadOut4mA"
 name    = ["in_ready"]
 load_ff = 8000
 
+# in_ready is valid at its pad 6.5 ns after the in_clk edge and holds
+# 1.0 ns past the next, so the host samples it on the next edge
+# (Interface Datasheet, section 3.1).
+[[timing.port]]
+name      = ["in_ready"]
+modes     = ["func", "mbist"]
+output_ns = [-1.0, 3.5]
+
 [[timing.port]]
 name    = ["print_busy", "irq", "chk_pair*"]
 load_ff = 10000
