@@ -6,20 +6,20 @@ chicory,bench_tick_cycles,7
 chicory,bench_tol_drops_per_cycle,1.169
 chicory,bench_virus_from_ns,366264
 chicory,bench_virus_to_ns,483864
-chicory,cell_area_um2,883417
+chicory,cell_area_um2,885694
 chicory,core_area_um2,3.53128e+06
 chicory,die_area_um2,7.1824e+06
-chicory,excepted_endpoints,972
-chicory,exceptions,22
-chicory,hold_slack_ns,0.057968
-chicory,max_delays_ns,42
+chicory,excepted_endpoints,962
+chicory,exceptions,20
+chicory,hold_slack_ns,0.03013
+chicory,max_delays_ns,32
 chicory,peak_drops_per_lane,1
 chicory,period_ns,7.518
-chicory,power_mw,115.126
-chicory,setup_slack_ns,1.2411
-chicory,synth_cells,29588
-chicory,timed_endpoints,73240
-chicory,wire_length_um,3.35431e+06
+chicory,power_mw,114.711
+chicory,setup_slack_ns,0.45244
+chicory,synth_cells,30019
+chicory,timed_endpoints,74532
+chicory,wire_length_um,3.55045e+06
 chicory_150,bench_drops_per_cycle,4
 chicory_150,bench_lanes,4
 chicory_150,bench_slot_cycles,128
