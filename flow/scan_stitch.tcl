@@ -221,6 +221,26 @@ while {[llength $sinks] > $tree_fanout} {
     set sinks $drivers
     incr level
 }
+
+# On the 150 MHz layout the last drivers lay over a millimetre from the
+# pad, and the pad's own output reached a 1.28 ns slew against 1.2 ns.
+# A root buffer at the core edge next to the pad takes that wire there.
+if {[info exists scan_enable_root_buffer] && $scan_enable_root_buffer} {
+    set root [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_8] scan_enable_root]
+    set root_net [odb::dbNet_create [block] scan_enable_root_net]
+    [$root findITerm X] connect $root_net
+    foreach driver $sinks {
+        [[lindex $driver 0] findITerm A] connect $root_net
+    }
+    set sinks [list [list $root]]
+    lassign [[[instance_named {^u_pad_scan_en$}] findITerm p2c] getAvgXY] found pad_x pad_y
+    set core [[block] getCoreArea]
+    set root_x [expr {max($pad_x, [$core xMin] + 10000)}]
+    $root setLocation $root_x $pad_y
+    $root setPlacementStatus PLACED
+    incr buffers
+}
+
 foreach driver $sinks {
     [[lindex $driver 0] findITerm A] connect $enable_net
 }

@@ -11,3 +11,6 @@ set grade_die_size       2680.0
 # worst path, so the macros' clocks lead the registers by more. Their
 # input hold is repaired as at 133 MHz.
 set sram_clock_lead      0.6
+
+# The scan enable tree gets a root buffer next to the pad (scan_stitch).
+set scan_enable_root_buffer 1
