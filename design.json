@@ -72,7 +72,9 @@
       "+test=records",
       "+test=ticks",
       "+test=tolerance",
-      "+test=edges"
+      "+test=edges",
+      "+test=reset_edges",
+      "+test=link_full"
     ]
   },
   "spec": "doc/interface.rst",

@@ -8,7 +8,8 @@
 SIM_RANDOM_START ?=
 
 BENCH_DIR    := build/bench$(GRADE_SUFFIX)
-BENCH_TESTS  := workload virus mbist resets forwarding credits records ticks tolerance edges
+BENCH_TESTS  := workload virus mbist resets forwarding credits records ticks tolerance edges \
+                reset_edges link_full
 BENCH_PERIOD := $(CORE_PERIOD)
 BENCH_SEED   ?= 1
 
@@ -38,3 +39,23 @@ virus-activity: $(RTL_FILES) $(BENCH_SOURCES) tb/bench.f tb/activity_probe.sv
 	$(call simulate,$(KIT_MODELS),+define+FUNCTIONAL $(RTL_FILES) -f tb/bench.f tb/activity_probe.sv,chicory_tb,--seed $(BENCH_SEED) +test=virus +period_ns=$(BENCH_PERIOD)) > $(BENCH_DIR)/virus_activity.log 2>&1
 	@tail -n 1 $(BENCH_DIR)/virus_activity.log | grep -q '^BENCH PASS' || { echo "failed: $(BENCH_DIR)/virus_activity.log"; exit 1; }
 	@grep -h '^FIGURE' $(BENCH_DIR)/virus_activity.log
+
+# ------------------------------------------------------------------
+# Input link bad case
+# ------------------------------------------------------------------
+
+# A host that sends one byte more than the in_ready rule allows must
+# lose a byte once the queue is full, so the run must fail.
+.PHONY: bench-link-bad
+bench-link-bad: $(RTL_FILES) $(BENCH_SOURCES) tb/bench.f
+	@mkdir -p $(BENCH_DIR)
+	@$(call simulate,$(KIT_MODELS),+define+FUNCTIONAL $(RTL_FILES) -f tb/bench.f,chicory_tb,--seed $(BENCH_SEED) \
+	    +test=link_full +link_extra=1 +period_ns=$(BENCH_PERIOD)) > $(BENCH_DIR)/link_bad.log 2>&1; \
+	if tail -n 1 $(BENCH_DIR)/link_bad.log | grep -q '^BENCH FAIL' && grep -q '^ERROR' $(BENCH_DIR)/link_bad.log; then \
+	    grep -E '^ERROR .*(REQUESTED [0-9]+, model|BAD_RECORDS [0-9]+, model)' $(BENCH_DIR)/link_bad.log; \
+	    echo "link_full failed with one byte past the in_ready rule, as it must"; \
+	else \
+	    echo "link_full passed a host that sends one byte past the in_ready rule, see $(BENCH_DIR)/link_bad.log"; exit 1; \
+	fi
+
+include tools/reset_edges.mk

@@ -233,8 +233,12 @@ module chicory_tb;
   bit           link_ready_seen  = 0;
   int           link_bytes_sent  = 0;
   bit           link_slack       = 0;
+  int           link_allowance   = 4;
   int           link_slack_left  = 4;
   int           link_slack_bytes = 0;
+  int           link_stops       = 0;
+  bit           link_at_pin      = 0;
+  real          link_pin_delay   = 0.0;
 
   // in_ready is a register on in_clk, so it is sampled half a period
   // after the edge that sets it. A byte goes where in_ready was high
@@ -242,7 +246,8 @@ module chicory_tb;
   // after the first edge at which it is low. in_data carries noise while
   // in_valid is low.
   always @(negedge in_clk)
-    link_ready_seen = (in_ready === 1'b1);
+    if (!link_at_pin)
+      link_ready_seen = (in_ready === 1'b1);
 
   realtime      link_taken_time  = 0.0;
 
@@ -250,7 +255,7 @@ module chicory_tb;
     if (in_valid === 1'b1 && rst_n === 1'b1)
       link_taken_time = $realtime;
     if (link_ready_seen)
-      link_slack_left = 4;
+      link_slack_left = link_allowance;
     if (rst_n !== 1'b1) begin
       link_queue.delete();
       in_valid <= 1'b0;
@@ -259,6 +264,8 @@ module chicory_tb;
       if (!link_ready_seen) begin
         link_slack_left  = link_slack_left - 1;
         link_slack_bytes = link_slack_bytes + 1;
+        if (link_slack_left == 0)
+          link_stops = link_stops + 1;
       end
       in_valid <= 1'b1;
       in_data  <= link_queue.pop_front();
@@ -2268,6 +2275,450 @@ module chicory_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Test: reset_edges
+  // ----------------------------------------------------------------
+
+  // A core request leaves on the second pclk edge of its transfer. Each
+  // point of a sweep starts a transfer of its own and drops one reset at
+  // an offset from a clk edge after that departure (edge 1 is the first),
+  // or for rst_n also from a pclk edge after it while the read waits.
+  // Windows are in ps, and -1 takes half a clk period, so the default clk
+  // windows join up.
+  int sweep_step_ps        = 250;
+  int sweep_before_ps      = -1;
+  int sweep_after_ps       = -1;
+  int sweep_first_edge     = 1;
+  int sweep_edges          = 6;
+  int sweep_pclk_edges     = 3;
+  int sweep_pclk_before_ps = 1000;
+  int sweep_pclk_after_ps  = 1000;
+  string sweep_parts       = "write,cal,read";
+
+  // Transfer end counted from rst_n's fall: two synchronizer edges, one
+  // more where rst_n meets an edge on its way in, the answer and the
+  // completing edge
+  localparam int PENDING_END_EDGES = 5;
+
+  // pready low for up to about eight pclk cycles (Interface Datasheet,
+  // section 7.1)
+  localparam int CORE_WAIT_STATES  = 8;
+
+  typedef struct {
+    bit on_pclk;
+    int number;
+    int offset_ps;
+  } sweep_point_t;
+
+  sweep_point_t sweep_points [$];
+  bit [7:0]     sweep_expected [bit [7:0]];
+
+  realtime clk_rise_time   = 0.0;
+  realtime clk_rise_period = 0.0;
+  int      pclk_edges      = 0;
+  bit      busy_watch      = 0;
+  int      busy_drops      = 0;
+
+  function automatic bit sweep_part(string name);
+    for (int i = 0; i + name.len() <= sweep_parts.len(); i++)
+      if (sweep_parts.substr(i, i + name.len() - 1) == name)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void make_sweep(bit with_pclk);
+    int lead;
+    int lag;
+    lead = (sweep_before_ps >= 0) ? sweep_before_ps : int'(clk_period * 500.0);
+    lag  = (sweep_after_ps >= 0) ? sweep_after_ps : int'(clk_period * 500.0);
+    sweep_points.delete();
+    for (int number = sweep_first_edge; number <= sweep_edges; number++)
+      for (int offset = -lead; offset < lag; offset += sweep_step_ps)
+        sweep_points.push_back('{on_pclk: 1'b0, number: number, offset_ps: offset});
+    if (with_pclk)
+      for (int number = 1; number <= sweep_pclk_edges; number++)
+        for (int offset = -sweep_pclk_before_ps; offset <= sweep_pclk_after_ps; offset += sweep_step_ps)
+          sweep_points.push_back('{on_pclk: 1'b1, number: number, offset_ps: offset});
+  endfunction
+
+  // Fall time of a point, from the pclk edge that starts its transfer
+  function automatic realtime sweep_time(sweep_point_t point, realtime start);
+    realtime departure;
+    realtime edge_time;
+    departure = start + 2 * PCLK_NS;
+    if (point.on_pclk)
+      return departure + point.number * PCLK_NS + point.offset_ps / 1000.0;
+    edge_time = clk_rise_time;
+    while (edge_time <= departure)
+      edge_time = edge_time + clk_rise_period;
+    return edge_time + (point.number - 1) * clk_rise_period + point.offset_ps / 1000.0;
+  endfunction
+
+  function automatic string point_name(sweep_point_t point);
+    return $sformatf("%0d ps from %s edge %0d after the departure", point.offset_ps,
+                     point.on_pclk ? "pclk" : "clk", point.number);
+  endfunction
+
+  task automatic check_sweep_registers(string where, bit [7:0] written);
+    bit [7:0] data;
+    foreach (sweep_expected[address]) begin
+      if (address == written)
+        continue;
+      reg_read(address, data);
+      if (data !== sweep_expected[address])
+        fail($sformatf("%s: register %h reads %h, expected %h", where, address, data,
+                       sweep_expected[address]));
+    end
+  endtask
+
+  // presetn alone for the minimum length across a write
+  task automatic presetn_point(sweep_point_t point, bit [7:0] address, bit [7:0] value);
+    bit [7:0] data;
+    bit error, done;
+    int length;
+    realtime dropped;
+    @(posedge pclk);
+    dropped = sweep_time(point, $realtime);
+    fork
+      begin
+        apb_now = 1;
+        apb_access(1'b1, address, value, data, error, done, length);
+      end
+      begin
+        wait_ns(dropped - $realtime);
+        presetn = 1'b0;
+        #(RESET_NS);
+        presetn = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic sweep_write(bit [7:0] address);
+    bit [7:0] old_value;
+    bit [7:0] new_value;
+    bit [7:0] data;
+    string where;
+    int errors_before;
+    int failing;
+    failing = 0;
+    make_sweep(1'b0);
+    old_value = sweep_expected[address];
+    foreach (sweep_points[i]) begin
+      where     = $sformatf("presetn %s, write %h", point_name(sweep_points[i]), address);
+      errors_before = errors;
+      new_value = ~old_value;
+      busy_drops = 0;
+      presetn_point(sweep_points[i], address, new_value);
+      reg_read(address, data);
+      if (data !== old_value && data !== new_value)
+        fail($sformatf("%s: reads %h, neither the old %h nor the new %h", where, data, old_value,
+                       new_value));
+      check_sweep_registers(where, address);
+      if (busy_drops != 0)
+        fail($sformatf("%s: print_busy fell", where));
+      if (errors != errors_before)
+        failing++;
+      old_value = data;
+      sweep_expected[address] = data;
+    end
+    $display("reset_edges: presetn across a write of %h, %0d points, %0d failing", address,
+             sweep_points.size(), failing);
+  endtask
+
+  // CAL_CMD 2 returns the entry of CAL_INDEX into CAL_LO and CAL_HI
+  task automatic read_entry(output bit [15:0] entry);
+    bit [7:0] low, high;
+    reg_write(CAL_CMD, 8'h02);
+    reg_read(CAL_LO, low);
+    reg_read(CAL_HI, high);
+    entry = {high, low};
+    sweep_expected[CAL_LO] = low;
+    sweep_expected[CAL_HI] = high;
+  endtask
+
+  task automatic sweep_calibration();
+    bit [15:0] old_entry;
+    bit [15:0] new_entry;
+    bit [15:0] entry;
+    string where;
+    int errors_before;
+    int failing;
+    failing = 0;
+    make_sweep(1'b0);
+    read_entry(old_entry);
+    foreach (sweep_points[i]) begin
+      where     = $sformatf("presetn %s, CAL_CMD 1", point_name(sweep_points[i]));
+      errors_before = errors;
+      new_entry = ~old_entry;
+      reg_write(CAL_LO, new_entry[7:0]);
+      reg_write(CAL_HI, new_entry[15:8]);
+      sweep_expected[CAL_LO] = new_entry[7:0];
+      sweep_expected[CAL_HI] = new_entry[15:8];
+      busy_drops = 0;
+      presetn_point(sweep_points[i], CAL_CMD, 8'h01);
+      check_sweep_registers(where, CAL_CMD);
+      read_entry(entry);
+      if (entry !== old_entry && entry !== new_entry)
+        fail($sformatf("%s: entry reads %h, neither the old %h nor the new %h", where, entry,
+                       old_entry, new_entry));
+      if (busy_drops != 0)
+        fail($sformatf("%s: print_busy fell", where));
+      if (errors != errors_before)
+        failing++;
+      old_entry = entry;
+    end
+    $display("reset_edges: presetn across CAL_CMD 1, %0d points, %0d failing",
+             sweep_points.size(), failing);
+  endtask
+
+  // rst_n alone for the minimum length across a read of a register that
+  // holds a value other than 0, from the departure on. A reset that falls
+  // before clk edge 4 after the departure reaches the core before the
+  // earliest edge that can send its answer, so the read must end with
+  // pslverr and 0. Later, the answer may reach the APB side before the
+  // reset is seen there, and the read may then end with the register's
+  // value instead. Points of the clk windows that lie in or past the
+  // first pclk window are left to that window.
+  task automatic sweep_read(bit [7:0] address);
+    bit [7:0] value;
+    bit [7:0] data;
+    bit error, done;
+    int length;
+    realtime start;
+    realtime dropped;
+    realtime answer_edge;
+    int dropped_edge;
+    int ended_edge;
+    int edges;
+    int edges_min;
+    int edges_max;
+    int edges_count [int];
+    int edges_usual;
+    int points;
+    int answered;
+    int failing;
+    string where;
+
+    make_sweep(1'b1);
+    value     = 8'h12;
+    edges_min = 1000;
+    edges_max = 0;
+    points    = 0;
+    answered  = 0;
+    failing   = 0;
+    foreach (sweep_points[i]) begin
+      value = ~value;
+      reg_write(address, value);
+      @(posedge pclk);
+      start   = $realtime;
+      dropped = sweep_time(sweep_points[i], start);
+      if (dropped < start + 2 * PCLK_NS)
+        continue;
+      if (!sweep_points[i].on_pclk && dropped >= start + 3 * PCLK_NS - sweep_pclk_before_ps / 1000.0)
+        continue;
+      answer_edge = sweep_time(sweep_point_t'{on_pclk: 1'b0, number: 4, offset_ps: 0}, start);
+      where = $sformatf("rst_n %s, read of %h", point_name(sweep_points[i]), address);
+      points++;
+      fork
+        begin
+          apb_now = 1;
+          apb_access(1'b0, address, 8'h00, data, error, done, length);
+          ended_edge = pclk_edges;
+        end
+        begin
+          wait_ns(dropped - $realtime);
+          rst_n        = 1'b0;
+          dropped_edge = pclk_edges;
+          #(RESET_NS);
+          rst_n = 1'b1;
+        end
+      join
+      reset_bench_state();
+
+      if (!done) begin
+        fail($sformatf("%s: never ended", where));
+        failing++;
+      end else if (!error && data === value && dropped >= answer_edge) begin
+        answered++;
+      end else if (!error || data !== 8'h00) begin
+        fail($sformatf("%s: ended with pslverr %0d and prdata %h (register %h)", where, error,
+                       data, value));
+        failing++;
+      end else begin
+        edges = ended_edge - dropped_edge;
+        edges_count[edges] = edges_count.exists(edges) ? edges_count[edges] + 1 : 1;
+        if (edges < edges_min)
+          edges_min = edges;
+        if (edges > edges_max)
+          edges_max = edges;
+        if (edges > PENDING_END_EDGES) begin
+          fail($sformatf("%s: ended %0d pclk edges after rst_n fell", where, edges));
+          failing++;
+        end
+      end
+    end
+
+    edges_usual = 0;
+    foreach (edges_count[n])
+      if (!edges_count.exists(edges_usual) || edges_count[n] > edges_count[edges_usual])
+        edges_usual = n;
+    $display("reset_edges: rst_n across a read of %h, %0d points, %0d failing, %0d answered before the reset was seen",
+             address, points, failing, answered);
+    if (points == answered)
+      fail("no read met rst_n while pending");
+    else
+      $display("reset_edges: pending read ended %0d pclk edges after rst_n fell (min %0d, max %0d)",
+               edges_usual, edges_min, edges_max);
+  endtask
+
+  // Normal core accesses at many clk and pclk phases
+  task automatic measure_wait_states();
+    bit [7:0] data;
+    bit error, done;
+    int length;
+    int read_max, write_max;
+    int read_min, write_min;
+    read_max  = 0;
+    write_max = 0;
+    read_min  = 1000;
+    write_min = 1000;
+    for (int i = 0; i < 96; i++) begin
+      repeat ($urandom_range(0, 2))
+        @(posedge pclk);
+      apb_access(i % 2, TILT_LO, 8'(i), data, error, done, length);
+      if (!done || error)
+        fail($sformatf("core access %0d ended with done %0d pslverr %0d", i, done, error));
+      if (i % 2) begin
+        write_max = (length - 2 > write_max) ? length - 2 : write_max;
+        write_min = (length - 2 < write_min) ? length - 2 : write_min;
+      end else begin
+        read_max = (length - 2 > read_max) ? length - 2 : read_max;
+        read_min = (length - 2 < read_min) ? length - 2 : read_min;
+        if (i > 0 && data !== 8'(i - 1))
+          fail($sformatf("TILT_LO reads %h, expected %h", data, 8'(i - 1)));
+      end
+    end
+    $display("reset_edges: a core read waits %0d to %0d pclk cycles, a write %0d to %0d (48 of each)",
+             read_min, read_max, write_min, write_max);
+    if (read_max > CORE_WAIT_STATES || write_max > CORE_WAIT_STATES)
+      fail($sformatf("core access with %0d wait states", read_max > write_max ? read_max : write_max));
+  endtask
+
+  task automatic test_reset_edges();
+    void'($value$plusargs("sweep_step_ps=%d", sweep_step_ps));
+    void'($value$plusargs("sweep_before_ps=%d", sweep_before_ps));
+    void'($value$plusargs("sweep_after_ps=%d", sweep_after_ps));
+    void'($value$plusargs("sweep_first_edge=%d", sweep_first_edge));
+    void'($value$plusargs("sweep_edges=%d", sweep_edges));
+    void'($value$plusargs("sweep_pclk_edges=%d", sweep_pclk_edges));
+    void'($value$plusargs("sweep_pclk_before_ps=%d", sweep_pclk_before_ps));
+    void'($value$plusargs("sweep_pclk_after_ps=%d", sweep_pclk_after_ps));
+    void'($value$plusargs("sweep_parts=%s", sweep_parts));
+    if (sweep_step_ps <= 0)
+      sweep_step_ps = 250;
+    watchdog_ns = 4.0e6;
+    void'($value$plusargs("sweep_watchdog_ns=%f", watchdog_ns));
+
+    power_up();
+    phase = "wait states";
+    measure_wait_states();
+
+    // Every core register that a write can reach at a known value,
+    // with printing on
+    phase = "set-up";
+    sweep_expected[CTRL]         = 8'h01;
+    sweep_expected[TOL]          = 8'h02;
+    sweep_expected[TILT_LO]      = 8'hA6;
+    sweep_expected[TILT_HI]      = 8'h12;
+    sweep_expected[CAL_INDEX_LO] = 8'h2C;
+    sweep_expected[CAL_INDEX_HI] = 8'h01;
+    sweep_expected[CAL_LO]       = 8'h96;
+    sweep_expected[CAL_HI]       = 8'h3B;
+    sweep_expected[IRQ_STATUS]   = 8'h00;
+    sweep_expected[IRQ_ENABLE]   = 8'h15;
+    sweep_expected[MBIST_CTRL]   = 8'h00;
+    foreach (sweep_expected[address])
+      if (address != CTRL && address != IRQ_STATUS && address != MBIST_CTRL)
+        reg_write(address, sweep_expected[address]);
+    reg_write(CAL_CMD, 8'h01);
+    start_printing();
+    busy_watch = 1;
+
+    if (sweep_part("write")) begin
+      phase = "presetn across a write";
+      sweep_write(TILT_HI);
+    end
+    if (sweep_part("cal")) begin
+      phase = "presetn across CAL_CMD 1";
+      sweep_calibration();
+    end
+    busy_watch = 0;
+    reg_expect(STATUS, 8'h01, 8'h01);
+
+    if (sweep_part("read")) begin
+      phase = "rst_n across a read";
+      printing = 0;
+      sweep_read(TILT_LO);
+      wait_clear_done();
+    end
+  endtask
+
+  // ----------------------------------------------------------------
+  // Test: link_full
+  // ----------------------------------------------------------------
+
+  // The host keeps the in_ready rule at the pin on every edge it allows,
+  // while a record held at the window top keeps the queue full, three
+  // times over. +link_extra=N sends N bytes more after each low sample.
+  task automatic test_link_full();
+    int first;
+    int extra;
+    int stops;
+    real pin_delay;
+    realtime start;
+
+    watchdog_ns = 2.0e6;
+    extra = 0;
+    void'($value$plusargs("link_extra=%d", extra));
+    if ($value$plusargs("link_pin_delay_ns=%f", pin_delay))
+      link_pin_delay = pin_delay;
+    if (link_pin_delay < 0.0 || link_pin_delay > 6.5)
+      fail($sformatf("pin delay %0.2f ns outside 0 to 6.5 ns", link_pin_delay));
+    link_at_pin    = 1;
+    link_allowance = 4 + extra;
+
+    power_up();
+    set_calibration_zero();
+    load_calibration(0, 63);
+    configure(0, 0);
+    start_printing();
+    link_slack = 1;
+
+    for (int round = 0; round < 3; round++) begin
+      phase = $sformatf("queue full, round %0d", round);
+      first = fire_count + 132;
+      send_record(make_record(first, 1, 1, 36.0, 37.0));
+      for (int r = 0; r < 150; r++)
+        send_record(make_record(first, 1, 1, 8.0 * (r % 8), 8.0 * (r % 8) + 3.0 + (r / 8) % 3));
+      stops = link_stops;
+      start = $realtime;
+      while (link_stops == stops && $realtime - start < 40000.0)
+        @(posedge in_clk);
+      if (link_stops == stops)
+        fail("the host never sent its last byte after in_ready fell");
+      #(20 * IN_CLK_NS);
+      reg_expect(QUEUE_LEVEL, 8'd128);
+      reg_expect(STATUS, 8'h10, 8'h18);
+      if (in_ready !== 1'b0)
+        fail("in_ready high with the queue full");
+      stream_through(first + 1, SLOT_CYCLES);
+      wait_drawn();
+    end
+    link_slack = 0;
+    note($sformatf("%0d bytes sent after in_ready fell, %0d times all that the host may send",
+                   link_slack_bytes, link_stops));
+  endtask
+
+  // ----------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------
 
@@ -2293,17 +2744,19 @@ module chicory_tb;
     $display("NOTE run %s, clk period %0.3f ns", test_name, clk_period);
 
     case (test_name)
-      "workload":   test_workload();
-      "virus":      test_virus();
-      "mbist":      test_mbist();
-      "resets":     test_resets();
-      "forwarding": test_forwarding();
-      "credits":    test_credits();
-      "records":    test_records();
-      "ticks":      test_ticks();
-      "tolerance":  test_tolerance();
-      "edges":      test_edges();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "virus":       test_virus();
+      "mbist":       test_mbist();
+      "resets":      test_resets();
+      "forwarding":  test_forwarding();
+      "credits":     test_credits();
+      "records":     test_records();
+      "ticks":       test_ticks();
+      "tolerance":   test_tolerance();
+      "edges":       test_edges();
+      "reset_edges": test_reset_edges();
+      "link_full":   test_link_full();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();
 
@@ -2322,5 +2775,33 @@ module chicory_tb;
       $display("BENCH FAIL");
     $finish;
   end
+
+  // ----------------------------------------------------------------
+  // Pin watchers
+  // ----------------------------------------------------------------
+
+  // These processes stay below all others, so that the random streams
+  // of the processes above, which take their seeds in this order, are
+  // those of the runs without them.
+
+  // With link_at_pin the host reads in_ready as the pin shows it 10 ps
+  // before the rising edge, link_pin_delay after the chip drives it.
+  always @(posedge in_clk)
+    if (link_at_pin) begin
+      #(IN_CLK_NS - 0.01 - link_pin_delay);
+      link_ready_seen = (in_ready === 1'b1);
+    end
+
+  always @(posedge clk) begin
+    clk_rise_period = $realtime - clk_rise_time;
+    clk_rise_time   = $realtime;
+  end
+
+  always @(posedge pclk)
+    pclk_edges = pclk_edges + 1;
+
+  always @(print_busy)
+    if (busy_watch && print_busy !== 1'b1)
+      busy_drops = busy_drops + 1;
 
 endmodule
