@@ -64,9 +64,9 @@ each cell are given in the following table.
 Pad cell               Pads   Drive    Signals
 =====================  =====  =======  ===============================================
 sg13g2_IOPadIn         38     none     Every input but gpio
-sg13g2_IOPadOut4mA     15     4 mA     in_ready, prdata[7:0], pready, pslverr,
-                                       print_busy, irq, chk_pair[1:0]
-sg13g2_IOPadOut16mA    10     16 mA    out_clk, out_frame, out_data[7:0]
+sg13g2_IOPadOut4mA     14     4 mA     prdata[7:0], pready, pslverr, print_busy,
+                                       irq, chk_pair[1:0]
+sg13g2_IOPadOut16mA    11     16 mA    in_ready, out_clk, out_frame, out_data[7:0]
 sg13g2_IOPadInOut4mA   12     4 mA     gpio[11:0]
 sg13g2_IOPadVdd        5      supply   VDD
 sg13g2_IOPadVss        5      supply   VSS
@@ -109,15 +109,23 @@ the board must meet are given in the following table.
 Pins                                     Clock       Budget
 =======================================  ==========  ===============================
 in_data[7:0], in_valid (inputs)          in_clk      4.5 ns max, 1.0 ns min
+in_ready (output)                        in_clk      3.5 ns max, -1.0 ns min
 out_data[7:0], out_frame (outputs)       out_clk     5.7 ns max, 0 ns min
 psel, penable, pwrite, paddr, pwdata     pclk        16 ns max, 2 ns min
 prdata[7:0], pready, pslverr             pclk        18 ns max, 0 ns min
 =======================================  ==========  ===============================
 
-in_ready is flow control and is read with the byte count of slack that the
-Interface Datasheet gives in section 3.1. enc_tick, print_go, head_fault_n,
-rst_n, presetn and the gpio inputs are asynchronous, and print_busy, irq,
-chk_pair and the gpio outputs are read at the reader's own pace.
+in_ready is therefore valid at its pad at most 6.5 ns after the in_clk edge
+that launches it and holds until at least 1.0 ns after the next edge, in
+func and mbist modes at both corners. The host samples it on the next edge,
+which leaves 3.5 ns for the in_clk trace to the chip, the in_ready trace back
+and the host's own setup time, and the host must hold for at most 1.0 ns
+plus both traces. The bytes that a host may still send after it samples
+in_ready low are given in section 3.1 of the Interface Datasheet.
+enc_tick, print_go, head_fault_n, rst_n, presetn and the gpio inputs are
+asynchronous, and each level of enc_tick, print_go and head_fault_n must last
+at least two core clock periods. print_busy, irq, chk_pair and the gpio
+outputs are read at the reader's own pace.
 
 4 Clocks
 ========
@@ -151,10 +159,25 @@ are given in the following table.
 =======  ========================================================  =======
 Reset    Clears                                                    Minimum
 =======  ========================================================  =======
-rst_n    Core, input link, output link, the core half of the APB   160 ns
-         crossing
-presetn  APB registers, GPIO, the APB half of the crossing         160 ns
+rst_n    Core, input link, output link                             160 ns
+presetn  APB slave, APB registers, GPIO                            160 ns
 =======  ========================================================  =======
+
+The registers that carry a core register access across the two clocks (the
+request toggle with the held address and data, the acknowledge toggle with
+the read data and error flag, and their synchronizers) are cleared only while
+both resets are low, as at power-up. A reset of one domain reaches the other
+only through a synchronizer, so it acts there on a clock edge:
+
+- While presetn alone is low, the core keeps printing and keeps its
+  registers. A write that had reached the core is completed there whole, and
+  its answer is dropped. After presetn rises, no core access starts until
+  that write has been acknowledged.
+- While rst_n alone is low, the core half answers every pending or new core
+  access with an error, so each ends with pslverr high and reads 0, even
+  where rst_n has risen again before the answer. A pending access ends four
+  pclk edges after rst_n falls, or five where a synchronizer resolves late.
+  An access that the core answered before rst_n fell ends with its data.
 
 The minimum is four periods of pclk, the slowest clock that each reset must
 clear, so it holds with all three clocks running. After every release of
@@ -324,7 +347,7 @@ models, because with several corners loaded the fast model would take the
 slow corner's clock-to-output delays. The models are timed from the
 functional constraints without the board's driving cells, since the model
 writer would otherwise count a driver into every arc. They leave out the
-path exceptions that end at a port (in_ready, the static outputs), so they
+path exceptions that end at a port (the static outputs), so they
 are tighter than the chip there. The parasitics come from one extraction,
 scaled per corner as sign-off scales it. Other layouts can be named, as in
 ``make views VIEWS_DB=build/chicory/final.odb VIEWS_DIR=build/views_chip``.

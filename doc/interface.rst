@@ -83,11 +83,15 @@ A byte is transferred on each rising edge of in_clk at which in_valid is
 high. Bytes are taken in order and form records of 16 bytes. There is no
 other framing, so the host must never send a partial record.
 
-in_ready is driven from a register on in_clk. After the first rising edge of
-in_clk at which in_ready is low, the host may send at most four more bytes.
-in_ready is low while rst_n is asserted, for the image clear after every
-reset and MBIST run (section 5.3), and while MBIST runs (section 5.5). Bytes
-sent while in_ready has been low for more than four edges are lost.
+in_ready is driven from a register on in_clk. At its pin it is valid at
+most 6.5 ns after the rising edge of in_clk that launches it and holds until
+at least 1.0 ns after the next rising edge, both counted from in_clk at its
+pin, so the host samples it on the next rising edge. When the host samples
+in_ready low at an edge, the byte transferred at that edge is kept and the
+host may send at most four more bytes until it samples in_ready high again.
+Any further byte is lost. in_ready is low while rst_n is asserted, for the
+image clear after every reset and MBIST run (section 5.3), and while MBIST
+runs (section 5.5).
 
 3.2 Record format
 -----------------
@@ -415,13 +419,10 @@ The APB slave follows the APB protocol with 8-bit address and data.
 Registers marked APB answer without wait states. An access that starts
 within three pclk cycles after presetn rises waits, with pready low, until
 the slave's reset synchronizer has released it (up to three wait states).
-Registers marked core lie in
-the core clock domain and are reached through a handshake, so pready is low
-for up to about eight pclk cycles. A core access while the core is in reset
-ends with pslverr high, reads 0 and has no effect. A pending access ends so
-as soon as the core reset is seen on pclk. A new access ends so only after
-the core has been seen in reset for four pclk cycles, because the view of
-the core reset on pclk lags its release by two cycles. An access to an
+Registers marked core lie in the core clock domain and are reached through a
+handshake, so pready is low for four pclk cycles, or five where a
+synchronizer resolves late. A core access while the core is in reset ends
+with pslverr high, reads 0 and has no effect (section 8.1). An access to an
 unmapped address ends with pslverr high and reads 0. While presetn is low no
 transfer is accepted. After either reset ends, an access can start in the
 first pclk cycle. Writes to read-only registers are ignored without an
@@ -532,20 +533,27 @@ every clock domain that they reach.
 =======  =========================================================  ==========
 Reset    Clears                                                     Minimum
 =======  =========================================================  ==========
-rst_n    Core, input link, output link, core half of the APB        160 ns
-         crossing; the APB half of the crossing through a
-         synchronizer on pclk
-presetn  APB registers and GPIO, APB half of the crossing; the      160 ns
-         core half through a synchronizer on clk
+rst_n    Core, input link, output link                              160 ns
+presetn  APB slave, APB registers, GPIO                             160 ns
 =======  =========================================================  ==========
 
 The minimum is four periods of pclk, the slowest clock that each reset must
-clear. While rst_n is low, in_ready is low, out_frame and out_data are low,
+clear. The registers that carry a core register access between pclk and clk
+(the request, its acknowledge and the read data) are cleared only while both
+resets are low. A reset of one domain reaches the other only through a
+synchronizer, so it acts there on a clock edge.
+
+While rst_n is low, in_ready is low, out_frame and out_data are low,
 chk_pair is 01, print_busy and irq are low, and core register accesses end
-with pslverr. While presetn alone is low, the core keeps printing and keeps
-its registers, and the APB port accepts no transfer. A pending access that
-meets either reset is ended (with pslverr if the core side was reset), and
-no new access starts until the handshake reads idle.
+with pslverr high and read 0. A pending access that the core has not yet
+answered when rst_n falls ends so four pclk edges after the fall (five
+where the fall meets a synchronizer's sampling window), also where rst_n
+has risen meanwhile. One that the core answered before the fall ends with
+that answer. While presetn alone is low, the core keeps printing and keeps its
+registers, and the APB port accepts no transfer. A core register write that
+had reached the core when presetn fell is completed there whole, and its
+answer is dropped. After presetn rises, no core access starts until that
+write has been acknowledged.
 
 8.2 Modes
 ---------

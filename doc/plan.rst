@@ -253,11 +253,32 @@ inside the bound of nine, with no stage that the path does not need.
 apb_regs holds the APB slave, GPIO and the APB half of the crossing on
 apb_clk, and the core registers, counters and interrupt on core_clk. An
 access to a core register is passed as a request toggle through a sync_cell
-into the core domain and acknowledged by a toggle back. Each half of the
-crossing is reset by either reset through a synchronizer. A pending access
-ends with pslverr as soon as the core reset is seen, and after either reset
-no access starts until the acknowledge path reads idle. print_go and
-head_fault_n are synchronized here.
+into the core domain and acknowledged by a toggle back, with the held
+request on one side and the read data and error flag on the other. print_go
+and head_fault_n are synchronized here.
+
+No asynchronous clear of one reset reaches a register that a domain running
+on without that reset reads. The toggles, the held request, the read data,
+the error flag and the two synchronizers of the toggles are cleared only
+while both resets are low (rst_xapb_n and rst_xcore_n). The slave and its
+pending flag are cleared by presetn, and the access state machine, the copy
+of the request and the calibration request by rst_n. Each side loads its data
+on one edge and sends its toggle on the next, from a state that its own
+reset clears. A reset that falls near the loading edge clears that state
+long before the sending edge, since the reset tree's skew is a small part of
+a period, so a load that the reset may have cut is never sent. A reset that
+falls near the sending edge can leave the toggle either way, which the
+synchronizer on the far side resolves, and the data sent with it was loaded
+a whole period earlier.
+
+presetn alone therefore leaves the core half untouched, and a request that
+has left the APB half is carried out whole. rst_n alone reaches the APB half
+only as data: clock_reset samples rst_n on core_clk (u_sync_run), and while
+it reads low the core half acknowledges any pending request with the error
+flag set and read data 0, so the slave ends it with pslverr. The slave also
+ends a waiting access with pslverr once it sees the core reset on apb_clk.
+After either reset no access starts until the acknowledge seen on apb_clk
+equals the request.
 
 2.11 Memory BIST
 ----------------

@@ -256,6 +256,34 @@ pclk stopped, APB timed on clk  read back what was written, also after the
                                 return to func mode
 ==============================  ===============================================
 
+The reset_edges run sweeps each reset alone across the clock edges of a
+core access, in 250 ps steps (``+sweep_step_ps``) over the six clk edges
+after the request leaves and around three pclk edges, with the cases listed
+below. At zero delay every reset reaches all flops at once, so the run can
+only fail with the layout's delays, which ``make reset-edges-gates`` gives it
+at 20 ps steps (runs/reset_edges_1.rst).
+
+==============================  ===============================================
+Case                            Check
+==============================  ===============================================
+presetn across a TILT_HI write  Every other core register kept, TILT_HI old or
+while printing                  new and whole, print_busy high throughout
+presetn across a CAL_CMD 1      The calibration entry old or new and whole
+write
+rst_n across a TILT_LO read     pslverr high and prdata 0 where rst_n fell
+                                before the core answered, else the exact
+                                value, and the pclk edges to the answer
+No reset                        Wait states of core reads and writes over many
+                                clk and pclk phases
+==============================  ===============================================
+
+The link_full run fills the trapezoid queue until the link FIFO backs up, with
+a host that samples in_ready at the pin on each in_clk edge and sends the
+byte of that edge and four more after each low sample (Interface Datasheet,
+section 3.1), and checks every record drawn and every counter against the
+model. ``make bench-link-bad`` runs it with a host that sends one byte more
+and passes only when the run fails.
+
 Outputs are not judged in the first reset of any run. From a random start a
 two-state simulation gives no edge to a flop whose reset net already starts
 low, so such a flop keeps its start value until a clock edge, and the output

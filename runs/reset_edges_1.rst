@@ -95,7 +95,7 @@ Verdict                               BENCH FAIL         BENCH PASS
 At the 250 ps step, release30 failed at three presetn points and the
 mended layout passed. Over 48 reads and 48 writes at many clk and pclk
 phases every core access took 4 wait states on both layouts and on the RTL,
-within the eight of the Interface Datasheet, section 7.1.
+as the Interface Datasheet, section 7.1, gives.
 
 .. code-block:: text
 

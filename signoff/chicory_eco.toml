@@ -26,8 +26,8 @@ layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"
 # Goals: static drop at virus power
 # ------------------------------------------------------------------
 
-# The frozen layout of release 3.0 dropped 0.614% on VDD (7.37 mV) and
-# 0.539% on VSS (6.47 mV) at the virus power of 115.1 mW (signoff_30_2).
+# The frozen layout of release 3.1 dropped 0.610% on VDD (7.33 mV) and
+# 0.541% on VSS (6.49 mV) at the virus power of 114.7 mW (signoff_31_1).
 # The figures are the worse of the two rails, so the bounds hold for
 # each, at least 40% below the frozen VDD drop.
 [[goal]]
