@@ -111,17 +111,17 @@ chicory_eco,bench_tick_cycles,7
 chicory_eco,bench_tol_drops_per_cycle,1.169
 chicory_eco,bench_virus_from_ns,366264
 chicory_eco,bench_virus_to_ns,483864
-chicory_eco,cell_area_um2,883417
+chicory_eco,cell_area_um2,885694
 chicory_eco,core_area_um2,3.53128e+06
 chicory_eco,die_area_um2,7.1824e+06
-chicory_eco,excepted_endpoints,972
-chicory_eco,exceptions,22
-chicory_eco,hold_slack_ns,0.028925
-chicory_eco,max_delays_ns,42
+chicory_eco,excepted_endpoints,962
+chicory_eco,exceptions,20
+chicory_eco,hold_slack_ns,0.030992
+chicory_eco,max_delays_ns,32
 chicory_eco,peak_drops_per_lane,1
 chicory_eco,period_ns,7.518
-chicory_eco,power_mw,115.208
-chicory_eco,setup_slack_ns,1.16101
-chicory_eco,synth_cells,29588
-chicory_eco,timed_endpoints,74500
-chicory_eco,wire_length_um,3.31458e+06
+chicory_eco,power_mw,114.795
+chicory_eco,setup_slack_ns,0.448567
+chicory_eco,synth_cells,30019
+chicory_eco,timed_endpoints,74532
+chicory_eco,wire_length_um,3.55045e+06
