@@ -27,20 +27,20 @@ chicory_150,bench_tick_cycles,7
 chicory_150,bench_tol_drops_per_cycle,1.175
 chicory_150,bench_virus_from_ns,361784
 chicory_150,bench_virus_to_ns,466784
-chicory_150,cell_area_um2,895552
+chicory_150,cell_area_um2,901169
 chicory_150,core_area_um2,3.53128e+06
 chicory_150,die_area_um2,7.1824e+06
-chicory_150,excepted_endpoints,966
-chicory_150,exceptions,22
-chicory_150,hold_slack_ns,0.050516
-chicory_150,max_delays_ns,41.1
+chicory_150,excepted_endpoints,918
+chicory_150,exceptions,20
+chicory_150,hold_slack_ns,0.085784
+chicory_150,max_delays_ns,31.1
 chicory_150,peak_drops_per_lane,1
 chicory_150,period_ns,6.666
-chicory_150,power_mw,130.557
-chicory_150,setup_slack_ns,0.647344
-chicory_150,synth_cells,29647
-chicory_150,timed_endpoints,74504
-chicory_150,wire_length_um,3.58491e+06
+chicory_150,power_mw,131.406
+chicory_150,setup_slack_ns,0.258579
+chicory_150,synth_cells,29990
+chicory_150,timed_endpoints,74522
+chicory_150,wire_length_um,3.45206e+06
 chicory_150_21,bench_drops_per_cycle,4
 chicory_150_21,bench_lanes,4
 chicory_150_21,bench_slot_cycles,128
