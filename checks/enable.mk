@@ -19,8 +19,8 @@ enable_sim = $(call simulate,$(KIT_MODELS),+define+FUNCTIONAL $(1),$(2),--seed $
 # enable_verdict LOG
 # The bench and the probe must both pass, every probe line must be
 # there, and no ERROR may appear, the probe's own included.
-enable_verdict = grep -q '^BENCH PASS' $(1) && grep -q '^ENABLE_PROBE PASS' $(1) \
-    && grep -q '^ENABLE ' $(1) && ! grep -q '^ERROR' $(1)
+enable_verdict = { grep -q '^BENCH PASS' $(1) && grep -q '^ENABLE_PROBE PASS' $(1) \
+    && grep -q '^ENABLE ' $(1) && ! grep -q '^ERROR' $(1); }
 
 # enable_window LOG, NAME
 enable_window = $$(awk '$$1 == "FIGURE" && $$2 == "$(2)" {print $$3}' $(1))

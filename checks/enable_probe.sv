@@ -548,12 +548,12 @@ module enable_probe (
   // Registers, core clock
   // ----------------------------------------------------------------
 
-  `GROUP(u_regs_access_in, "regs_access_in", 15, core_clk, rst_xcore_n,
-         u_regs.access_state == 2'd0 && u_regs.request_seen != u_regs.ack_toggle,
+  `GROUP(u_regs_access_in, "regs_access_in", 15, core_clk, rst_core_n,
+         u_regs.access_state == 2'd0 && u_regs.request_seen != u_regs.ack_toggle && u_regs.core_run,
          {u_regs.access_addr, u_regs.access_wdata, u_regs.access_write})
 
   `GROUP(u_regs_access_out, "regs_access_out", 9, core_clk, rst_xcore_n,
-         u_regs.access_state == 2'd1, {u_regs.core_rdata, u_regs.core_error})
+         u_regs.access_state == 2'd1 || u_regs.access_refused, {u_regs.core_rdata, u_regs.core_error})
 
   `GROUP(u_regs_config, "regs_config", 30, core_clk, rst_core_n,
          u_regs.access_store,
@@ -598,18 +598,18 @@ module enable_probe (
   // Registers, APB clock
   // ----------------------------------------------------------------
 
-  `GROUP(u_apb_request, "apb_request", 16, apb_clk, rst_xapb_n,
-         u_regs.request_start,
-         {u_regs.request_toggle, u_regs.request_addr, u_regs.request_wdata, u_regs.request_write})
+  `GROUP(u_apb_request, "apb_request", 15, apb_clk, rst_xapb_n,
+         u_regs.request_load,
+         {u_regs.request_addr, u_regs.request_wdata, u_regs.request_write})
 
   // Exact enable, which takes psel from its pin
-  `GROUP(u_apb_slave, "apb_slave", 14, apb_clk, rst_apb_n,
-         u_regs.psel || u_regs.slave_state != 2'd0,
+  `GROUP(u_apb_slave, "apb_slave", 15, apb_clk, rst_apb_n,
+         u_regs.psel || u_regs.slave_state != 3'd0,
          {u_regs.slave_state, u_regs.core_wait, u_regs.pready, u_regs.pslverr, u_regs.prdata})
 
   // gpio_write widened over the bus pins to the DONE state
   `GROUP(u_apb_gpio, "apb_gpio", 24, apb_clk, rst_apb_n,
-         u_regs.slave_state == 2'd3, {u_regs.gpio_out, u_regs.gpio_oe})
+         u_regs.slave_state == 3'd4, {u_regs.gpio_out, u_regs.gpio_oe})
 
   // ----------------------------------------------------------------
   // MBIST
