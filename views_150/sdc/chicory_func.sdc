@@ -83,6 +83,8 @@ set_input_delay 2.0000 -clock [get_clocks {apb_clk}] -min -add_delay [get_ports 
 set_input_delay 16.0000 -clock [get_clocks {apb_clk}] -max -add_delay [get_ports {pwdata[7]}]
 set_input_delay 2.0000 -clock [get_clocks {apb_clk}] -min -add_delay [get_ports {pwrite}]
 set_input_delay 16.0000 -clock [get_clocks {apb_clk}] -max -add_delay [get_ports {pwrite}]
+set_output_delay -1.0000 -clock [get_clocks {link_in_clk}] -min -add_delay [get_ports {in_ready}]
+set_output_delay 3.5000 -clock [get_clocks {link_in_clk}] -max -add_delay [get_ports {in_ready}]
 set_output_delay 0.0000 -clock [get_clocks {link_out_clk}] -min -add_delay [get_ports {out_data[0]}]
 set_output_delay 5.7000 -clock [get_clocks {link_out_clk}] -max -add_delay [get_ports {out_data[0]}]
 set_output_delay 0.0000 -clock [get_clocks {link_out_clk}] -min -add_delay [get_ports {out_data[1]}]
@@ -163,8 +165,6 @@ set_max_delay -ignore_clock_latency\
            [get_ports {gpio[9]}]\
            [get_ports {presetn}]] 20.0000
 set_max_delay -ignore_clock_latency\
-    -to [get_ports {in_ready}] 10.0000
-set_max_delay -ignore_clock_latency\
     -to [list [get_ports {chk_pair[0]}]\
            [get_ports {chk_pair[1]}]\
            [get_ports {gpio[0]}]\
@@ -222,7 +222,6 @@ set_false_path -hold\
            [get_ports {gpio[7]}]\
            [get_ports {gpio[8]}]\
            [get_ports {gpio[9]}]\
-           [get_ports {in_ready}]\
            [get_ports {irq}]\
            [get_ports {print_busy}]]
 ###############################################################################
