@@ -489,3 +489,14 @@ Typical job            52.9         25.9         60.0         29.2
 
 Of the idle power, about 6.9 mW at 133 MHz and 7.7 mW at 150 MHz is the
 out_clk pad driving its board load, which runs whenever clk does.
+
+14 Release 3.1
+==============
+
+Release 3.1 is a full-mask revision of both grades with the function,
+die, pad order and supplies of release 3.0, and VERSION reads 0x02. A
+core register access that meets a reset of one domain now ends as
+section 5 gives, and in_ready has the pin timing of section 3.3, for
+which its pad is a 16 mA output (section 2). A board built for release
+3.0 needs no change. The power lies within about 1% of release 3.0
+(release31, section 4).

@@ -74,8 +74,8 @@ is a register on link_in_clk, high when the FIFO has at least eight free
 entries as seen through the synchronized read pointer, the link domain is out
 of reset, and the core reports that it accepts data (core out of reset, image
 clear done, no MBIST). The free count seen on link_in_clk can only be too
-low, so the four bytes that the host may send after in_ready falls always
-fit.
+low, so the bytes that the Interface Datasheet, section 3.1, lets the host
+send after it samples in_ready low always fit, with none to spare.
 
 2.3 Trapezoid queue
 -------------------
