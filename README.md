@@ -13,23 +13,38 @@ from the same RTL, die, pads and testbench with `GRADE=150`.
 
 <img src="doc/layout.png" width="360" alt="Routed layout of Chicory-DPR">
 
-**Status: release 3.0 (clock gating and power recovery) is released on
-both grades.** One `make signoff ECO_SIGNOFF_FLAGS=--release` on a clean
-clone of commit c9a899e, and the same with `GRADE=150` on a clean clone
-of dae4c0a, gave SIGNOFF PASS at every stage with empty pending lists,
-rebuilt the DEFs of the make steps byte for byte and passed every own
-check, in 127 and 119 minutes (runs/release_6.rst).
+**Status: release 3.1 (reset crossings of the APB handshake and in_ready
+at its pin) is signed off on both grades.** The chip's sign-off and the
+IR ECO's release run gave SIGNOFF PASS with empty pending lists on both
+grades (signoff_31_1 and signoff_31_eco_2 at 133 MHz, signoff_31_150_1
+and signoff_31_150_eco_2 at 150 MHz), from the committed files, one make
+step after another in the working build folders (runs/release31.rst). No
+clean clone has run `make signoff` for release 3.1.
 
-Release 3.0 is a full-mask revision with the function of release 2.1
-(VERSION 0x02): 256 clock gates through the `clock_gate` wrapper with
-`scan_en` as test enable, each bank's stages by its busy flag
-(Chicory-DPR Specification, section 8). The synthesis has 29,588 cells
-against 34,628 of release 2.1, and the die follows it from 2,700 to
-2,680 um on both grades. The figures below come from the make steps'
-sign-off runs on the same layouts (signoff_30_2, signoff_30_eco_1,
-signoff_30_150_1, signoff_30_150_eco_1, runs/release30_signoff.rst), whose
-figures the release runs repeated; the layout pictures are of the IR
-ECO's GDS.
+Release 3.1 is a full-mask revision of release 3.0 with its function
+(VERSION 0x02). The registers that carry a core register access between
+pclk and clk are cleared only while both resets are low, and each reset
+alone reaches the other domain through a synchronizer (Chicory-DPR
+Specification, section 2.10). A sweep of each reset across a core access
+with the layout's delays found 27 mixed register writes and 23 reads
+without pslverr on the release 3.0 layout and none on release 3.1's
+(runs/reset_edges_1.rst). in_ready now has a budget at its pin (valid
+6.5 ns after the in_clk edge, Interface Datasheet, section 3.1) and a
+16 mA pad. The 150 MHz layout took a root buffer for its scan enable
+pad. Release 3.0 (clock gating and power recovery) was released on both
+grades from one `make signoff ECO_SIGNOFF_FLAGS=--release` on a clean
+clone each (runs/release_6.rst); its IR ECO spots and goals run at commit
+29c6981.
+
+Release 3.0 has the function of release 2.1 (VERSION 0x02): 256 clock
+gates through the `clock_gate` wrapper with `scan_en` as test enable,
+each bank's stages by its busy flag (Chicory-DPR Specification,
+section 8). Its synthesis had 29,588 cells against 34,628 of release
+2.1, and the die followed it from 2,700 to 2,680 um on both grades. Its
+figures below come from the make steps' sign-off runs on its layouts
+(signoff_30_2, signoff_30_eco_1, signoff_30_150_1, signoff_30_150_eco_1,
+runs/release30_signoff.rst). The layout pictures are of release 3.1's
+IR ECO GDS.
 
 Each release is built from its commit by `make signoff
 ECO_SIGNOFF_FLAGS=--release` (with `GRADE=150` for the 150 MHz grade):
@@ -42,53 +57,58 @@ ECO_SIGNOFF_FLAGS=--release` (with `GRADE=150` for the 150 MHz grade):
 | 2.0 and 2.1, 150 MHz | 18a85ac | 8f3dfb05, ec2dc726, eefb4cda | runs/release_5.rst |
 | 3.0, 133 MHz | c9a899e | 2e01b507, d6d05b0a | runs/release_6.rst |
 | 3.0, 150 MHz | dae4c0a | 96a7c466, 26b00f7e | runs/release_6.rst |
+| 3.1, 133 MHz | afbe23d | 1a7eddf5, 3ee1e5b8 | runs/release31.rst (make steps, no clean clone) |
+| 3.1, 150 MHz | c22f443 | c7de2fed, fcf3b313 | runs/release31.rst (make steps, no clean clone) |
 
 ## Targets and results
 
 The tables give the customer's targets and release 3.0's own targets
-against the figures of release 3.0 (runs of the layouts of commit
+against the figures of release 3.1 (runs signoff_31_1, signoff_31_eco_1,
+signoff_31_150_1, signoff_31_150_eco_1, power31_eco and the own checks,
+runs/release31.rst), of release 3.0 (runs of the layouts of commit
 c9a899e) and of release 2.1 (commit 18a85ac, runs/release_5.rst). The
-runs named are recorded in `runs/`.
+Runs column names release 3.0's runs. The runs named are recorded in
+`runs/`.
 
 ### 133 MHz
 
-| Target | Limit | Release 3.0 | Release 2.1 | Runs |
-|---|---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV | 7.518 ns, 0.21 ns uncertainty; 3.0: at least +0.64 ns after the IR ECO | +1.178 ns; +1.161 ns after the IR ECO | +1.229 ns | signoff_30_2, signoff_30_eco_1 |
-| Hold, fast corner, every mode | 0.05 ns uncertainty; positive in every mode | +0.029 ns (shift, fast); +0.049 ns in func | +0.055 ns | signoff_30_eco_1 |
-| Virus power, sign-off | 3.0: below 131.7 mW | 115.1 mW; 115.2 mW after the IR ECO | 131.7 mW | signoff_30_2, signoff_30_eco_1 |
-| Idle power, own script | 3.0: at least 50% below 48.5 mW | 17.9 mW (63.1% lower) | 48.5 mW | power30_eco, power_2_1 |
-| Typical power, own script | reported | 25.9 mW (51.1% lower) | 52.9 mW | power30_eco, power_2_1 |
-| Core clock insertion from the pad, slow corner | 3.5 ns | 2.52 ns max, 2.30 ns mean; skew 0.22 ns free, 0.32 ns gated | 2.35 ns | check-clock |
-| Port budgets and loads (input link, output link 5.7 ns and 8 pF, APB, 10 pF) | as specified | met in every mode and corner | met | signoff_30_eco_1 |
-| Modes | func, mbist, shift at 25 MHz | all pass (shift setup +7.48 ns) | all pass | signoff_30_eco_1 |
-| Tick to first bit, slot time, peak drops | 9 cycles, 128 cycles, 4 | 7, 128, 4.0 | 7, 128, 4.0 | bench |
-| Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | before the IR ECO VDD 0.77%, VSS 0.67%; after it 0.43%, 0.37% | VDD 0.44%, VSS 0.42% | check-ir-virus, check-ir-eco |
-| IR ECO goal at virus power | 40% under the frozen VDD drop: 0.36%, 4.4 mV | 0.344%, 4.12 mV (from 0.614%, 7.37 mV) | | signoff_30_eco_1 |
-| Utilization over the L | 53% | 54.59% placed with the spares, 54.24% without | 54.19%, 53.84% | check-spare-area |
-| Die, pads | smallest die, 93 pads | 2,680 x 2,680 um, 93 | 2,700 um, 93 | signoff_30_eco_1, pad list |
-| Cells | about 32,000 | 29,588 synthesis cells, 28,364 logic cells | 34,628, 32,587 | signoff_30_2 |
-| Scan | eight chains | 8 chains of 1,066 or 1,067 flops, flushed on both final netlists | flushed | check-scan, check-scan-eco |
-| MBIST over APB on the final netlist | shown by simulation | pass (gatesim) | pass | signoff_30_eco_1 |
-| DRC, LVS, antenna | clean | clean; extra rules and strict antenna deck 0 markers | clean | signoff_30_eco_1, drc_extra_30, antenna30 |
+| Target | Limit | Release 3.1 | Release 3.0 | Release 2.1 | Runs |
+|---|---|---|---|---|---|
+| Core clock, setup, slow corner, 5% OCV | 7.518 ns, 0.21 ns uncertainty; 3.0: at least +0.64 ns after the IR ECO | +1.158 ns; +1.139 ns after the IR ECO; in_ready +0.449 ns | +1.178 ns; +1.161 ns after the IR ECO | +1.229 ns | signoff_30_2, signoff_30_eco_1 |
+| Hold, fast corner, every mode | 0.05 ns uncertainty; positive in every mode | +0.031 ns (shift, fast); +0.047 ns in func | +0.029 ns (shift, fast); +0.049 ns in func | +0.055 ns | signoff_30_eco_1 |
+| Virus power, sign-off | 3.0: below 131.7 mW | 114.7 mW; 114.8 mW after the IR ECO | 115.1 mW; 115.2 mW after the IR ECO | 131.7 mW | signoff_30_2, signoff_30_eco_1 |
+| Idle power, own script | 3.0: at least 50% below 48.5 mW | 18.1 mW (62.6% lower) | 17.9 mW (63.1% lower) | 48.5 mW | power30_eco, power_2_1 |
+| Typical power, own script | reported | 25.9 mW (51.1% lower) | 25.9 mW (51.1% lower) | 52.9 mW | power30_eco, power_2_1 |
+| Core clock insertion from the pad, slow corner | 3.5 ns | 2.50 ns max, 2.35 ns mean; skew 0.24 ns free, 0.27 ns gated | 2.52 ns max, 2.30 ns mean; skew 0.22 ns free, 0.32 ns gated | 2.35 ns | check-clock |
+| Port budgets and loads (input link, output link 5.7 ns and 8 pF, APB, 10 pF) | as specified | met in every mode and corner, in_ready 6.5 ns at its pad | met in every mode and corner | met | signoff_30_eco_1 |
+| Modes | func, mbist, shift at 25 MHz | all pass (shift setup +7.00 ns) | all pass (shift setup +7.48 ns) | all pass | signoff_30_eco_1 |
+| Tick to first bit, slot time, peak drops | 9 cycles, 128 cycles, 4 | 7, 128, 4.0 | 7, 128, 4.0 | 7, 128, 4.0 | bench |
+| Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | before the IR ECO VDD 0.76%, VSS 0.68%; after it 0.40%, 0.34% | before the IR ECO VDD 0.77%, VSS 0.67%; after it 0.43%, 0.37% | VDD 0.44%, VSS 0.42% | check-ir-virus, check-ir-eco |
+| IR ECO goal at virus power | 40% under the frozen VDD drop: 0.36%, 4.4 mV | 0.317%, 3.80 mV (from 0.610%, 7.33 mV; goal 0.36%, 4.4 mV) | 0.344%, 4.12 mV (from 0.614%, 7.37 mV) | | signoff_30_eco_1 |
+| Utilization over the L | 53% | 54.75% placed with the spares, 54.39% without | 54.59% placed with the spares, 54.24% without | 54.19%, 53.84% | check-spare-area |
+| Die, pads | smallest die, 93 pads | 2,680 x 2,680 um, 93 | 2,680 x 2,680 um, 93 | 2,700 um, 93 | signoff_30_eco_1, pad list |
+| Cells | about 32,000 | 30,019 synthesis cells | 29,588 synthesis cells, 28,364 logic cells | 34,628, 32,587 | signoff_30_2 |
+| Scan | eight chains | 8 chains of 1,066 or 1,067 flops, flushed on both final netlists | 8 chains of 1,066 or 1,067 flops, flushed on both final netlists | flushed | check-scan, check-scan-eco |
+| MBIST over APB on the final netlist | shown by simulation | pass (gatesim) | pass (gatesim) | pass | signoff_30_eco_1 |
+| DRC, LVS, antenna | clean | clean; extra rules and strict antenna deck not run | clean; extra rules and strict antenna deck 0 markers | clean | signoff_30_eco_1, drc_extra_30, antenna30 |
 
 ### 150 MHz
 
-| Target | Limit | Release 3.0 | Release 2.1 | Runs |
-|---|---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV | 6.666 ns, 0.21 ns uncertainty; 3.0: at least +0.525 ns after the IR ECO | +0.647 ns; +0.650 ns after the IR ECO | +0.310 ns | signoff_30_150_1, signoff_30_150_eco_1 |
-| Hold, fast corner, every mode | 0.05 ns uncertainty; positive in every mode | +0.050 ns (shift, fast); +0.065 ns in func | +0.063 ns | signoff_30_150_eco_1 |
-| Virus power, sign-off | 3.0: below 148.3 mW | 130.6 mW; 130.6 mW after the IR ECO | 148.3 mW | signoff_30_150_1, signoff_30_150_eco_1 |
-| Idle power, own script | 3.0: at least 50% below 55.1 mW | 20.2 mW (63.3% lower) | 55.1 mW | power30_eco_150, power_2_1 |
-| Typical power, own script | reported | 29.2 mW (51.3% lower) | 60.0 mW | power30_eco_150, power_2_1 |
-| Core clock insertion from the pad, slow corner | 3.5 ns | 2.54 ns max, 2.29 ns mean; skew 0.20 ns free, 0.35 ns gated | 2.41 ns | check-clock GRADE=150 |
-| Port budgets, loads and modes | as at 133 MHz, output link clock 13.332 ns | met in every mode and corner (shift setup +7.08 ns) | met | signoff_30_150_eco_1 |
-| Static IR drop at 1.25 x virus power | 2% per rail | before the IR ECO VDD 0.91%, VSS 0.78%; after it 0.49%, 0.39% | VDD 0.45%, VSS 0.45% | check-ir-virus, check-ir-eco |
-| IR ECO goal at virus power | 40% under the frozen VDD drop: 0.43%, 5.2 mV | 0.392%, 4.71 mV (from 0.731%, 8.78 mV) | | signoff_30_150_eco_1 |
-| Utilization over the L | 53% | 54.65% placed with the spares, 54.29% without | 54.24%, 53.89% | check-spare-area GRADE=150 |
-| Cells | about 32,000 | 29,647 synthesis cells, 28,523 logic cells | 32,687 logic cells | signoff_30_150_1 |
-| Scan, MBIST | eight chains, MBIST at 6.666 ns | flushed on both final netlists; gatesim passes | flushed; passes | check-scan, check-scan-eco, signoff_30_150_eco_1 |
-| DRC, LVS, antenna | clean | clean; extra rules and strict antenna deck 0 markers | clean | signoff_30_150_eco_1, drc_extra_30_150, antenna30_150 |
+| Target | Limit | Release 3.1 | Release 3.0 | Release 2.1 | Runs |
+|---|---|---|---|---|---|
+| Core clock, setup, slow corner, 5% OCV | 6.666 ns, 0.21 ns uncertainty; 3.0: at least +0.525 ns after the IR ECO | +0.528 ns; +0.527 ns after the IR ECO; in_ready +0.254 ns | +0.647 ns; +0.650 ns after the IR ECO | +0.310 ns | signoff_30_150_1, signoff_30_150_eco_1 |
+| Hold, fast corner, every mode | 0.05 ns uncertainty; positive in every mode | +0.084 ns (func, fast) | +0.050 ns (shift, fast); +0.065 ns in func | +0.063 ns | signoff_30_150_eco_1 |
+| Virus power, sign-off | 3.0: below 148.3 mW | 131.4 mW; 131.5 mW after the IR ECO | 130.6 mW; 130.6 mW after the IR ECO | 148.3 mW | signoff_30_150_1, signoff_30_150_eco_1 |
+| Idle power, own script | 3.0: at least 50% below 55.1 mW | 20.5 mW (62.8% lower) | 20.2 mW (63.3% lower) | 55.1 mW | power30_eco_150, power_2_1 |
+| Typical power, own script | reported | 29.5 mW (50.8% lower) | 29.2 mW (51.3% lower) | 60.0 mW | power30_eco_150, power_2_1 |
+| Core clock insertion from the pad, slow corner | 3.5 ns | 2.65 ns max, 2.46 ns mean; skew 0.16 ns free, 0.29 ns gated | 2.54 ns max, 2.29 ns mean; skew 0.20 ns free, 0.35 ns gated | 2.41 ns | check-clock GRADE=150 |
+| Port budgets, loads and modes | as at 133 MHz, output link clock 13.332 ns | met in every mode and corner (shift setup +7.05 ns) | met in every mode and corner (shift setup +7.08 ns) | met | signoff_30_150_eco_1 |
+| Static IR drop at 1.25 x virus power | 2% per rail | before the IR ECO VDD 0.86%, VSS 0.77%; after it 0.44%, 0.41% | before the IR ECO VDD 0.91%, VSS 0.78%; after it 0.49%, 0.39% | VDD 0.45%, VSS 0.45% | check-ir-virus, check-ir-eco |
+| IR ECO goal at virus power | 40% under the frozen VDD drop: 0.43%, 5.2 mV | 0.350%, 4.20 mV (from 0.685%, 8.22 mV; goal 0.41%, 4.9 mV) | 0.392%, 4.71 mV (from 0.731%, 8.78 mV) | | signoff_30_150_eco_1 |
+| Utilization over the L | 53% | 54.68% placed with the spares, 54.32% without | 54.65% placed with the spares, 54.29% without | 54.24%, 53.89% | check-spare-area GRADE=150 |
+| Cells | about 32,000 | 29,990 synthesis cells | 29,647 synthesis cells, 28,523 logic cells | 32,687 logic cells | signoff_30_150_1 |
+| Scan, MBIST | eight chains, MBIST at 6.666 ns | flushed on the chip's final netlist; gatesim passes | flushed on both final netlists; gatesim passes | flushed; passes | check-scan, check-scan-eco, signoff_30_150_eco_1 |
+| DRC, LVS, antenna | clean | clean; extra rules and strict antenna deck not run | clean; extra rules and strict antenna deck 0 markers | clean | signoff_30_150_eco_1, drc_extra_30_150, antenna30_150 |
 
 ### Power against release 2.1
 
@@ -101,6 +121,12 @@ Sign-off's virus power and the own power script's idle and typical power
 | Idle, own script | 48.47 | 17.91 (-63.1%) | 55.08 | 20.23 (-63.3%) |
 | Typical job, own script | 52.90 | 25.87 (-51.1%) | 60.00 | 29.21 (-51.3%) |
 | Virus, own script | 113.91 | 102.63 | 128.76 | 117.22 |
+
+Release 3.1 gives 114.80 and 131.50 mW at virus load by sign-off
+(signoff_31_eco_1, signoff_31_150_eco_1), and by the own script 18.11 and
+20.48 mW idle, 25.86 and 29.51 mW for the typical job and 101.80 and
+118.06 mW at virus load (power31_eco, power31_eco_150), at 133 and
+150 MHz.
 
 At idle the registers and the clock tree take 10.95 of 17.91 mW at
 133 MHz, against 41.51 of 48.47 mW on release 2.1; most of the 6.85 mW
@@ -159,9 +185,9 @@ drop maps, the constraints of each mode (sdc/) and the Liberty timing
 models at the slow, typical and fast corners (lib/) are committed with a
 line naming their generator. The large views are built by the commands
 below and never committed. The committed views, pad list, pictures and
-maps are those of release 3.0, from the databases of the runs of
-runs/release30_signoff.rst (commit c9a899e for the views of both grades).
-Those of releases 2.0 and 2.1, with the mask-change notes, are built from
+maps are those of release 3.1, from the databases of the runs of
+runs/release31.rst. Those of release 3.0 are built from commit c9a899e,
+and those of releases 2.0 and 2.1, with the mask-change notes, from
 commit 18a85ac.
 
 | View | Build | Command |
@@ -177,13 +203,13 @@ The 150 MHz grade's views are made by the same commands with `GRADE=150`
 and committed in views_150/, with maps doc/ir_150_*.png. Its pad list
 equals the 133 MHz one but for the counts of shapes, and is not committed
 apart. Software tells the releases apart by VERSION (0x01 up to 2.0, 0x02
-for 2.1 and 3.0), as the Integration Guide, sections 12 and 13, gives.
+for 2.1, 3.0 and 3.1), as the Integration Guide, sections 12 and 13, gives.
 
 ## Closed and open
 
 Closed: the specification and interface datasheet, the review table (with
 the reviews of the spare cells, of release 2.1 and of the gating plan,
-sections 4 to 6), the Murphi models, the RTL and testbench (ten runs),
+sections 4 to 6), the Murphi models, the RTL and testbench (ten runs, twelve from release 3.1),
 constraints for the three modes, the flow from synthesis to a sealed and
 filled GDS, the IR ECO, the pad list, the views, the Integration Guide,
 releases 1.0 to 1.2, the 150 MHz release, and releases 2.0 and 2.1 of
@@ -202,10 +228,30 @@ and the strict antenna deck with 0 markers (drc_extra_30,
 drc_extra_30_150, antenna30, antenna30_150; runs/release30_signoff.rst).
 Every release 3.0 target (setup, hold, virus and idle power) is met on
 both grades; coverage and mutants stay below release 2.1's (see Open).
+For release 3.1: the reset-crossing mend of the APB handshake with its
+gate-level sweep failing on release 3.0 and passing on 3.1
+(runs/reset_edges_1.rst), in_ready's budget at its pin with the 16 mA pad,
+the testbench's reset_edges and link_full runs (twelve runs) with
+link_full's bad case in CI, the gating proof against the mended golden,
+the corrected documents, and on both grades new layouts with the chip's
+and the IR ECO's sign-off at SIGNOFF PASS, the release runs, the own
+checks, views, pad list, pictures and drop maps (runs/release31.rst).
 `signoff/pending` is empty, and there is no tb/pending.
 
 Open:
 
+- Release 3.1 was not rebuilt by one `make signoff` on a clean clone,
+  and the kit's extra DRC rules and the strict antenna deck did not run
+  on its GDS.
+- The reset sweep with the layout's delays ran at the slow corner's late
+  values only. Its CAL_CMD write sweep did not fail on release 3.0 either,
+  so it is not shown to catch a fault. link_full ran at zero delay only.
+  A host that keeps the in_ready rule fills the 16-entry FIFO exactly,
+  with no spare entry.
+- At 150 MHz the core clock's setup after the IR ECO is +0.527 ns against
+  release 3.0's own target of +0.525 ns (release 3.0: +0.650 ns), met
+  by 2 ps, on the path from the cal_hi SRAM to its read register; and
+  in_ready's slack at its pin is +0.254 ns, the chip's worst setup path.
 - The kit's extra DRC rules and the strict antenna deck ran on the GDS
   of the make steps, whose DEFs the clean clones rebuild byte for byte,
   not on the clones' GDS.
@@ -242,12 +288,15 @@ Open:
   proof holds; the counter takes its own value with its enable at 0),
   an argument and not a run. The other two survivors, a byte-mask bit of the queue's SRAM
   stuck at 1 and d_group without reset, survived on release 2.1 too.
-  The locked bench takes no new test, and an extra bench does not count
-  at a release.
+  On release 3.1, with the two new runs, branches are 98.78% (565 of 572),
+  lines 99.46%, mutants 27 of 30 and control mutants 17 of 20
+  (signoff_31_eco_2), still below release 2.1; no run was added to cover
+  these branches or survivors.
 - The tree builder made no copies of the gates, so a gate's registers
   are not split by region; the worst skew under one gate is 0.11 ns at
   133 MHz and 0.13 ns at 150 MHz.
-- Hold at 133 MHz is +0.029 ns (shift mode, fast corner) against
+- Hold at 133 MHz is +0.031 ns on release 3.1 and +0.029 ns on
+  release 3.0 (shift mode, fast corner) against
   +0.055 ns on release 2.1; the gated branches arrive up to 0.3 ns apart
   from the free ones. At 133 MHz the sequencer parity and output classes
   lie 0.11 and 0.48 ns below release 1.2, both above +1.4 ns
