@@ -553,7 +553,7 @@ module enable_probe (
          {u_regs.access_addr, u_regs.access_wdata, u_regs.access_write})
 
   `GROUP(u_regs_access_out, "regs_access_out", 9, core_clk, rst_xcore_n,
-         u_regs.access_state == 2'd1 || u_regs.access_refused, {u_regs.core_rdata, u_regs.core_error})
+         u_regs.access_run || u_regs.access_refused, {u_regs.core_rdata, u_regs.core_error})
 
   `GROUP(u_regs_config, "regs_config", 30, core_clk, rst_core_n,
          u_regs.access_store,

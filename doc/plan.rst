@@ -260,16 +260,34 @@ and head_fault_n are synchronized here.
 No asynchronous clear of one reset reaches a register that a domain running
 on without that reset reads. The toggles, the held request, the read data,
 the error flag and the two synchronizers of the toggles are cleared only
-while both resets are low (rst_xapb_n and rst_xcore_n). The slave and its
-pending flag are cleared by presetn, and the access state machine, the copy
-of the request and the calibration request by rst_n. Each side loads its data
-on one edge and sends its toggle on the next, from a state that its own
-reset clears. A reset that falls near the loading edge clears that state
-long before the sending edge, since the reset tree's skew is a small part of
-a period, so a load that the reset may have cut is never sent. A reset that
-falls near the sending edge can leave the toggle either way, which the
-synchronizer on the far side resolves, and the data sent with it was loaded
-a whole period earlier.
+while both resets are low (rst_xapb_n and rst_xcore_n). The slave, its
+pending flag and request_send are cleared by presetn, and the access state
+machine, the copy of the request, the calibration request, access_run and
+ack_send by rst_n.
+
+A register cleared only by both resets takes nothing decoded from a state
+register that one reset clears, because that reset clears the state's bits
+at times set by the reset tree, and a decode can read as another state in
+between (the slave's WAIT, 011, reads as SEND, 010, where its low bit clears
+first). Each toggle is sent instead from a register of its own, request_send
+on apb_clk and ack_send on core_clk, which is set for the sending cycle and
+which its reset can only clear. The read data and error flag are enabled in
+the same way from access_run. A clock edge inside the reset tree's skew can
+set such a register only before its own clear arrives, and that clear
+follows within the skew, a small part of a period. The toggle therefore
+never samples it, and a clock gate, whose latch is closed while the clock is
+high, never passes it. The held request follows the bus while psel selects a
+core register and the acknowledge seen on apb_clk equals the request toggle,
+that is while the core holds no request, so its enable reads no register
+that presetn clears.
+
+Each side loads its data before the edge that sends its toggle. A reset that
+falls before the sending edge clears request_send or ack_send in time, so a
+load that the reset may have cut is never sent. A reset that falls near the
+sending edge can leave the toggle either way, which the synchronizer on the
+far side resolves. The data sent with it is then already in place, since the
+bus holds the transfer's address and data unchanged and the read data were
+loaded a cycle earlier.
 
 presetn alone therefore leaves the core half untouched, and a request that
 has left the APB half is carried out whole. rst_n alone reaches the APB half

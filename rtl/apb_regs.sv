@@ -184,10 +184,13 @@ module apb_regs (
   // ----------------------------------------------------------------
   // A request toggle carries the held address, data and direction. The
   // toggle and the held request are cleared only while both resets are
-  // low, so presetn alone never changes what the core may be reading. The
-  // request is loaded on one edge and the toggle sent on the next, so a
-  // presetn that cuts the load also stops the toggle. A new request waits
-  // until the acknowledge seen here equals the request again.
+  // low, so presetn alone never changes what the core may be reading.
+  // The toggle flips only on request_send, a register of its own that is
+  // set for the sending cycle and that presetn can only clear. A state
+  // decode would read as a sending state while presetn clears some of
+  // its bits before others. The held request follows the bus only while
+  // the acknowledge seen here equals the toggle, when the core holds no
+  // request, so its enable reads no register that presetn clears.
 
   logic       request_toggle;
   logic [5:0] request_addr;
@@ -197,6 +200,7 @@ module apb_regs (
   logic       crossing_ready;
   logic       crossing_idle;
   logic       crossing_done;
+  logic       request_go;
   logic       request_load;
   logic       request_send;
 
@@ -218,6 +222,8 @@ module apb_regs (
       end
     end
   end
+
+  assign request_load = psel && core_side && (request_toggle == ack_seen);
 
   clock_gate u_cg_request (
     .clk         (apb_clk),
@@ -270,9 +276,8 @@ module apb_regs (
   logic [7:0] core_rdata;
   logic       core_error;
 
-  assign request_load = (((slave_state == SLAVE_IDLE) && psel && core_side) || (slave_state == SLAVE_CORE))
-                     && core_up && crossing_idle;
-  assign request_send = (slave_state == SLAVE_SEND);
+  assign request_go = (((slave_state == SLAVE_IDLE) && psel && core_side) || (slave_state == SLAVE_CORE))
+                   && core_up && crossing_idle;
 
   always_ff @(posedge apb_clk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
@@ -286,7 +291,7 @@ module apb_regs (
         SLAVE_IDLE: begin
           if (psel) begin
             if (core_side) begin
-              slave_state <= request_load ? SLAVE_SEND : SLAVE_CORE;
+              slave_state <= request_go ? SLAVE_SEND : SLAVE_CORE;
               core_wait   <= 2'd0;
             end else begin
               slave_state <= SLAVE_DONE;
@@ -302,7 +307,7 @@ module apb_regs (
             slave_state <= SLAVE_DONE;
             pready      <= 1'b1;
             pslverr     <= 1'b1;
-          end else if (request_load) begin
+          end else if (request_go) begin
             slave_state <= SLAVE_SEND;
           end
         end
@@ -328,6 +333,15 @@ module apb_regs (
           prdata      <= 8'h00;
         end
       endcase
+    end
+  end
+
+  // Request send, set for the SEND cycle
+  always_ff @(posedge apb_clk or negedge rst_apb_n) begin
+    if (!rst_apb_n) begin
+      request_send <= 1'b0;
+    end else begin
+      request_send <= request_go;
     end
   end
 
@@ -405,10 +419,12 @@ module apb_regs (
   // Crossing, core half
   // ----------------------------------------------------------------
   // The held request is copied once the toggle is seen, then the access
-  // runs from the copy. Read data and the error flag are loaded in the
-  // run cycle and the acknowledge follows one cycle later, so a rst_n
-  // that cuts the run also stops the acknowledge. The acknowledge, read
-  // data and error flag are cleared only while both resets are low.
+  // runs from the copy. The acknowledge, read data and error flag are
+  // cleared only while both resets are low. Read data and the error flag
+  // are loaded on access_run and the acknowledge is sent on ack_send one
+  // cycle later. Both are registers of their own that rst_n can only
+  // clear, because a decode of access_state would read as the run or
+  // acknowledge state while rst_n clears its bits one after the other.
   // While the core is held in reset, seen as core_run low on clk, a
   // pending request is acknowledged with the error flag set.
 
@@ -433,6 +449,7 @@ module apb_regs (
   logic       access_enable;
   logic       access_clk;
   logic       access_refused;
+  logic       access_run;
   logic       ack_send;
   logic       result_enable;
   logic       result_clk;
@@ -445,7 +462,6 @@ module apb_regs (
   assign mbist_refused = access_store && (access_addr == ADDR_MBIST_CTRL) && access_wdata[0] && printing;
 
   assign access_refused = !core_run && (request_seen != ack_toggle);
-  assign ack_send = (access_state == ACCESS_ACK) || ((access_state == ACCESS_CAL) && cal_ack);
 
   always_ff @(posedge core_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -473,11 +489,22 @@ module apb_regs (
         end
         default: begin
           if (cal_ack) begin
-            access_state <= ACCESS_IDLE;
+            access_state <= ACCESS_ACK;
             cal_req      <= 1'b0;
           end
         end
       endcase
+    end
+  end
+
+  // Run and acknowledge cycles
+  always_ff @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      access_run <= 1'b0;
+      ack_send   <= 1'b0;
+    end else begin
+      access_run <= access_enable;
+      ack_send   <= ((access_state == ACCESS_RUN) && !cal_command) || ((access_state == ACCESS_CAL) && cal_ack);
     end
   end
 
@@ -513,7 +540,7 @@ module apb_regs (
   end
 
   // Read data and error
-  assign result_enable = (access_state == ACCESS_RUN) || access_refused;
+  assign result_enable = access_run || access_refused;
 
   clock_gate u_cg_result (
     .clk         (core_clk),
