@@ -173,11 +173,15 @@ only through a synchronizer, so it acts there on a clock edge:
   registers. A write that had reached the core is completed there whole, and
   its answer is dropped. After presetn rises, no core access starts until
   that write has been acknowledged.
-- While rst_n alone is low, the core half answers every pending or new core
-  access with an error, so each ends with pslverr high and reads 0, even
-  where rst_n has risen again before the answer. A pending access ends four
-  pclk edges after rst_n falls, or five where a synchronizer resolves late.
-  An access that the core answered before rst_n fell ends with its data.
+- While rst_n alone is low, the core half answers every pending core access
+  with an error, so it ends with pslverr high and reads 0, even where rst_n
+  has risen again before the answer. A pending access ends four pclk edges
+  after rst_n falls, or five where a synchronizer resolves late. A new access
+  ends so if the core is still seen in reset four pclk cycles after it
+  starts, and one that starts later in the reset waits and is carried out
+  after it. An access that the core answered before rst_n fell ends with its
+  data, except that one answered within a pclk cycle of the fall may end
+  with an error although it took effect (Interface Datasheet, section 8.1).
 
 The minimum is four periods of pclk, the slowest clock that each reset must
 clear, so it holds with all three clocks running. After every release of

@@ -421,8 +421,10 @@ within three pclk cycles after presetn rises waits, with pready low, until
 the slave's reset synchronizer has released it (up to three wait states).
 Registers marked core lie in the core clock domain and are reached through a
 handshake, so pready is low for four pclk cycles, or five where a
-synchronizer resolves late. A core access while the core is in reset ends
-with pslverr high, reads 0 and has no effect (section 8.1). An access to an
+synchronizer resolves late. A core access that starts while rst_n is low
+ends with pslverr high, reads 0 and has no effect if the core is still seen
+in reset four pclk cycles after it starts. One that starts later in the
+reset waits and is carried out after it (section 8.1). An access to an
 unmapped address ends with pslverr high and reads 0. While presetn is low no
 transfer is accepted. After either reset ends, an access can start in the
 first pclk cycle. Writes to read-only registers are ignored without an
@@ -544,16 +546,20 @@ resets are low. A reset of one domain reaches the other only through a
 synchronizer, so it acts there on a clock edge.
 
 While rst_n is low, in_ready is low, out_frame and out_data are low,
-chk_pair is 01, print_busy and irq are low, and core register accesses end
-with pslverr high and read 0. A pending access that the core has not yet
-answered when rst_n falls ends so four pclk edges after the fall (five
-where the fall meets a synchronizer's sampling window), also where rst_n
-has risen meanwhile. One that the core answered before the fall ends with
-that answer. While presetn alone is low, the core keeps printing and keeps its
-registers, and the APB port accepts no transfer. A core register write that
-had reached the core when presetn fell is completed there whole, and its
-answer is dropped. After presetn rises, no core access starts until that
-write has been acknowledged.
+chk_pair is 01, and print_busy and irq are low. A core register access that
+starts while rst_n is low ends with pslverr high and reads 0 if the core is
+still seen in reset four pclk cycles after it starts, and one that starts
+later in the reset waits and is carried out after it. A pending access that
+the core has not yet answered when rst_n falls ends so four pclk edges after
+the fall (five where the fall meets a synchronizer's sampling window), also
+where rst_n has risen meanwhile. One that the core answered before the fall
+ends with that answer, except that an answer given within one pclk cycle
+before the fall (two where a synchronizer resolves late) may end with
+pslverr high and 0, although the access took effect. While presetn alone is
+low, the core keeps printing and keeps its registers, and the APB port
+accepts no transfer. A core register write that had reached the core when
+presetn fell is completed there whole, and its answer is dropped. After
+presetn rises, no core access starts until that write has been acknowledged.
 
 8.2 Modes
 ---------
