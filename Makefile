@@ -372,7 +372,7 @@ ci: grade-check grade-check-bad check-sources check-placed check-placed-bad equi
     check-scan check-scan-bad check-reset check-reset-bad pads-bad fill-bad antenna-strict-bad \
     check-spare-reach check-spare-reach-bad check-spare-area check-spare-area-bad \
     check-supply-points check-supply-points-bad spots-bad power-bad saturate-rtl saturate-bad \
-    equiv-gating equiv-gating-bad enable-check enable-check-bad bench-link-bad
+    equiv-gating equiv-gating-bad enable-check enable-check-bad bench-link-bad bench-reset-skew bench-reset-skew-bad
 
 .PHONY: check-sources check-placed check-placed-bad check-scan check-scan-bad check-reset check-reset-bad
 

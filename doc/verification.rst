@@ -28,10 +28,13 @@ tb/ref_model.sv             Record decode, edge stepping, spans, offsets,
                             placement in mapper order, request matching
 tb/stream_monitor.sv        Output link capture and chk_pair watch
 tb/bench.f                  Source list for the simulator
-tb/bench.mk                 make bench, every run on the RTL, and make
-                            virus-activity
+tb/bench.mk                 make bench, every run on the RTL, make
+                            virus-activity and make bench-reset-skew
 tb/activity_probe.sv        Lane and bank activity of the virus run, bound
                             into the bench by make virus-activity only
+tb/reset_skew.sv            Late clear of one bit of a handshake state,
+                            bound into the bench by make bench-reset-skew
+                            only
 ==========================  ==================================================
 
 clk runs at the period given by +period_ns (7.518 ns unless given), in_clk
@@ -275,6 +278,35 @@ rst_n across a TILT_LO read     pslverr high and prdata 0 where rst_n fell
                                 value, and the pclk edges to the answer
 No reset                        Wait states of core reads and writes over many
                                 clk and pclk phases
+==============================  ===============================================
+
+The reset_skew run gives the skew of a reset tree at zero delay. Through
+``make bench-reset-skew`` an injector is bound into the testbench, which on
+the fall of presetn or rst_n keeps one bit of the slave's state (slave_state)
+or of the core's access state (access_state) at its value from before the
+reset for 60 ps (``+skew_ps``) while the other bits clear, and then clears it
+too. Each fall lies 10, 30 or 50 ps before a clock edge (``+skew_step_ps`` of
+20), and the run checks that exactly one edge meets the partial state. Each
+bit of both states is late in turn, or only the one that ``+skew_register``
+and ``+skew_bit`` name. A write counts as carried out each time access_state
+enters its run state while no other access is in flight. The injector forces
+state inside the register block, so it is never part of the bench that the
+sign-off and the gate-level runs use. The cases are listed below.
+
+==============================  ===============================================
+Case                            Check
+==============================  ===============================================
+presetn for 160 ns before the   Carried out exactly once where the slave was in
+pclk edge that sends an         its wait when presetn fell, and at most once
+IRQ_STATUS write of 0x40 and    where it was still sending (Interface
+before each edge of the wait    Datasheet, section 8.1). A head fault after the
+                                first clear leaves IRQ_STATUS bit 6 and irq set
+The same for a CNT_CLEAR write  Carried out once, or at most once where the
+                                slave was still sending
+rst_n for 160 ns before the     The write ends, with pslverr or with the entry
+clk edge that starts the        written, and the entry reads the old or the
+memory access of CAL_CMD 1 and  new value
+before each edge of the access
 ==============================  ===============================================
 
 The link_full run fills the trapezoid queue until the link FIFO backs up, with
@@ -682,7 +714,50 @@ These arguments are written here and are not a proof run on the mutants
 themselves; the locked bench takes no new test, and an extra bench would
 not count at a release.
 
-5.6 Not covered
+5.6 Reset skew
+--------------
+
+The reset_skew run fails on the RTL of release 3.1 (seed 1, 60 ps skew,
+294 us simulated, 3 s wall time), as the table below gives, and passes on
+release 3.2's RTL with 0 failing at all 72 presetn and 36 rst_n points.
+
+==================  ==================  ======  =========================
+Write               Late bit            Points  Failing
+==================  ==================  ======  =========================
+IRQ_STATUS          slave_state bit 0   12      0
+IRQ_STATUS          slave_state bit 1   12      9, every fall in the wait
+IRQ_STATUS          slave_state bit 2   12      0
+CNT_CLEAR           slave_state bit 0   12      0
+CNT_CLEAR           slave_state bit 1   12      9, every fall in the wait
+CNT_CLEAR           slave_state bit 2   12      0
+CAL_CMD 1 (rst_n)   access_state bit 0  18      0
+CAL_CMD 1 (rst_n)   access_state bit 1  18      0
+==================  ==================  ======  =========================
+
+With bit 1 of slave_state late, a presetn that falls in the wait (code 3)
+leaves the code of the send state (2) for the skew. The pclk edge inside it
+toggles the request again, so the core carries out the held write a second
+time. The head fault that came between the two clears of IRQ_STATUS is lost,
+and IRQ_STATUS reads 0x00 with irq low. Bits 0 and 2 leave codes that send
+nothing. In release 3.2 the toggle is sent from request_send, a register of
+its own (Chicory-DPR Specification, section 2.10). ``make
+bench-reset-skew-bad`` sends it from the state decode again
+(tests/cases/reset_skew_send_decode.patch) and must fail with a write
+carried out twice. Both targets run in CI.
+
+On release 3.1 the CAL_CMD part passes. With bit 1 of access_state late, a
+rst_n that falls in the memory access leaves the acknowledge state's code
+for the skew, and the clk edge inside it acknowledges an access that the
+reset has cut. The slave still ends the write with pslverr at all 36 points, because its own
+synchronizer sees rst_core_n no later than the acknowledge, and that case
+comes first in its wait. On a copy of the register block whose wait takes
+the acknowledge first, the part failed at 6 of its 36 points (bit 1, falls
+before clk edges 2 and 3), each ending without pslverr and with the entry
+unwritten, so the check can fail. A run without the injector fails at its
+start. In release 3.2 the acknowledge is sent from ack_send, which rst_n can
+only clear, so no access that the reset has cut is acknowledged.
+
+5.7 Not covered
 ---------------
 
 The slot wrap at 65,536 (L8) needs about 1.4 million core cycles, which is
@@ -691,3 +766,13 @@ passed with LANES = 4 and this bench in 13.9 ms of simulated time (51,540
 overruns, 121 slots compared exactly across the wrap, FIRE_SLOT equal to the
 tick count modulo 2^16).
 Scan shift and the gate-level runs are made by other checks.
+
+The reset_skew run makes one bit late at a time, and only in slave_state on
+presetn and in access_state on rst_n. It does not skew the slave's pending
+flag, the crossing's other registers or the synchronizers, nor both resets
+together, and it does not delay the clear of request_send, ack_send or
+access_run, whose late clear is argued in the Chicory-DPR Specification,
+section 2.10, and not simulated. On release 3.1, rst_core_n could reach the
+slave's synchronizer after the false acknowledge reached its own in a
+layout, and the slave would then end a cut CAL_CMD without pslverr. At zero
+delay the run cannot give that order.

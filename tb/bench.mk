@@ -58,4 +58,47 @@ bench-link-bad: $(RTL_FILES) $(BENCH_SOURCES) tb/bench.f
 	    echo "link_full passed a host that sends one byte past the in_ready rule, see $(BENCH_DIR)/link_bad.log"; exit 1; \
 	fi
 
+# ------------------------------------------------------------------
+# Reset skew
+# ------------------------------------------------------------------
+
+# The injector forces the handshake states inside the register block,
+# so it is bound in here only and never in the bench that the sign-off
+# and the gate-level runs use. RESET_SKEW_ARGS takes the run's plusargs
+# (+skew_register=slave_state or access_state, +skew_bit, +skew_ps,
+# +skew_step_ps).
+RESET_SKEW_ARGS ?=
+
+.PHONY: bench-reset-skew
+bench-reset-skew: $(RTL_FILES) $(BENCH_SOURCES) tb/bench.f tb/reset_skew.sv
+	@mkdir -p $(BENCH_DIR)
+	@start=$$(date +%s); \
+	$(call simulate,$(KIT_MODELS),+define+FUNCTIONAL $(RTL_FILES) -f tb/bench.f tb/reset_skew.sv,chicory_tb,--seed $(BENCH_SEED) \
+	    +test=reset_skew +period_ns=$(BENCH_PERIOD) $(RESET_SKEW_ARGS)) > $(BENCH_DIR)/reset_skew.log 2>&1; \
+	echo "bench-reset-skew: $$(( $$(date +%s) - start )) s"
+	@grep -E '^reset_skew:' $(BENCH_DIR)/reset_skew.log || true
+	@grep -E '^ERROR' $(BENCH_DIR)/reset_skew.log | head -8 || true
+	@tail -n 1 $(BENCH_DIR)/reset_skew.log | grep -q '^BENCH PASS' || { echo "failed: $(BENCH_DIR)/reset_skew.log"; exit 1; }
+
+# The request toggle sent on a decode of the slave state, as in release
+# 3.1, must run a write twice where presetn meets the wait.
+RESET_SKEW_BAD_PATCH ?= tests/cases/reset_skew_send_decode.patch
+RESET_SKEW_BAD_DIR   := $(BENCH_DIR)/reset_skew_bad
+
+.PHONY: bench-reset-skew-bad
+bench-reset-skew-bad: $(RTL_FILES) $(BENCH_SOURCES) tb/bench.f tb/reset_skew.sv $(RESET_SKEW_BAD_PATCH)
+	@rm -rf $(RESET_SKEW_BAD_DIR)
+	@mkdir -p $(RESET_SKEW_BAD_DIR)/rtl
+	@cp $(RTL_FILES) $(RESET_SKEW_BAD_DIR)/rtl/
+	@patch --batch --forward --fuzz=0 -d $(RESET_SKEW_BAD_DIR) -p0 < $(RESET_SKEW_BAD_PATCH) > $(RESET_SKEW_BAD_DIR)/patch.log 2>&1 \
+	    || { cat $(RESET_SKEW_BAD_DIR)/patch.log; echo "bench-reset-skew-bad: $(RESET_SKEW_BAD_PATCH) does not apply"; exit 1; }
+	@$(call simulate,$(KIT_MODELS),+define+FUNCTIONAL $(addprefix $(RESET_SKEW_BAD_DIR)/rtl/,$(notdir $(RTL_FILES))) -f tb/bench.f tb/reset_skew.sv,chicory_tb,--seed $(BENCH_SEED) \
+	    +test=reset_skew +period_ns=$(BENCH_PERIOD)) > $(RESET_SKEW_BAD_DIR)/reset_skew.log 2>&1; \
+	if tail -n 1 $(RESET_SKEW_BAD_DIR)/reset_skew.log | grep -q '^BENCH FAIL' && grep -q '^ERROR .*carried out 2 times' $(RESET_SKEW_BAD_DIR)/reset_skew.log; then \
+	    grep -E '^reset_skew: part' $(RESET_SKEW_BAD_DIR)/reset_skew.log; \
+	    echo "reset_skew failed on the toggle sent from a state decode, as it must"; \
+	else \
+	    echo "reset_skew passed the toggle sent from a state decode, see $(RESET_SKEW_BAD_DIR)/reset_skew.log"; exit 1; \
+	fi
+
 include tools/reset_edges.mk

@@ -2719,6 +2719,358 @@ module chicory_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Test: reset_skew
+  // ----------------------------------------------------------------
+
+  // The skew injector is bound in by make bench-reset-skew alone. On the
+  // fall of presetn (slave_state) or of rst_n (access_state) it keeps one
+  // bit of that state at its value from before the reset for skew_ps,
+  // while the other bits clear, and reports through the variables below.
+  localparam int SKEW_NONE   = 0;
+  localparam int SKEW_SLAVE  = 1;
+  localparam int SKEW_ACCESS = 2;
+
+  // State codes of the two handshake machines
+  localparam int SLAVE_SEND  = 2;
+  localparam int SLAVE_WAIT  = 3;
+  localparam int ACCESS_RUN  = 1;
+  localparam int ACCESS_CAL  = 3;
+
+  localparam int SKEW_EDGES_MAX = 16;
+
+  bit       skew_bound     = 0;
+  int       skew_register  = SKEW_NONE;
+  int       skew_bit       = 0;
+  int       skew_ps        = 60;
+  int       skew_step_ps   = 20;
+  int       skew_held      = -1;
+  int       skew_edges     = 0;
+  int       skew_runs      = 0;
+  int       slave_code     = 0;
+  realtime  slave_changed  = 0.0;
+  int       access_code    = 0;
+  realtime  access_changed = 0.0;
+  int       skew_offsets [$];
+
+  function automatic string skew_point_name(string reset_name, string clock_name, int edge_number,
+                                            int offset_ps, string state_name);
+    return $sformatf("%s %0d ps before %s edge %0d, %s %0d with bit %0d late", reset_name, offset_ps,
+                     clock_name, edge_number, state_name, skew_held, skew_bit);
+  endfunction
+
+  // presetn alone for the minimum length, offset_ps before pclk edge
+  // edge_number after the slave enters SEND (edge 1 sends the request).
+  // No other access is in flight until presetn rises, so every entry
+  // into RUN up to then carries out this write. For IRQ_STATUS a head
+  // fault follows the first clear, so its event must stay pending.
+  task automatic skew_write_point(bit [7:0] address, bit [7:0] value, int edge_number, int offset_ps,
+                                  output int runs);
+    bit [7:0] data;
+    bit error, done;
+    int length;
+    realtime start;
+    realtime dropped;
+
+    skew_runs  = 0;
+    skew_held  = -1;
+    skew_edges = 0;
+    @(posedge pclk);
+    start = $realtime;
+    fork
+      begin
+        apb_now = 1;
+        apb_access(1'b1, address, value, data, error, done, length);
+      end
+      begin
+        while (!(slave_code == SLAVE_SEND && slave_changed >= start) && $realtime < start + 8 * PCLK_NS)
+          @(negedge pclk);
+        if (slave_code == SLAVE_SEND && slave_changed >= start) begin
+          dropped = slave_changed + edge_number * PCLK_NS - offset_ps / 1000.0;
+          wait_ns(dropped - $realtime);
+          presetn = 1'b0;
+          #(RESET_NS);
+          presetn = 1'b1;
+        end else begin
+          fail($sformatf("write of %h: slave_state never reads SEND", address));
+        end
+      end
+      begin
+        if (address == IRQ_STATUS) begin
+          while (skew_runs == 0 && $realtime < start + 12 * PCLK_NS)
+            @(posedge clk);
+          if (skew_runs != 0) begin
+            #1.0;
+            head_fault_n = 1'b0;
+          end
+        end
+      end
+    join
+    runs = skew_runs;
+  endtask
+
+  task automatic skew_sweep_write(bit [7:0] address, bit [7:0] value, int first_bit, int last_bit,
+                                  inout int points, inout int failing);
+    bit [7:0] status;
+    int runs;
+    int errors_before;
+    int bit_points;
+    int bit_failing;
+    int bit_cut;
+    bit past_wait;
+    string where;
+
+    for (int late = first_bit; late <= last_bit; late++) begin
+      skew_bit    = late;
+      bit_points  = 0;
+      bit_failing = 0;
+      bit_cut     = 0;
+      foreach (skew_offsets[i]) begin
+        past_wait = 0;
+        for (int edge_number = 1; edge_number <= SKEW_EDGES_MAX && !past_wait; edge_number++) begin
+          errors_before = errors;
+          skew_register = SKEW_SLAVE;
+          skew_write_point(address, value, edge_number, skew_offsets[i], runs);
+          skew_register = SKEW_NONE;
+          reg_read(IRQ_STATUS, status);
+          head_fault_n = 1'b1;
+          repeat (4) @(posedge clk);
+          where = $sformatf("%s, write %h", skew_point_name("presetn", "pclk", edge_number, skew_offsets[i],
+                                                            "slave_state"), address);
+
+          // Only falls in SEND and WAIT count
+          if (skew_held != SLAVE_SEND && skew_held != SLAVE_WAIT) begin
+            past_wait = 1;
+            if (edge_number <= 2)
+              fail($sformatf("%s: the slave was not in SEND or WAIT", where));
+            continue;
+          end
+          if (edge_number == SKEW_EDGES_MAX)
+            fail($sformatf("%s: the slave still waits", where));
+
+          bit_points++;
+          bit_cut += (runs == 0);
+          if (skew_edges != 1)
+            fail($sformatf("%s: %0d pclk edges inside the skew", where, skew_edges));
+          if (skew_held == SLAVE_WAIT && runs != 1)
+            fail($sformatf("%s: carried out %0d times in the core, sent before presetn", where, runs));
+          if (skew_held == SLAVE_SEND && runs > 1)
+            fail($sformatf("%s: carried out %0d times in the core", where, runs));
+          if (address == IRQ_STATUS && (!status[6] || irq !== 1'b1))
+            fail($sformatf("%s: IRQ_STATUS %h and irq %b after a head fault that followed the clear",
+                           where, status, irq));
+          if (errors != errors_before)
+            bit_failing++;
+        end
+      end
+      $display("reset_skew: presetn, slave_state bit %0d late, write of %h, %0d points, %0d failing, %0d cut before sending",
+               late, address, bit_points, bit_failing, bit_cut);
+      points  += bit_points;
+      failing += bit_failing;
+    end
+  endtask
+
+  // rst_n alone for the minimum length, offset_ps before clk edge
+  // edge_number after the core enters RUN for a CAL_CMD 1 (edge 1
+  // enters CAL)
+  task automatic skew_cal_point(int edge_number, int offset_ps, output bit error, output bit done);
+    bit [7:0] data;
+    int length;
+    realtime start;
+    realtime dropped;
+
+    skew_held  = -1;
+    skew_edges = 0;
+    @(posedge pclk);
+    start = $realtime;
+    fork
+      begin
+        apb_now = 1;
+        apb_access(1'b1, CAL_CMD, 8'h01, data, error, done, length);
+      end
+      begin
+        while (!(access_code == ACCESS_RUN && access_changed >= start) && $realtime < start + 8 * PCLK_NS)
+          @(negedge clk);
+        if (access_code == ACCESS_RUN && access_changed >= start) begin
+          dropped = access_changed + edge_number * clk_period - offset_ps / 1000.0;
+          wait_ns(dropped - $realtime);
+          rst_n = 1'b0;
+          #(RESET_NS);
+          rst_n = 1'b1;
+        end else begin
+          fail("CAL_CMD 1: access_state never reads RUN");
+        end
+      end
+    join
+    reset_bench_state();
+  endtask
+
+  task automatic skew_set_entry(int nozzle, bit [15:0] entry);
+    reg_write(CAL_INDEX_HI, 8'(nozzle >> 8));
+    reg_write(CAL_INDEX_LO, 8'(nozzle));
+    reg_write(CAL_LO, entry[7:0]);
+    reg_write(CAL_HI, entry[15:8]);
+  endtask
+
+  task automatic skew_read_entry(int nozzle, output bit [15:0] entry);
+    bit [7:0] low, high;
+    reg_write(CAL_INDEX_HI, 8'(nozzle >> 8));
+    reg_write(CAL_INDEX_LO, 8'(nozzle));
+    reg_write(CAL_CMD, 8'h02);
+    reg_read(CAL_LO, low);
+    reg_read(CAL_HI, high);
+    entry = {high, low};
+  endtask
+
+  // Entries and their complements are never 0, so a CAL_CMD 2 that has
+  // no effect after rst_n cannot pass.
+  localparam int        SKEW_NOZZLE = 300;
+  localparam bit [15:0] SKEW_ENTRY  = 16'h5A3C;
+
+  task automatic skew_sweep_calibration(int first_bit, int last_bit, inout int points, inout int failing);
+    bit [15:0] old_entry;
+    bit [15:0] new_entry;
+    bit [15:0] entry;
+    bit error, done;
+    int errors_before;
+    int bit_points;
+    int bit_failing;
+    int bit_refused;
+    bit past_access;
+    string where;
+
+    skew_set_entry(SKEW_NOZZLE, SKEW_ENTRY);
+    reg_write(CAL_CMD, 8'h01);
+    skew_read_entry(SKEW_NOZZLE, old_entry);
+    if (old_entry !== SKEW_ENTRY)
+      fail($sformatf("entry of nozzle %0d reads %h, written %h", SKEW_NOZZLE, old_entry, SKEW_ENTRY));
+
+    for (int late = first_bit; late <= last_bit; late++) begin
+      skew_bit    = late;
+      bit_points  = 0;
+      bit_failing = 0;
+      bit_refused = 0;
+      foreach (skew_offsets[i]) begin
+        past_access = 0;
+        for (int edge_number = 1; edge_number <= SKEW_EDGES_MAX && !past_access; edge_number++) begin
+          errors_before = errors;
+          new_entry = ~old_entry;
+          skew_set_entry(SKEW_NOZZLE, new_entry);
+          skew_register = SKEW_ACCESS;
+          skew_cal_point(edge_number, skew_offsets[i], error, done);
+          skew_register = SKEW_NONE;
+          wait_clear_done();
+          skew_read_entry(SKEW_NOZZLE, entry);
+          where = skew_point_name("rst_n", "clk", edge_number, skew_offsets[i], "access_state");
+
+          // Only falls in RUN and CAL count
+          if (skew_held != ACCESS_RUN && skew_held != ACCESS_CAL) begin
+            past_access = 1;
+            if (edge_number <= 2)
+              fail($sformatf("%s: the core was not in RUN or CAL", where));
+          end else begin
+            if (edge_number == SKEW_EDGES_MAX)
+              fail($sformatf("%s: the memory access still runs", where));
+            bit_points++;
+            bit_refused += (done && error);
+            if (skew_edges != 1)
+              fail($sformatf("%s: %0d clk edges inside the skew", where, skew_edges));
+            if (!done)
+              fail($sformatf("%s: CAL_CMD 1 never ended", where));
+            else if (!error && entry !== new_entry)
+              fail($sformatf("%s: CAL_CMD 1 ended without pslverr, entry reads %h, written %h", where,
+                             entry, new_entry));
+            if (entry !== old_entry && entry !== new_entry)
+              fail($sformatf("%s: entry reads %h, neither the old %h nor the new %h", where, entry,
+                             old_entry, new_entry));
+            if (errors != errors_before)
+              bit_failing++;
+          end
+          old_entry = entry;
+        end
+      end
+      $display("reset_skew: rst_n, access_state bit %0d late, CAL_CMD 1, %0d points, %0d failing, %0d with pslverr",
+               late, bit_points, bit_failing, bit_refused);
+      points  += bit_points;
+      failing += bit_failing;
+    end
+  endtask
+
+  task automatic test_reset_skew();
+    string register_name;
+    int only_bit;
+    int slave_first, slave_last;
+    int access_first, access_last;
+    int points;
+    int failing;
+
+    register_name = "";
+    only_bit      = -1;
+    void'($value$plusargs("skew_register=%s", register_name));
+    void'($value$plusargs("skew_bit=%d", only_bit));
+    void'($value$plusargs("skew_ps=%d", skew_ps));
+    void'($value$plusargs("skew_step_ps=%d", skew_step_ps));
+    if (skew_step_ps <= 0)
+      skew_step_ps = 20;
+    for (int offset = skew_step_ps / 2; offset < skew_ps; offset += skew_step_ps)
+      skew_offsets.push_back(offset);
+    slave_first  = (only_bit < 0) ? 0 : only_bit;
+    slave_last   = (only_bit < 0) ? 2 : only_bit;
+    access_first = (only_bit < 0) ? 0 : only_bit;
+    access_last  = (only_bit < 0) ? 1 : only_bit;
+    watchdog_ns  = 2.0e6;
+
+    power_up();
+
+    // Settings
+    if (!skew_bound)
+      fail("the skew injector is not bound in");
+    if (skew_offsets.size() == 0)
+      fail($sformatf("no %0d ps step lies inside a skew of %0d ps", skew_step_ps, skew_ps));
+    if (register_name != "" && register_name != "slave_state" && register_name != "access_state")
+      fail($sformatf("unknown register %s", register_name));
+    if (register_name == "slave_state" && only_bit > 2)
+      fail($sformatf("slave_state has no bit %0d", only_bit));
+    if (register_name != "slave_state" && only_bit > 1)
+      fail($sformatf("access_state has no bit %0d", only_bit));
+    if (errors != 0)
+      return;
+    note($sformatf("skew %0d ps, falls %0d to %0d ps before each edge", skew_ps, skew_offsets[0],
+                   skew_offsets[$]));
+
+    // Part a: presetn across writes that must be carried out once
+    if (register_name != "access_state") begin
+      phase = "presetn with a late slave_state bit";
+      reg_write(IRQ_ENABLE, 8'h40);
+      head_fault_n = 1'b0;
+      #(10 * clk_period);
+      head_fault_n = 1'b1;
+      #(10 * clk_period);
+      reg_expect(IRQ_STATUS, 8'h40, 8'h40);
+      points  = 0;
+      failing = 0;
+      skew_sweep_write(IRQ_STATUS, 8'h40, slave_first, slave_last, points, failing);
+      skew_sweep_write(CNT_CLEAR, 8'h01, slave_first, slave_last, points, failing);
+      $display("reset_skew: part a, presetn across IRQ_STATUS and CNT_CLEAR writes, %0d points, %0d failing",
+               points, failing);
+      if (points == 0)
+        fail("no presetn fall met the slave in SEND or WAIT");
+      reg_write(IRQ_STATUS, 8'h7F);
+      reg_write(IRQ_ENABLE, 8'h00);
+    end
+
+    // Part b: rst_n across the memory access of CAL_CMD 1
+    if (register_name != "slave_state") begin
+      phase   = "rst_n with a late access_state bit";
+      points  = 0;
+      failing = 0;
+      skew_sweep_calibration(access_first, access_last, points, failing);
+      $display("reset_skew: part b, rst_n across CAL_CMD 1, %0d points, %0d failing", points, failing);
+      if (points == 0)
+        fail("no rst_n fall met the core in RUN or CAL");
+    end
+  endtask
+
+  // ----------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------
 
@@ -2756,6 +3108,7 @@ module chicory_tb;
       "edges":       test_edges();
       "reset_edges": test_reset_edges();
       "link_full":   test_link_full();
+      "reset_skew":  test_reset_skew();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();
