@@ -38,7 +38,9 @@ MARGIN = 0.02
 
 # Pieces keep 0.5 um apart and from the tile edges 0.25 um, so that the
 # tiles are filled on their own. Large squares go into open areas first,
-# then small ones into the channels between wires.
+# then small ones into the channels between wires. The filler hands back
+# a free polygon that took no piece apart from the rest of one that took
+# some, and both go on to the next size.
 SPACE  = 0.50
 PIECES = [3.0, 1.6, 1.02]
 TILE   = 50.0
@@ -197,11 +199,12 @@ def fill_layer(arguments):
                 pattern.shapes(layer).insert(piece)
                 pitch = um(side + SPACE)
                 remaining = db.Region()
+                untouched = db.Region()
                 target.fill_region(free, pattern.cell_index(), piece, db.Vector(pitch, 0), db.Vector(0, pitch),
-                                   None, remaining, db.Vector(um(SPACE), um(SPACE)), None)
+                                   None, remaining, db.Vector(um(SPACE), um(SPACE)), untouched)
                 for shape in db.Region(target.begin_shapes_rec(layer)).snapped(grid, grid).each():
                     pieces.append(shape.bbox())
-                free = remaining
+                free = remaining + untouched
 
     # Pieces aligned to two free polygons that a thin keep-out splits can
     # stand closer than MFil.b, so every piece too near other fill goes.
