@@ -37,7 +37,7 @@ reset-edges-gates:
 	echo "reset-edges-gates: $(RESET_EDGES_NAME), $$(( $$(date +%s) - start )) s"
 	@grep -E '^\[sdf\]' $(RESET_EDGES_DIR)/reset_edges.log | cut -c1-160
 	@grep -E '^reset_edges:' $(RESET_EDGES_DIR)/reset_edges.log
-	@grep -E '^ERROR' $(RESET_EDGES_DIR)/reset_edges.log | head -8
+	@{ grep -E '^ERROR' $(RESET_EDGES_DIR)/reset_edges.log || true; } | head -8
 	@grep -q '^BENCH PASS' $(RESET_EDGES_DIR)/reset_edges.log && ! grep -q '^BENCH FAIL' $(RESET_EDGES_DIR)/reset_edges.log \
 	    || { echo "reset-edges-gates: $(RESET_EDGES_NAME) failed, see $(RESET_EDGES_DIR)/reset_edges.log"; exit 1; }
 
