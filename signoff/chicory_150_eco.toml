@@ -25,17 +25,17 @@ layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"
 # Goals: static drop at virus power
 # ------------------------------------------------------------------
 
-# The frozen layout of release 3.1 dropped 0.685% on VDD (8.22 mV) and
-# 0.613% on VSS (7.36 mV) at the grade's virus power of 131.4 mW
-# (signoff_31_150_1). The figures are the worse of the two rails, so the
+# The frozen layout of release 3.2 dropped 0.715% on VDD (8.58 mV) and
+# 0.594% on VSS (7.12 mV) at the grade's virus power of 129.0 mW
+# (signoff_32_150_1). The figures are the worse of the two rails, so the
 # bounds hold for each, at least 40% below the frozen VDD drop.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 0.41
+max    = 0.42
 
 [[goal]]
 figure = "ir_drop_mv"
-max    = 4.9
+max    = 5.1
 
 # ------------------------------------------------------------------
 # Hand-off views committed in views_150/

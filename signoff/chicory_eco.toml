@@ -26,17 +26,17 @@ layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"
 # Goals: static drop at virus power
 # ------------------------------------------------------------------
 
-# The frozen layout of release 3.1 dropped 0.610% on VDD (7.33 mV) and
-# 0.541% on VSS (6.49 mV) at the virus power of 114.7 mW (signoff_31_1).
+# The frozen layout of release 3.2 dropped 0.592% on VDD (7.11 mV) and
+# 0.551% on VSS (6.62 mV) at the virus power of 115.6 mW (signoff_32_1).
 # The figures are the worse of the two rails, so the bounds hold for
 # each, at least 40% below the frozen VDD drop.
 [[goal]]
 figure = "ir_drop_pct"
-max    = 0.36
+max    = 0.35
 
 [[goal]]
 figure = "ir_drop_mv"
-max    = 4.4
+max    = 4.2
 
 # ------------------------------------------------------------------
 # Hand-off views committed in views/
