@@ -6,20 +6,20 @@ chicory,bench_tick_cycles,7
 chicory,bench_tol_drops_per_cycle,1.169
 chicory,bench_virus_from_ns,366264
 chicory,bench_virus_to_ns,483864
-chicory,cell_area_um2,885694
+chicory,cell_area_um2,890101
 chicory,core_area_um2,3.53128e+06
 chicory,die_area_um2,7.1824e+06
-chicory,excepted_endpoints,962
+chicory,excepted_endpoints,1004
 chicory,exceptions,20
-chicory,hold_slack_ns,0.03013
+chicory,hold_slack_ns,0.051915
 chicory,max_delays_ns,32
 chicory,peak_drops_per_lane,1
 chicory,period_ns,7.518
-chicory,power_mw,114.711
-chicory,setup_slack_ns,0.45244
-chicory,synth_cells,30019
-chicory,timed_endpoints,74532
-chicory,wire_length_um,3.55045e+06
+chicory,power_mw,115.56
+chicory,setup_slack_ns,0.369579
+chicory,synth_cells,30011
+chicory,timed_endpoints,74551
+chicory,wire_length_um,3.44496e+06
 chicory_150,bench_drops_per_cycle,4
 chicory_150,bench_lanes,4
 chicory_150,bench_slot_cycles,128
@@ -27,20 +27,20 @@ chicory_150,bench_tick_cycles,7
 chicory_150,bench_tol_drops_per_cycle,1.175
 chicory_150,bench_virus_from_ns,361784
 chicory_150,bench_virus_to_ns,466784
-chicory_150,cell_area_um2,901169
+chicory_150,cell_area_um2,897036
 chicory_150,core_area_um2,3.53128e+06
 chicory_150,die_area_um2,7.1824e+06
-chicory_150,excepted_endpoints,918
+chicory_150,excepted_endpoints,916
 chicory_150,exceptions,20
-chicory_150,hold_slack_ns,0.085784
+chicory_150,hold_slack_ns,0.072935
 chicory_150,max_delays_ns,31.1
 chicory_150,peak_drops_per_lane,1
 chicory_150,period_ns,6.666
-chicory_150,power_mw,131.406
-chicory_150,setup_slack_ns,0.258579
-chicory_150,synth_cells,29990
-chicory_150,timed_endpoints,74522
-chicory_150,wire_length_um,3.45206e+06
+chicory_150,power_mw,128.966
+chicory_150,setup_slack_ns,0.317641
+chicory_150,synth_cells,29861
+chicory_150,timed_endpoints,74551
+chicory_150,wire_length_um,3.48315e+06
 chicory_150_21,bench_drops_per_cycle,4
 chicory_150_21,bench_lanes,4
 chicory_150_21,bench_slot_cycles,128
@@ -111,17 +111,17 @@ chicory_eco,bench_tick_cycles,7
 chicory_eco,bench_tol_drops_per_cycle,1.169
 chicory_eco,bench_virus_from_ns,366264
 chicory_eco,bench_virus_to_ns,483864
-chicory_eco,cell_area_um2,885694
+chicory_eco,cell_area_um2,890101
 chicory_eco,core_area_um2,3.53128e+06
 chicory_eco,die_area_um2,7.1824e+06
-chicory_eco,excepted_endpoints,962
+chicory_eco,excepted_endpoints,1004
 chicory_eco,exceptions,20
-chicory_eco,hold_slack_ns,0.030992
+chicory_eco,hold_slack_ns,0.052675
 chicory_eco,max_delays_ns,32
 chicory_eco,peak_drops_per_lane,1
 chicory_eco,period_ns,7.518
-chicory_eco,power_mw,114.795
-chicory_eco,setup_slack_ns,0.448567
-chicory_eco,synth_cells,30019
-chicory_eco,timed_endpoints,74532
-chicory_eco,wire_length_um,3.55045e+06
+chicory_eco,power_mw,115.64
+chicory_eco,setup_slack_ns,0.360673
+chicory_eco,synth_cells,30011
+chicory_eco,timed_endpoints,74551
+chicory_eco,wire_length_um,3.44496e+06
