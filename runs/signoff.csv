@@ -69,20 +69,20 @@ chicory_150_eco,bench_tick_cycles,7
 chicory_150_eco,bench_tol_drops_per_cycle,1.175
 chicory_150_eco,bench_virus_from_ns,361784
 chicory_150_eco,bench_virus_to_ns,466784
-chicory_150_eco,cell_area_um2,901169
+chicory_150_eco,cell_area_um2,897036
 chicory_150_eco,core_area_um2,3.53128e+06
 chicory_150_eco,die_area_um2,7.1824e+06
-chicory_150_eco,excepted_endpoints,918
+chicory_150_eco,excepted_endpoints,916
 chicory_150_eco,exceptions,20
-chicory_150_eco,hold_slack_ns,0.08388
+chicory_150_eco,hold_slack_ns,0.070665
 chicory_150_eco,max_delays_ns,31.1
 chicory_150_eco,peak_drops_per_lane,1
 chicory_150_eco,period_ns,6.666
-chicory_150_eco,power_mw,131.502
-chicory_150_eco,setup_slack_ns,0.253861
-chicory_150_eco,synth_cells,29990
-chicory_150_eco,timed_endpoints,74522
-chicory_150_eco,wire_length_um,3.45206e+06
+chicory_150_eco,power_mw,129.057
+chicory_150_eco,setup_slack_ns,0.312758
+chicory_150_eco,synth_cells,29861
+chicory_150_eco,timed_endpoints,74551
+chicory_150_eco,wire_length_um,3.48315e+06
 chicory_21,bench_drops_per_cycle,4
 chicory_21,bench_lanes,4
 chicory_21,bench_slot_cycles,128
