@@ -687,15 +687,15 @@ enable marked "=" equals the load of each of its registers.
    :header: "Id", "Unit", "Registers", "Flops", "Enable", "Gated", "Enabled, virus / idle / typical", "Saving in uW, virus / idle / typical"
    :widths: 4, 12, 18, 6, 30, 10, 10, 10
 
-   "A1", "u_regs", "access_addr, access_wdata, access_write", "15", "``access_state == ACCESS_IDLE && request_seen != ack_toggle`` = (on core (rst_xcore_n))", "yes", "0.027 / 0 / 0.016", "39 / 40 / 40"
-   "A2", "u_regs", "core_rdata, core_error", "9", "``access_state == ACCESS_RUN`` = (on core (rst_xcore_n))", "yes", "0.027 / 0 / 0.016", "23 / 23 / 23"
+   "A1", "u_regs", "access_addr, access_wdata, access_write", "15", "``access_state == ACCESS_IDLE && request_seen != ack_toggle && core_run`` = (on core (rst_n))", "yes", "0.027 / 0 / 0.016", "39 / 40 / 40"
+   "A2", "u_regs", "core_rdata, core_error", "9", "``access_run || access_refused`` = (on core (rst_xcore_n))", "yes", "0.027 / 0 / 0.016", "23 / 23 / 23"
    "A3", "u_regs", "print_enable, tol, tilt, cal_index, parity_group", "30", "``access_store`` (per-address muxes stay)", "yes", "0 / 0 / 0.013", "82 / 82 / 81"
    "A4", "u_regs", "cal_lo, cal_hi", "16", "``access_store || cal_read_done`` (G3)", "yes", "0 / 0 / 0.013", "43 / 43 / 42"
    "A5", "u_regs", "requested_in, dead_in, late_map_in, placed_in, discarded_in, late_bank_in, overrun_in, parity_error_in, bad_record_in", "42", "``requested_count != 0 || dead_count != 0 || late_map_count != 0 || placed_count != 0 || discarded_count != 0 || late_bank_count != 0 || overrun || parity_error || bad_record || {the nine *_in} != 0`` (the input ports of u_regs)", "yes", "0.993 / 0 / 0.207", "-3 / 116 / 91"
    "A6", "u_regs (x8, counter i)", "counter[i]", "8 x 24 = 192", "``increment[i] != 0 || counter_clear``", "yes", "0.303 / 0 / 0.078", "353 / 523 / 480"
    "A7", "u_regs", "counter_high", "16", "``counter_clear || counter_snapshot`` = (G3)", "yes", "0.0089 / 0 / 0.0008", "43 / 43 / 43"
    "A8", "u_regs", "irq_status, irq_enable", "14", "``access_store || irq_event != 0``", "yes", "0.723 / 0 / 0.220", "6 / 37 / 28"
-   "B1", "u_regs", "request_toggle, request_addr, request_wdata, request_write", "16", "``request_start`` = (on apb_clk (rst_xapb_n))", "yes", "0.143 / 0 / 0.084", "7 / 8 / 8"
+   "B1", "u_regs", "request_addr, request_wdata, request_write", "15", "``psel && core_side && request_toggle == ack_seen`` (widened over the load of each transfer, on apb_clk (rst_xapb_n))", "yes", "0.143 / 0 / 0.084", "7 / 8 / 8"
    "B2", "u_regs", "gpio_out, gpio_oe", "24", "``slave_state == SLAVE_DONE`` (widened over gpio_write, whose psel, penable, pwrite and paddr are pins) (on apb_clk)", "yes", "0.143 / 0 / 0.084", "10 / 12 / 11"
    "C1", "u_bist", "sweeping, element, address, second, a_men, a_wen, a_ren, data_value, cal_window, read_1, read_2, expect_1, expect_2, cal_1, cal_2, running, done, fail, fail_index, finished", "32", "``start || running || clearing`` (clearing = reset_clear \|\| finished \|\| u_sort.clear_active \|\| u_sort.clear_tail) (G1)", "yes", "0 / 0 / 0.0033", "88 / 88 / 88"
    "C2", "u_bist (x8, bank b)", "bank_a_word[b], bank_b_word[b]", "8 x 64 = 512", "``g_bank[b].u_bank.r_valid || g_bank[b].u_bank.d_valid || read_1 || reset_clear`` (widened: port A is read while r_valid, port B only where d_valid follows)", "yes", "0.929 / 0 / 0.033", "70 / 1,421 / 1,374"
