@@ -264,3 +264,6 @@ the own clock check (SRAM lead) and
 route30_150_2 too (a lead of 0.77 ns); route30_3 and route30_150_3 pass
 it. signoff_30_2 to signoff_30_150_eco_1 gave SIGNOFF PASS, the 150 MHz
 chip and both IR ECO runs with ``--record`` (release30_signoff.rst).
+
+The runs of releases 3.0, 3.1 and 3.2 are recorded in release30_signoff.rst,
+release_6.rst, release31.rst and release32.rst.

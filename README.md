@@ -13,22 +13,39 @@ from the same RTL, die, pads and testbench with `GRADE=150`.
 
 <img src="doc/layout.png" width="360" alt="Routed layout of Chicory-DPR">
 
-**Status: release 3.1 (reset crossings of the APB handshake and in_ready
-at its pin) is signed off on both grades.** The chip's sign-off and the
-IR ECO's release run gave SIGNOFF PASS with empty pending lists on both
-grades (signoff_31_1 and signoff_31_eco_2 at 133 MHz, signoff_31_150_1
-and signoff_31_150_eco_2 at 150 MHz), from the committed files, one make
-step after another in the working build folders (runs/release31.rst). No
-clean clone has run `make signoff` for release 3.1.
+**Status: release 3.2 (the APB handshake's toggles sent from registers of
+their own) is signed off on both grades.** One `make signoff
+ECO_SIGNOFF_FLAGS=--release` on a clean clone of each grade (commit
+0877a9a at 133 MHz, c89bda1 at 150 MHz, with `GRADE=150`) ended with exit
+status 0: the chip's sign-off and the IR ECO's release run gave SIGNOFF
+PASS with empty pending lists, and every own check passed
+(runs/release32.rst, section 6). The later commits change documents only.
+No clean clone ran `make signoff` for release 3.1.
 
-Release 3.1 is a full-mask revision of release 3.0 with its function
+Release 3.2 is a full-mask revision of release 3.1 with its function
+(VERSION 0x02). In release 3.1 the handshake's toggles, which only both
+resets clear, flipped on decodes of state machines that one reset alone
+clears. While a reset cleared a state's bits one after the other, the
+decode could read as the sending state, so a pclk edge in the reset tree's
+skew sent a held write a second time, and a CAL_CMD cut by rst_n could be
+acknowledged. The toggles are now sent from request_send and ack_send, and
+the read data are enabled from access_run, flops set for their cycle that
+their reset can only clear (Chicory-DPR Specification, section 2.10). The
+testbench's reset_skew run, which clears one state bit 60 ps late, found
+18 of 72 presetn points with a write carried out twice on release 3.1's
+RTL and none on release 3.2's. The own metal fill now also fills channels
+narrower than its largest piece, which the 150 MHz layout needed on
+Metal1 (runs/release32.rst). Release 3.1's IR ECO spots and goals, and
+its GDS with the earlier fill, run at commit 33436dc.
+
+Release 3.1 was a full-mask revision of release 3.0 with its function
 (VERSION 0x02). The registers that carry a core register access between
 pclk and clk are cleared only while both resets are low, and each reset
 alone reaches the other domain through a synchronizer (Chicory-DPR
 Specification, section 2.10). A sweep of each reset across a core access
 with the layout's delays found 27 mixed register writes and 23 reads
 without pslverr on the release 3.0 layout and none on release 3.1's
-(runs/reset_edges_1.rst). in_ready now has a budget at its pin (valid
+(runs/reset_edges_1.rst). in_ready has a budget at its pin (valid
 6.5 ns after the in_clk edge, Interface Datasheet, section 3.1) and a
 16 mA pad. The 150 MHz layout took a root buffer for its scan enable
 pad. Release 3.0 (clock gating and power recovery) was released on both
@@ -43,7 +60,7 @@ section 8). Its synthesis had 29,588 cells against 34,628 of release
 2.1, and the die followed it from 2,700 to 2,680 um on both grades. Its
 figures below come from the make steps' sign-off runs on its layouts
 (signoff_30_2, signoff_30_eco_1, signoff_30_150_1, signoff_30_150_eco_1,
-runs/release30_signoff.rst). The layout pictures are of release 3.1's
+runs/release30_signoff.rst). The layout pictures are of release 3.2's
 IR ECO GDS.
 
 Each release is built from its commit by `make signoff
@@ -59,12 +76,15 @@ ECO_SIGNOFF_FLAGS=--release` (with `GRADE=150` for the 150 MHz grade):
 | 3.0, 150 MHz | dae4c0a | 96a7c466, 26b00f7e | runs/release_6.rst |
 | 3.1, 133 MHz | afbe23d | 1a7eddf5, 3ee1e5b8 | runs/release31.rst (make steps, no clean clone) |
 | 3.1, 150 MHz | c22f443 | c7de2fed, fcf3b313 | runs/release31.rst (make steps, no clean clone) |
+| 3.2, 133 MHz | 0877a9a | ff996c5f, b341a4fe | runs/release32.rst |
+| 3.2, 150 MHz | c89bda1 | 239963cc, 4448872b | runs/release32.rst |
 
 ## Targets and results
 
 The tables give the customer's targets and release 3.0's own targets
-against the figures of release 3.1 (runs signoff_31_1, signoff_31_eco_1,
-signoff_31_150_1, signoff_31_150_eco_1, power31_eco and the own checks,
+against the figures of release 3.2 (runs signoff_32_1, signoff_32_eco_1,
+signoff_32_150_1, signoff_32_150_eco_1, power32_eco, power32_eco_150 and
+the own checks, runs/release32.rst; release 3.1's are in
 runs/release31.rst), of release 3.0 (runs of the layouts of commit
 c9a899e) and of release 2.1 (commit 18a85ac, runs/release_5.rst). The
 Runs column names release 3.0's runs. The runs named are recorded in
@@ -72,43 +92,43 @@ Runs column names release 3.0's runs. The runs named are recorded in
 
 ### 133 MHz
 
-| Target | Limit | Release 3.1 | Release 3.0 | Release 2.1 | Runs |
+| Target | Limit | Release 3.2 | Release 3.0 | Release 2.1 | Runs |
 |---|---|---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV | 7.518 ns, 0.21 ns uncertainty; 3.0: at least +0.64 ns after the IR ECO | +1.158 ns; +1.139 ns after the IR ECO; in_ready +0.449 ns | +1.178 ns; +1.161 ns after the IR ECO | +1.229 ns | signoff_30_2, signoff_30_eco_1 |
-| Hold, fast corner, every mode | 0.05 ns uncertainty; positive in every mode | +0.031 ns (shift, fast); +0.047 ns in func | +0.029 ns (shift, fast); +0.049 ns in func | +0.055 ns | signoff_30_eco_1 |
-| Virus power, sign-off | 3.0: below 131.7 mW | 114.7 mW; 114.8 mW after the IR ECO | 115.1 mW; 115.2 mW after the IR ECO | 131.7 mW | signoff_30_2, signoff_30_eco_1 |
-| Idle power, own script | 3.0: at least 50% below 48.5 mW | 18.1 mW (62.6% lower) | 17.9 mW (63.1% lower) | 48.5 mW | power30_eco, power_2_1 |
-| Typical power, own script | reported | 25.9 mW (51.1% lower) | 25.9 mW (51.1% lower) | 52.9 mW | power30_eco, power_2_1 |
-| Core clock insertion from the pad, slow corner | 3.5 ns | 2.50 ns max, 2.35 ns mean; skew 0.24 ns free, 0.27 ns gated | 2.52 ns max, 2.30 ns mean; skew 0.22 ns free, 0.32 ns gated | 2.35 ns | check-clock |
+| Core clock, setup, slow corner, 5% OCV | 7.518 ns, 0.21 ns uncertainty; 3.0: at least +0.64 ns after the IR ECO | +1.309 ns; +1.307 ns after the IR ECO; in_ready +0.361 ns | +1.178 ns; +1.161 ns after the IR ECO | +1.229 ns | signoff_30_2, signoff_30_eco_1 |
+| Hold, fast corner, every mode | 0.05 ns uncertainty; positive in every mode | +0.053 ns (shift, fast); +0.054 ns in func | +0.029 ns (shift, fast); +0.049 ns in func | +0.055 ns | signoff_30_eco_1 |
+| Virus power, sign-off | 3.0: below 131.7 mW | 115.6 mW; 115.6 mW after the IR ECO | 115.1 mW; 115.2 mW after the IR ECO | 131.7 mW | signoff_30_2, signoff_30_eco_1 |
+| Idle power, own script | 3.0: at least 50% below 48.5 mW | 17.6 mW (63.7% lower) | 17.9 mW (63.1% lower) | 48.5 mW | power30_eco, power_2_1 |
+| Typical power, own script | reported | 25.6 mW (51.6% lower) | 25.9 mW (51.1% lower) | 52.9 mW | power30_eco, power_2_1 |
+| Core clock insertion from the pad, slow corner | 3.5 ns | 2.61 ns max, 2.46 ns mean; skew 0.23 ns free, 0.29 ns gated | 2.52 ns max, 2.30 ns mean; skew 0.22 ns free, 0.32 ns gated | 2.35 ns | check-clock |
 | Port budgets and loads (input link, output link 5.7 ns and 8 pF, APB, 10 pF) | as specified | met in every mode and corner, in_ready 6.5 ns at its pad | met in every mode and corner | met | signoff_30_eco_1 |
-| Modes | func, mbist, shift at 25 MHz | all pass (shift setup +7.00 ns) | all pass (shift setup +7.48 ns) | all pass | signoff_30_eco_1 |
+| Modes | func, mbist, shift at 25 MHz | all pass (shift setup +7.44 ns) | all pass (shift setup +7.48 ns) | all pass | signoff_30_eco_1 |
 | Tick to first bit, slot time, peak drops | 9 cycles, 128 cycles, 4 | 7, 128, 4.0 | 7, 128, 4.0 | 7, 128, 4.0 | bench |
-| Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | before the IR ECO VDD 0.76%, VSS 0.68%; after it 0.40%, 0.34% | before the IR ECO VDD 0.77%, VSS 0.67%; after it 0.43%, 0.37% | VDD 0.44%, VSS 0.42% | check-ir-virus, check-ir-eco |
-| IR ECO goal at virus power | 40% under the frozen VDD drop: 0.36%, 4.4 mV | 0.317%, 3.80 mV (from 0.610%, 7.33 mV; goal 0.36%, 4.4 mV) | 0.344%, 4.12 mV (from 0.614%, 7.37 mV) | | signoff_30_eco_1 |
-| Utilization over the L | 53% | 54.75% placed with the spares, 54.39% without | 54.59% placed with the spares, 54.24% without | 54.19%, 53.84% | check-spare-area |
+| Static IR drop at 1.25 x virus power, ten core pads | 2% per rail | before the IR ECO VDD 0.74%, VSS 0.69%; after it 0.40%, 0.33% | before the IR ECO VDD 0.77%, VSS 0.67%; after it 0.43%, 0.37% | VDD 0.44%, VSS 0.42% | check-ir-virus, check-ir-eco |
+| IR ECO goal at virus power | 40% under the frozen VDD drop: 0.35%, 4.2 mV | 0.319%, 3.83 mV (from 0.592%, 7.11 mV) | 0.344%, 4.12 mV (from 0.614%, 7.37 mV) | | signoff_30_eco_1 |
+| Utilization over the L | 53% | 54.70% placed with the spares, 54.35% without | 54.59% placed with the spares, 54.24% without | 54.19%, 53.84% | check-spare-area |
 | Die, pads | smallest die, 93 pads | 2,680 x 2,680 um, 93 | 2,680 x 2,680 um, 93 | 2,700 um, 93 | signoff_30_eco_1, pad list |
-| Cells | about 32,000 | 30,019 synthesis cells | 29,588 synthesis cells, 28,364 logic cells | 34,628, 32,587 | signoff_30_2 |
-| Scan | eight chains | 8 chains of 1,066 or 1,067 flops, flushed on both final netlists | 8 chains of 1,066 or 1,067 flops, flushed on both final netlists | flushed | check-scan, check-scan-eco |
+| Cells | about 32,000 | 30,011 synthesis cells | 29,588 synthesis cells, 28,364 logic cells | 34,628, 32,587 | signoff_30_2 |
+| Scan | eight chains | 8 chains of 1,067 or 1,068 flops, flushed on both final netlists | 8 chains of 1,066 or 1,067 flops, flushed on both final netlists | flushed | check-scan, check-scan-eco |
 | MBIST over APB on the final netlist | shown by simulation | pass (gatesim) | pass (gatesim) | pass | signoff_30_eco_1 |
-| DRC, LVS, antenna | clean | clean; extra rules and strict antenna deck not run | clean; extra rules and strict antenna deck 0 markers | clean | signoff_30_eco_1, drc_extra_30, antenna30 |
+| DRC, LVS, antenna | clean | clean; extra rules not run; strict antenna deck 0 markers | clean; extra rules and strict antenna deck 0 markers | clean | signoff_30_eco_1, drc_extra_30, antenna30 |
 
 ### 150 MHz
 
-| Target | Limit | Release 3.1 | Release 3.0 | Release 2.1 | Runs |
+| Target | Limit | Release 3.2 | Release 3.0 | Release 2.1 | Runs |
 |---|---|---|---|---|---|
-| Core clock, setup, slow corner, 5% OCV | 6.666 ns, 0.21 ns uncertainty; 3.0: at least +0.525 ns after the IR ECO | +0.528 ns; +0.527 ns after the IR ECO; in_ready +0.254 ns | +0.647 ns; +0.650 ns after the IR ECO | +0.310 ns | signoff_30_150_1, signoff_30_150_eco_1 |
-| Hold, fast corner, every mode | 0.05 ns uncertainty; positive in every mode | +0.084 ns (func, fast) | +0.050 ns (shift, fast); +0.065 ns in func | +0.063 ns | signoff_30_150_eco_1 |
-| Virus power, sign-off | 3.0: below 148.3 mW | 131.4 mW; 131.5 mW after the IR ECO | 130.6 mW; 130.6 mW after the IR ECO | 148.3 mW | signoff_30_150_1, signoff_30_150_eco_1 |
-| Idle power, own script | 3.0: at least 50% below 55.1 mW | 20.5 mW (62.8% lower) | 20.2 mW (63.3% lower) | 55.1 mW | power30_eco_150, power_2_1 |
-| Typical power, own script | reported | 29.5 mW (50.8% lower) | 29.2 mW (51.3% lower) | 60.0 mW | power30_eco_150, power_2_1 |
-| Core clock insertion from the pad, slow corner | 3.5 ns | 2.65 ns max, 2.46 ns mean; skew 0.16 ns free, 0.29 ns gated | 2.54 ns max, 2.29 ns mean; skew 0.20 ns free, 0.35 ns gated | 2.41 ns | check-clock GRADE=150 |
-| Port budgets, loads and modes | as at 133 MHz, output link clock 13.332 ns | met in every mode and corner (shift setup +7.05 ns) | met in every mode and corner (shift setup +7.08 ns) | met | signoff_30_150_eco_1 |
-| Static IR drop at 1.25 x virus power | 2% per rail | before the IR ECO VDD 0.86%, VSS 0.77%; after it 0.44%, 0.41% | before the IR ECO VDD 0.91%, VSS 0.78%; after it 0.49%, 0.39% | VDD 0.45%, VSS 0.45% | check-ir-virus, check-ir-eco |
-| IR ECO goal at virus power | 40% under the frozen VDD drop: 0.43%, 5.2 mV | 0.350%, 4.20 mV (from 0.685%, 8.22 mV; goal 0.41%, 4.9 mV) | 0.392%, 4.71 mV (from 0.731%, 8.78 mV) | | signoff_30_150_eco_1 |
+| Core clock, setup, slow corner, 5% OCV | 6.666 ns, 0.21 ns uncertainty; 3.0: at least +0.525 ns after the IR ECO | +0.451 ns; +0.432 ns after the IR ECO (3.0's target missed by 0.093 ns); in_ready +0.313 ns | +0.647 ns; +0.650 ns after the IR ECO | +0.310 ns | signoff_30_150_1, signoff_30_150_eco_1 |
+| Hold, fast corner, every mode | 0.05 ns uncertainty; positive in every mode | +0.071 ns (shift, fast); +0.075 ns in func | +0.050 ns (shift, fast); +0.065 ns in func | +0.063 ns | signoff_30_150_eco_1 |
+| Virus power, sign-off | 3.0: below 148.3 mW | 129.0 mW; 129.1 mW after the IR ECO | 130.6 mW; 130.6 mW after the IR ECO | 148.3 mW | signoff_30_150_1, signoff_30_150_eco_1 |
+| Idle power, own script | 3.0: at least 50% below 55.1 mW | 20.0 mW (63.8% lower) | 20.2 mW (63.3% lower) | 55.1 mW | power30_eco_150, power_2_1 |
+| Typical power, own script | reported | 28.7 mW (52.1% lower) | 29.2 mW (51.3% lower) | 60.0 mW | power30_eco_150, power_2_1 |
+| Core clock insertion from the pad, slow corner | 3.5 ns | 3.06 ns max, 2.69 ns mean; skew 0.39 ns free, 0.55 ns gated | 2.54 ns max, 2.29 ns mean; skew 0.20 ns free, 0.35 ns gated | 2.41 ns | check-clock GRADE=150 |
+| Port budgets, loads and modes | as at 133 MHz, output link clock 13.332 ns | met in every mode and corner (shift setup +7.04 ns) | met in every mode and corner (shift setup +7.08 ns) | met | signoff_30_150_eco_1 |
+| Static IR drop at 1.25 x virus power | 2% per rail | before the IR ECO VDD 0.89%, VSS 0.74%; after it 0.50%, 0.37% | before the IR ECO VDD 0.91%, VSS 0.78%; after it 0.49%, 0.39% | VDD 0.45%, VSS 0.45% | check-ir-virus, check-ir-eco |
+| IR ECO goal at virus power | 40% under the frozen VDD drop: 0.42%, 5.1 mV | 0.399%, 4.78 mV (from 0.715%, 8.58 mV) | 0.392%, 4.71 mV (from 0.731%, 8.78 mV) | | signoff_30_150_eco_1 |
 | Utilization over the L | 53% | 54.68% placed with the spares, 54.32% without | 54.65% placed with the spares, 54.29% without | 54.24%, 53.89% | check-spare-area GRADE=150 |
-| Cells | about 32,000 | 29,990 synthesis cells | 29,647 synthesis cells, 28,523 logic cells | 32,687 logic cells | signoff_30_150_1 |
-| Scan, MBIST | eight chains, MBIST at 6.666 ns | flushed on the chip's final netlist; gatesim passes | flushed on both final netlists; gatesim passes | flushed; passes | check-scan, check-scan-eco, signoff_30_150_eco_1 |
-| DRC, LVS, antenna | clean | clean; extra rules and strict antenna deck not run | clean; extra rules and strict antenna deck 0 markers | clean | signoff_30_150_eco_1, drc_extra_30_150, antenna30_150 |
+| Cells | about 32,000 | 29,861 synthesis cells | 29,647 synthesis cells, 28,523 logic cells | 32,687 logic cells | signoff_30_150_1 |
+| Scan, MBIST | eight chains, MBIST at 6.666 ns | flushed on both final netlists; gatesim passes | flushed on both final netlists; gatesim passes | flushed; passes | check-scan, check-scan-eco, signoff_30_150_eco_1 |
+| DRC, LVS, antenna | clean | clean; extra rules not run; strict antenna deck 0 markers | clean; extra rules and strict antenna deck 0 markers | clean | signoff_30_150_eco_1, drc_extra_30_150, antenna30_150 |
 
 ### Power against release 2.1
 
@@ -122,10 +142,10 @@ Sign-off's virus power and the own power script's idle and typical power
 | Typical job, own script | 52.90 | 25.87 (-51.1%) | 60.00 | 29.21 (-51.3%) |
 | Virus, own script | 113.91 | 102.63 | 128.76 | 117.22 |
 
-Release 3.1 gives 114.80 and 131.50 mW at virus load by sign-off
-(signoff_31_eco_1, signoff_31_150_eco_1), and by the own script 18.11 and
-20.48 mW idle, 25.86 and 29.51 mW for the typical job and 101.80 and
-118.06 mW at virus load (power31_eco, power31_eco_150), at 133 and
+Release 3.2 gives 115.64 and 129.06 mW at virus load by sign-off
+(signoff_32_eco_1, signoff_32_150_eco_1), and by the own script 17.59 and
+19.96 mW idle, 25.63 and 28.72 mW for the typical job and 102.58 and
+115.63 mW at virus load (power32_eco, power32_eco_150), at 133 and
 150 MHz.
 
 At idle the registers and the clock tree take 10.95 of 17.91 mW at
@@ -144,8 +164,9 @@ netlists against the RTL, the early sign-off on the placed layout, the
 floorplan, spare reach and spare area, scan, reset, pad-list, fill and
 strict antenna checks, the supply points, the IR ECO's spots, the
 saturation bench on the RTL with its mutants, the own power script's
-refusal of thin activity, the gating proof with its bad case and the
-enable probe in every bench run, each own check with its bad-input test.
+refusal of thin activity, the gating proof with its bad case, the
+enable probe in every bench run, the reset_skew run with its bad case,
+each own check with its bad-input test.
 
 | Command | Builds or runs |
 |---|---|
@@ -162,6 +183,8 @@ enable probe in every bench run, each own check with its bad-input test.
 | `make saturate-rtl`, `make saturate-chip`, `make saturate-eco`, `make saturate-bad` | The saturation bench on the RTL, on the chip's and the IR ECO's final netlists, and on seven mutants |
 | `make picture`, `make spare-picture`, `make gating-picture` | doc/layout.png from the IR ECO's GDS, doc/spares.png from its layout, doc/gating.png from the chip's |
 | `make equiv-gating`, `make equiv-gating-bad` | The gated RTL's synthesis proved against the ungated RTL of release 2.1, and the proof's refusal of a narrowed gate |
+| `make bench-reset-skew`, `make bench-reset-skew-bad` | The reset_skew run (one handshake state bit cleared late at each reset fall), and its failure with the toggle sent from a state decode |
+| `make reset-edges-gates` | The reset sweep across a core access on the routed netlist with slow-corner delays (not in CI, about 17 minutes) |
 | `make enable-check`, `make enable-check-bad`, `make enable-fractions` | The enable probe in every bench run, its refusal of narrowed enables, and the enabled fractions of every group |
 | `make power-idle`, `make power-typical`, `make power-virus`, `make power-bad` | Own power of a final netlist at the three workloads, and its refusal of thin activity |
 | `make check-supply-points`, `make supply-points-update` | Sign-off's supply points against the grid stage's |
@@ -185,8 +208,9 @@ drop maps, the constraints of each mode (sdc/) and the Liberty timing
 models at the slow, typical and fast corners (lib/) are committed with a
 line naming their generator. The large views are built by the commands
 below and never committed. The committed views, pad list, pictures and
-maps are those of release 3.1, from the databases of the runs of
-runs/release31.rst. Those of release 3.0 are built from commit c9a899e,
+maps are those of release 3.2, from the databases of the runs of
+runs/release32.rst. Those of release 3.1 are built from commit 33436dc,
+those of release 3.0 are built from commit c9a899e,
 and those of releases 2.0 and 2.1, with the mask-change notes, from
 commit 18a85ac.
 
@@ -203,13 +227,13 @@ The 150 MHz grade's views are made by the same commands with `GRADE=150`
 and committed in views_150/, with maps doc/ir_150_*.png. Its pad list
 equals the 133 MHz one but for the counts of shapes, and is not committed
 apart. Software tells the releases apart by VERSION (0x01 up to 2.0, 0x02
-for 2.1, 3.0 and 3.1), as the Integration Guide, sections 12 and 13, gives.
+for 2.1, 3.0, 3.1 and 3.2), as the Integration Guide, sections 12 and 13, gives.
 
 ## Closed and open
 
 Closed: the specification and interface datasheet, the review table (with
 the reviews of the spare cells, of release 2.1 and of the gating plan,
-sections 4 to 6), the Murphi models, the RTL and testbench (ten runs, twelve from release 3.1),
+sections 4 to 6), the Murphi models, the RTL and testbench (ten runs, twelve from release 3.1, and the reset_skew run from release 3.2),
 constraints for the three modes, the flow from synthesis to a sealed and
 filled GDS, the IR ECO, the pad list, the views, the Integration Guide,
 releases 1.0 to 1.2, the 150 MHz release, and releases 2.0 and 2.1 of
@@ -236,25 +260,45 @@ link_full's bad case in CI, the gating proof against the mended golden,
 the corrected documents, and on both grades new layouts with the chip's
 and the IR ECO's sign-off at SIGNOFF PASS, the release runs, the own
 checks, views, pad list, pictures and drop maps (runs/release31.rst).
+For release 3.2: the handshake's send and run registers with the corrected
+Specification 2.10, the reset_skew run failing on release 3.1's RTL and
+passing on 3.2's with its bad case in CI, the gate-level reset sweep on the
+133 MHz layout (0 failing), the gating proof against the mended golden,
+the metal fill of narrow channels, the documents on core accesses around
+rst_n (Interface Datasheet, sections 7.1 and 8.1; Integration Guide,
+section 5), and on both grades new layouts with the chip's and the IR
+ECO's sign-off at SIGNOFF PASS, the own checks, own power, views, pad
+list, pictures and drop maps (runs/release32.rst), and one `make signoff
+ECO_SIGNOFF_FLAGS=--release` on a clean clone of each grade.
 `signoff/pending` is empty, and there is no tb/pending.
 
 Open:
 
-- Release 3.1 was not rebuilt by one `make signoff` on a clean clone,
-  and the kit's extra DRC rules and the strict antenna deck did not run
-  on its GDS.
+- The kit's extra DRC rules did not run on the GDS of release 3.1 or
+  3.2, whose metal fill is new. The strict antenna deck found 0 markers
+  on both grades' release 3.2 IR ECO GDS of the working folders, whose
+  DEFs the clean clones rebuilt byte for byte (not on the clones' GDS),
+  and did not run on release 3.1's. On release 3.0 both ran on the GDS
+  of the make steps.
+- At 150 MHz the core clock's setup after the IR ECO is +0.432 ns
+  against release 3.0's own target of +0.525 ns, missed by 0.093 ns
+  (release 3.1: +0.527 ns), on the path from the MBIST's expect_2 to
+  fail_index[0]. The grade's clock tree came out longer than release
+  3.1's (insertion 3.06 against 2.65 ns, skew under the gates 0.55
+  against 0.29 ns); the cause was not studied and no run tried to
+  recover it. The customer's target (positive slack with 0.21 ns
+  uncertainty) is met, and in_ready's slack at its pin is +0.313 ns.
 - The reset sweep with the layout's delays ran at the slow corner's late
-  values only. Its CAL_CMD write sweep did not fail on release 3.0 either,
-  so it is not shown to catch a fault. link_full ran at zero delay only.
-  A host that keeps the in_ready rule fills the 16-entry FIFO exactly,
-  with no spare entry.
-- At 150 MHz the core clock's setup after the IR ECO is +0.527 ns against
-  release 3.0's own target of +0.525 ns (release 3.0: +0.650 ns), met
-  by 2 ps, on the path from the cal_hi SRAM to its read register; and
-  in_ready's slack at its pin is +0.254 ns, the chip's worst setup path.
-- The kit's extra DRC rules and the strict antenna deck ran on the GDS
-  of the make steps, whose DEFs the clean clones rebuild byte for byte,
-  not on the clones' GDS.
+  values only, and on release 3.2 on the 133 MHz layout only. Its CAL_CMD
+  write sweep did not fail on release 3.0 either, so it is not shown to
+  catch a fault. link_full ran at zero delay only. A host that keeps the
+  in_ready rule fills the 16-entry FIFO exactly, with no spare entry.
+- The reset_skew run makes one state bit late at a time, in slave_state
+  on presetn and in access_state on rst_n. A late clear of request_send,
+  ack_send or access_run, of the pending flag or of the synchronizers is
+  argued in the Chicory-DPR Specification, section 2.10, and not
+  simulated. Its CAL_CMD part did not fail on release 3.1's RTL at zero
+  delay (Chicory-DPR Verification Plan, section 5.6).
 - The gating proof holds 37 of the 256 gates open (tools/equiv_gating_open.txt),
   whose enables rest on an SRAM holding its output or on states that
   only a reset excludes. Their registers are checked by the enable probe
@@ -288,15 +332,15 @@ Open:
   proof holds; the counter takes its own value with its enable at 0),
   an argument and not a run. The other two survivors, a byte-mask bit of the queue's SRAM
   stuck at 1 and d_group without reset, survived on release 2.1 too.
-  On release 3.1, with the two new runs, branches are 98.78% (565 of 572),
-  lines 99.46%, mutants 27 of 30 and control mutants 17 of 20
-  (signoff_31_eco_2), still below release 2.1; no run was added to cover
+  On release 3.2, branches are 98.78% (569 of 576), lines 99.47% (1,499
+  of 1,507), mutants 27 of 30 and control mutants 17 of 20
+  (signoff_32_eco_1), still below release 2.1; no run was added to cover
   these branches or survivors.
 - The tree builder made no copies of the gates, so a gate's registers
   are not split by region; the worst skew under one gate is 0.11 ns at
   133 MHz and 0.13 ns at 150 MHz.
-- Hold at 133 MHz is +0.031 ns on release 3.1 and +0.029 ns on
-  release 3.0 (shift mode, fast corner) against
+- Hold at 133 MHz is +0.053 ns on release 3.2, +0.031 ns on release 3.1
+  and +0.029 ns on release 3.0 (shift mode, fast corner) against
   +0.055 ns on release 2.1; the gated branches arrive up to 0.3 ns apart
   from the free ones. At 133 MHz the sequencer parity and output classes
   lie 0.11 and 0.48 ns below release 1.2, both above +1.4 ns
